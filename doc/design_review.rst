@@ -1,0 +1,94 @@
+==============================
+Allerion-RDC Design Review
+==============================
+
+1. Scope
+========
+
+The architecture plan was reviewed against the requirements before design work
+started, by reading only: concrete cases were worked through the plan step by
+step, its budgets were recomputed, and only faults that could be shown with a
+failing case were kept. A second reading of the plan and the requirements
+added the cases of section 3. Each row names the fix now in the specification
+and the testbench run or flow run that covers it. Runs are named as in the
+testbench plan (``+test=NAME``).
+
+2. Findings on the plan
+=======================
+
+The findings on the plan are listed below.
+
+===  ==========================================  ========  ==========================================  =============================
+No.  Failing case                                Severity  Fix                                         Covered by
+===  ==========================================  ========  ==========================================  =============================
+1    A leading reader 10 samples ahead. The      high      A 16-cycle flop delay line beside each      ``delays``: leads 0, 1, 31,
+     buffer path cannot delay by less than its             1R1W buffer serves 0 to 31 samples, the     32, 33, 600, 1,199 and 1,200
+     own latency, and delaying the trailing                buffer 32 to 1,200. Delay registers         bit-exact against the model,
+     reader instead costs up to 16 cycles of               accept 0 to 1,200 and answer other          and a write of 1,201 that
+     the 27-cycle budget.                                  values with SLVERR.                         returns SLVERR
+2    No port marks bit 0 of a sector, so the     high      ``smp_sos``, ``dec_sos`` and                ``workload``: three
+     neighbor-bit pairing and the codeword                 ``hist_first``, in the pin file.            back-to-back sectors
+     start are arbitrary.                                                                              bit-exact, ``dec_sos`` on
+                                                                                                       pair 0, neighbor bits from
+                                                                                                       each sector's own fill
+3    The last 18 bits of a read wait for         high      Free-running datapath with valid and        ``workload`` and ``limits``:
+     samples that never come, and a valid gap              sector bits, continuous ``smp_valid``       every pair of the last
+     of 3 cycles pushes the latency over 27.               within a read, the drain register, fresh    sector within 25 cycles, no
+                                                           path metrics each sector, clock gate        gap between sectors
+                                                           closing on an empty pipeline.
+4    A core reset alone in mid-sector and        high      After a core reset the core waits for a     ``core_reset``: reset in
+     mid-fill restarts the fill and position               new read (specification section 5.3), so    mid-sector and mid-fill,
+     counters at the wrong word and reads                  fills and sectors restart together.         then a new read bit-exact;
+     unwritten delay-buffer words.                                                                     four-state reset check
+5    A register-domain reset after an odd        high      Both ends of every toggle are held in       ``handshake``: each domain
+     number of coefficient requests gives a                reset while either domain is; a pending     reset in every cycle of a
+     false edge; a core reset alone replays the            access completes with SLVERR when the       coefficient write and read,
+     last request.                                         core resets.                                then all words read back
+6    The north row would hold twelve macros      high      Four history macros a slot in the north     Floorplan and placement run
+     (251 um of a 240 um core), and the hold               row and the fifth below it, macro supplies  with legal macros, the
+     buffers at the macro inputs were not in               from M5 straps, hold-buffer area in the     floorplan check and the run
+     the area estimate.                                    estimate, channel widths summed against     record with the layout
+                                                           the core width in the floorplan script.     picture
+7    Coefficients loaded with the channel        medium    The coefficient memory, its request         ``regs``: coefficient words
+     disabled never reach the macros, because              registers and the toggle detectors run      written and read back while
+     the datapath gate also stops                          on the ungated clock.                       disabled; every case loads
+     ``rdc_coef``.                                                                                     its coefficients that way
+8    The strip south of the coefficient          medium    Detector, adaptation and phase model        Placement run record with
+     columns holds 730 um2 of the detector's               spread under both FIRs towards the          unit regions; bus plan stage
+     1,500.                                                decision pins.                              slacks
+===  ==========================================  ========  ==========================================  =============================
+
+3. Cases from the second reading
+================================
+
+The cases below were found in a second reading of the plan. Each is settled in
+the specification and covered as listed.
+
+===  ==========================================  ========  ==========================================  =============================
+No.  Failing case                                Severity  Fix                                         Covered by
+===  ==========================================  ========  ==========================================  =============================
+9    After a core reset the waiting first word   high      The core starts no read after a core        ``core_reset``: the buffer
+     of a later fill is taken as the next                  reset until ``CTRL.ENABLE`` has been low,   manager holds a later fill's
+     sector's history, so every later sector               so the buffer manager restarts at fill 0.   first word during the reset;
+     is detected with the wrong neighbor                   Fill ``f`` serves sector ``f`` only; a      every sector of the new read
+     bits.                                                 fill that is late for its ``smp_sos``       bit-exact; ``histlate``
+                                                           gives that sector neighbor bits 0 and
+                                                           HIST_LATE, and the next sector still uses
+                                                           its own fill.
+10   Synchronous resets never reach flops        high      Every functional clock gate is held open    ``both_resets``: from a
+     behind a closed clock gate, so the                    while its domain's synchronized reset is    random start with adaptation
+     offsets keep random values after                      asserted, and the minimum reset length      frozen, a read bit-exact
+     power-up with adaptation frozen.                      covers the gate opening and a clock edge.   with offsets 0
+11   A core reset ending shortly before          high      After a core reset the first sector is      ``core_reset`` and
+     ``smp_sos`` yields a sector whose first               the first ``smp_sos`` at least 602 valid    ``protocol``: an early
+     590 pairs are invalid, and the decoder                pairs into a new read; earlier ones are     ``smp_sos`` is ignored with
+     gets a sector without its start.                      ignored with SOS_ERROR.                     SOS_ERROR
+12   Skew between the ``clk`` and ``reg_clk``    medium    At most 20 ps of skew between the clock     Constraints: extra
+     ports is neither limited nor timed, so a              ports, stated for integration and added     uncertainty on every path
+     crossing that signs off fails in silicon.             to the uncertainty of every path between    between the clocks, checked
+                                                           the clocks.                                 by the timing runs
+13   The FIR needs three samples after the       medium    ``smp_valid`` and real samples are          ``limits``: junk before and
+     last sector and four before the first                 required from 602 pairs before the first    after the interval, which
+     one beyond what ``smp_valid`` guaranteed.             ``smp_sos`` until 2 pairs after the last    changes no decision
+                                                           sector.
+===  ==========================================  ========  ==========================================  =============================

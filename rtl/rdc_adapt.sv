@@ -1,0 +1,149 @@
+// ============================================================================
+// rdc_adapt.sv
+// Sign-sign LMS update of the equalizer offsets
+// ============================================================================
+
+module rdc_adapt #(
+  parameter int TAPS = 8
+) (
+  input  logic                 clk,
+  input  logic                 clk_adapt,
+  input  logic                 rst_n,
+  input  logic                 read_start,
+  input  logic [1:0]           cfg_adapt_step,
+  input  logic [5:0]           sample_signs,
+  input  logic                 fb_valid,
+  input  logic                 fb_adapt,
+  input  logic [1:0]           fb_err_neg,
+  output logic [3*TAPS*10-1:0] offsets0,
+  output logic [3*TAPS*10-1:0] offsets1,
+  output logic                 adapt_clock_enable
+);
+
+  localparam int SIGN_DELAY = 11;
+
+  logic [1:0]         step;
+  logic [5:0]         sign_pair [SIGN_DELAY];
+  logic               sign_line [3][TAPS];
+  logic               update_due;
+  logic [1:0]         err_neg;
+  logic signed [10:0] step_size;
+  logic signed [9:0]  offset      [2][3][TAPS];
+  logic signed [9:0]  offset_next [2][3][TAPS];
+
+  // ---------------------------------------------------------------------------
+  // Configuration capture
+  // ---------------------------------------------------------------------------
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      step <= '0;
+    end else if (read_start) begin
+      step <= cfg_adapt_step;
+    end
+  end
+
+  assign step_size = 11'sd1 <<< step;
+
+  // ---------------------------------------------------------------------------
+  // Sample signs
+  // ---------------------------------------------------------------------------
+
+  // The signs leave the FIR station at E3 and meet the error signs of their
+  // pair at E16. At that edge the last delay stage holds pair c + 2 and the
+  // line the positions before it, as the FIR window did at E5.
+  always_ff @(posedge clk) begin
+    sign_pair[0] <= sample_signs;
+    for (int i = 1; i < SIGN_DELAY; i++) begin
+      sign_pair[i] <= sign_pair[i-1];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int r = 0; r < 3; r++) begin
+      sign_line[r][0] <= sign_pair[SIGN_DELAY-1][2*r+1];
+      sign_line[r][1] <= sign_pair[SIGN_DELAY-1][2*r];
+      for (int i = 2; i < TAPS; i++) begin
+        sign_line[r][i] <= sign_line[r][i-2];
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Feedback station
+  // ---------------------------------------------------------------------------
+
+  // The datapath clock stops only once the pipeline is empty, so update_due
+  // is low whenever clk_adapt could run without it.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      update_due <= 1'b0;
+    end else begin
+      update_due <= fb_valid & fb_adapt;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    err_neg <= fb_err_neg;
+  end
+
+  assign adapt_clock_enable = update_due;
+
+  // ---------------------------------------------------------------------------
+  // Offset update
+  // ---------------------------------------------------------------------------
+
+  for (genvar o = 0; o < 2; o++) begin : g_output
+    for (genvar r = 0; r < 3; r++) begin : g_reader
+      for (genvar j = 0; j < TAPS; j++) begin : g_tap
+        logic               sample_neg;
+        logic signed [10:0] sum;
+
+        if (j < o) begin : g_station
+          assign sample_neg = sign_pair[SIGN_DELAY-1][2*r];
+        end else begin : g_line
+          assign sample_neg = sign_line[r][j-o];
+        end
+
+        assign sum = (sample_neg == err_neg[o]) ? 11'(offset[o][r][j]) - step_size :
+                                                  11'(offset[o][r][j]) + step_size;
+
+        assign offset_next[o][r][j] = (sum > 11'sd511)  ? 10'sd511 :
+                                      (sum < -11'sd512) ? -10'sd512 :
+                                      sum[9:0];
+      end
+    end
+  end
+
+  always_ff @(posedge clk_adapt) begin
+    if (!rst_n) begin
+      for (int o = 0; o < 2; o++) begin
+        for (int r = 0; r < 3; r++) begin
+          for (int j = 0; j < TAPS; j++) begin
+            offset[o][r][j] <= '0;
+          end
+        end
+      end
+    end else if (update_due) begin
+      for (int o = 0; o < 2; o++) begin
+        for (int r = 0; r < 3; r++) begin
+          for (int j = 0; j < TAPS; j++) begin
+            offset[o][r][j] <= offset_next[o][r][j];
+          end
+        end
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Offset buses
+  // ---------------------------------------------------------------------------
+
+  for (genvar r = 0; r < 3; r++) begin : g_reader
+    for (genvar j = 0; j < TAPS; j++) begin : g_tap
+      assign offsets0[10*(TAPS*r+j) +: 10] = offset[0][r][j];
+      assign offsets1[10*(TAPS*r+j) +: 10] = offset[1][r][j];
+    end
+  end
+
+endmodule
