@@ -4,7 +4,7 @@
 // ============================================================================
 
 module allerion_rdc #(
-  parameter int TAPS = 8
+  parameter int TAPS = 6
 ) (
   input  logic        clk,
   input  logic        reg_clk,

@@ -1,0 +1,560 @@
+#!/usr/bin/env python3
+# ============================================================================
+# test_model.py
+# Self-checks of the reference model
+# ============================================================================
+
+import os
+
+for variable in ('OMP_NUM_THREADS', 'OPENBLAS_NUM_THREADS', 'MKL_NUM_THREADS'):
+    os.environ[variable] = '1'
+
+import itertools
+import sys
+import traceback
+
+import numpy as np
+
+from detector import SURVIVOR_MASK, Detector, bit_metric, metric_less
+from equalizer import base_sums, output_sample, phase_index, windows
+from fixed import asr, sat, sgn
+from frontend import align, apply_gain, pack_samples, unpack_samples
+from rdc import Settings, accepted_sectors, collect_fills, run_read
+
+# ----------------------------------------------------------------------------
+# Arithmetic
+# ----------------------------------------------------------------------------
+
+ARITHMETIC_CASES = [
+    ('sat_8(128)',                lambda: sat(128, 8),                  127),
+    ('sat_8(-129)',               lambda: sat(-129, 8),                 -128),
+    ('sat_8(-128)',               lambda: sat(-128, 8),                 -128),
+    ('sat_10(600)',               lambda: sat(600, 10),                 511),
+    ('sat_10(-513)',              lambda: sat(-513, 10),                -512),
+    ('-1 >>> 7',                  lambda: asr(-1, 7),                   -1),
+    ('-128 >>> 7',                lambda: asr(-128, 7),                 -1),
+    ('-129 >>> 7',                lambda: asr(-129, 7),                 -2),
+    ('255 >>> 7',                 lambda: asr(255, 7),                  1),
+    ('-65 >>> 6',                 lambda: asr(-65, 6),                  -2),
+    ('sgn(0)',                    lambda: sgn(0),                       1),
+    ('sgn(-1)',                   lambda: sgn(-1),                      -1),
+    ('gain -1 x 8',               lambda: int(apply_gain(-1, 8)),       -1),
+    ('gain 1 x 8',                lambda: int(apply_gain(1, 8)),        0),
+    ('gain 31 x 255',             lambda: int(apply_gain(31, 255)),     127),
+    ('gain -32 x 255',            lambda: int(apply_gain(-32, 255)),    -128),
+    ('gain -5 x 16',              lambda: int(apply_gain(-5, 16)),      -5),
+    ('metric e 10 p 16 e1 -6',    lambda: bit_metric(10, 16, -6),       10),
+    ('metric e 100 p 0',          lambda: bit_metric(100, 0, 0),        255),
+    ('metric e -128 p -32 e1 127', lambda: bit_metric(-128, -32, 127),  0),
+    ('metric e -100 p 31 e1 -128', lambda: bit_metric(-100, 31, -128),  36),
+    ('4095 less than 1',          lambda: metric_less(4095, 1),         True),
+    ('1 less than 4095',          lambda: metric_less(1, 4095),         False),
+    ('phase 6 + (-65 >>> 6)',     lambda: phase_index(list(range(3, 19)), 3 * 1024, -65), 4),
+    ('phase 1 + (-128 >>> 6)',    lambda: phase_index(list(range(1, 17)), 16 * 1024, -128), 15),
+    ('phase outside a sector',    lambda: phase_index(list(range(5, 21)), None, 64), 6),
+]
+
+
+def check_arithmetic(cases):
+    return ['%s gave %r, expected %r' % (name, function(), expected)
+            for name, function, expected in cases if function() != expected]
+
+
+def test_arithmetic():
+    assert check_arithmetic(ARITHMETIC_CASES) == []
+
+
+def test_arithmetic_check_rejects_wrong_value():
+    wrong = [('-129 >>> 7', lambda: asr(-129, 7), -1), ('sgn(0)', lambda: sgn(0), -1)]
+    assert len(check_arithmetic(wrong)) == 2
+
+
+def test_metric_table_matches_formula():
+    rng = np.random.default_rng(7)
+    detector = Detector(rng.integers(-128, 128, 32), rng.integers(-32, 32, 32))
+    for _ in range(2000):
+        pattern, error, before = int(rng.integers(32)), int(rng.integers(-128, 128)), int(rng.integers(-128, 128))
+        entry = detector.metric_table[(pattern << 16) | ((error + 128) << 8) | (before + 128)]
+        assert entry == bit_metric(error, detector.pred[pattern], before)
+        assert detector.error_table[pattern][error + 128] - 128 == sat(error - detector.mean[pattern], 8)
+
+
+# ----------------------------------------------------------------------------
+# Viterbi against exhaustive search
+# ----------------------------------------------------------------------------
+
+def random_block(rng, steps):
+    mean = rng.integers(-60, 60, 32).tolist()
+    pred = rng.integers(-12, 12, 32).tolist()
+    z = rng.integers(-70, 70, 2 * steps).tolist()
+    codes = rng.integers(0, 4, 2 * steps).tolist()
+    return mean, pred, z, codes
+
+
+def run_block(detector, z, codes):
+    detector.start_sector()
+    for n in range(len(z) // 2):
+        before = z[2 * n - 1] if n else 0
+        code_before = codes[2 * n - 1] if n else 0
+        detector.step(z[2 * n], z[2 * n + 1], before, code_before, codes[2 * n], codes[2 * n + 1])
+
+
+def exhaustive_paths(mean, pred, z, codes):
+    """Least metric, its bits and the number of paths reaching it, by final state."""
+    bits_count = len(z)
+    best = {}
+    for tail in itertools.product((0, 1), repeat=bits_count + 2):
+        # b[-3] enters no pattern, so it is held at 0 to keep the least path unique
+        path = (0,) + tail
+        total = 0
+        error_before = 0
+        for k in range(bits_count):
+            pattern = 16 * path[k + 3] + 8 * path[k + 2] + 4 * path[k + 1] + codes[k]
+            error = sat(z[k] - mean[pattern], 8)
+            total += bit_metric(error, pred[pattern], error_before)
+            error_before = error
+        state = 4 * path[-1] + 2 * path[-2] + path[-3]
+        if state not in best or total < best[state][0]:
+            best[state] = [total, path[3:], 1]
+        elif total == best[state][0]:
+            best[state][2] += 1
+    return best
+
+
+def check_viterbi(detector, best):
+    mismatches = []
+    if all(best[state][2] > 1 for state in range(8)):
+        mismatches.append('no state has a unique least path, so no survivor was compared')
+    for state in range(8):
+        total, path, count = best[state]
+        survivor = int(''.join(str(bit) for bit in path), 2) & SURVIVOR_MASK
+        if detector.metrics[state] != total % 4096:
+            mismatches.append('state %d metric %d, exhaustive %d' % (state, detector.metrics[state], total))
+        if count == 1 and detector.survivors[state] != survivor:
+            mismatches.append('state %d survivor %05x, exhaustive %05x' % (state, detector.survivors[state], survivor))
+    least = min(best[state][0] for state in range(8))
+    if best[detector.best][0] != least:
+        mismatches.append('best state %d is not a least path' % detector.best)
+    return mismatches
+
+
+def test_viterbi_matches_exhaustive_search():
+    rng = np.random.default_rng(11)
+    for _ in range(12):
+        mean, pred, z, codes = random_block(rng, 5)
+        detector = Detector(mean, pred)
+        run_block(detector, z, codes)
+        assert check_viterbi(detector, exhaustive_paths(mean, pred, z, codes)) == []
+
+
+def test_viterbi_check_rejects_wrong_tables():
+    rng = np.random.default_rng(12)
+    mean, pred, z, codes = random_block(rng, 5)
+    detector = Detector(mean, pred)
+    run_block(detector, z, codes)
+    wrong_pred = pred[:]
+    wrong_pred[5] += 9
+    wrong_pred[22] -= 9
+    assert check_viterbi(detector, exhaustive_paths(mean, wrong_pred, z, codes)) != []
+
+
+def test_ties_go_to_lower_predecessor_and_state():
+    # All metrics are 0, so every compare is a tie. Even states then keep
+    # predecessor 0 and odd states predecessor 4, whose survivor is 1.
+    detector = Detector([0] * 32, [0] * 32)
+    run_block(detector, [0] * 8, [0] * 8)
+    assert detector.survivors == [0, 4, 2, 6, 1, 5, 3, 7]
+    assert detector.best == 0
+
+
+def test_reliability_hand_cases():
+    detector = Detector([0] * 32, [0] * 32)
+
+    # State 0 is least across the wrap at 4,096. States 1 and 2 disagree on
+    # bit 17 at distances 11 and 106, so rel = 11 >> 3 = 1; bit 16 agrees.
+    detector.metrics = [4090, 5, 100, 4095, 4092, 200, 150, 4093]
+    detector.survivors = [1 << 17, 0, 0, 1 << 17, 1 << 17, 1 << 17, 1 << 17, 1 << 17]
+    detector.best = 0
+    assert detector.deliver(17) == (1, 0xF1)
+
+    # distances 119 and 120 around the top reliability
+    detector.metrics = [7, 126, 127, 900, 900, 900, 900, 900]
+    detector.survivors = [0, 1 << 17, 1 << 16, 0, 0, 0, 0, 0]
+    assert detector.deliver(17) == (0, 0xFE)
+
+
+# ----------------------------------------------------------------------------
+# Drain
+# ----------------------------------------------------------------------------
+
+def continue_without_acs(detector):
+    """Shift every survivor on with frozen path metrics and deliver bits 17 and 16."""
+    survivors = list(detector.survivors)
+    delivered = []
+    for _ in range(8):
+        survivors = [(word << 2) & SURVIVOR_MASK for word in survivors]
+        word = survivors[detector.best]
+        bits = ((word >> 17) & 1) | (((word >> 16) & 1) << 1)
+        rel = (detector.reliability(17, survivors=survivors)
+               | (detector.reliability(16, survivors=survivors) << 4))
+        delivered.append((bits, rel))
+    return delivered
+
+
+def test_drain_equals_continuing_without_acs():
+    rng = np.random.default_rng(21)
+    for _ in range(20):
+        mean, pred, z, codes = random_block(rng, 30)
+        detector = Detector(mean, pred)
+        run_block(detector, z, codes)
+        assert detector.drain() == continue_without_acs(detector)
+
+
+def test_drain_check_rejects_one_more_shift():
+    rng = np.random.default_rng(22)
+    mean, pred, z, codes = random_block(rng, 30)
+    detector = Detector(mean, pred)
+    run_block(detector, z, codes)
+    shifted = continue_without_acs(detector)[1:] + [(0, 0xFF)]
+    assert detector.drain() != shifted
+
+
+def test_drain_delivers_the_least_path():
+    rng = np.random.default_rng(23)
+    checked = 0
+    for _ in range(30):
+        if checked == 4:
+            break
+        mean, pred, z, codes = random_block(rng, 6)
+        best = exhaustive_paths(mean, pred, z, codes)
+        least = min(entry[0] for entry in best.values())
+        winners = [entry for entry in best.values() if entry[0] == least]
+        if len(winners) != 1 or winners[0][2] != 1:
+            continue
+        detector = Detector(mean, pred)
+        run_block(detector, z, codes)
+
+        # 6 steps leave positions -4 to 11 in the drain, pairs 0 to 5 in drain cycles 3 to 8
+        drained = detector.drain()[2:]
+        path = winners[0][1]
+        expected = [path[2 * pair] | (path[2 * pair + 1] << 1) for pair in range(6)]
+        assert [bits for bits, _ in drained] == expected
+        checked += 1
+    assert checked == 4
+
+
+# ----------------------------------------------------------------------------
+# Alignment
+# ----------------------------------------------------------------------------
+
+def position_value(position):
+    return position % 61 - 30
+
+
+def aligned_pairs(delay, pairs):
+    positions = np.arange(2 * pairs)
+    raw = np.stack([position_value(positions)] * 3)
+    samples = unpack_samples(pack_samples(raw))
+    return align(samples[0], delay)
+
+
+def check_alignment(delay, expected):
+    aligned = aligned_pairs(delay, 800)
+    return ['delay %d pair %d gave (%d, %d), expected (%d, %d)'
+            % (delay, pair, aligned[2 * pair], aligned[2 * pair + 1], first, second)
+            for pair, (first, second) in expected.items()
+            if (aligned[2 * pair], aligned[2 * pair + 1]) != (first, second)]
+
+
+# Raw sample at position q is q mod 61 - 30. With an odd delay the aligned pair
+# takes sample 1 of the earlier received pair and sample 0 of the next one.
+ALIGNMENT_CASES = {
+    1:    {5: (-21, -20), 30: (29, 30)},
+    3:    {5: (-23, -22), 31: (29, 30)},
+    31:   {40: (19, 20), 46: (-30, -29)},
+    1199: {700: (-12, -11), 600: (-29, -28)},
+    1200: {700: (-13, -12), 650: (9, 10)},
+}
+
+
+def test_alignment_of_odd_and_even_delays():
+    for delay, expected in ALIGNMENT_CASES.items():
+        assert check_alignment(delay, expected) == []
+
+
+def test_alignment_check_rejects_even_reading():
+    assert check_alignment(1199, {700: (-13, -12)}) != []
+
+
+def test_sample_unpacking():
+    word = (0x3F << 18) | (0x20 << 30) | (0x1F << 6) | 0x01
+    samples = unpack_samples([word])
+    assert samples.tolist() == [[1, 31], [0, -1], [0, -32]]
+    assert int(pack_samples(samples)[0]) == word
+
+
+# ----------------------------------------------------------------------------
+# Equalizer
+# ----------------------------------------------------------------------------
+
+def direct_output(x, base, offsets, pair, output, taps):
+    position = 2 * pair + output
+    total = 0
+    for reader in range(3):
+        for j in range(taps):
+            coefficient = 4 * int(base[output, reader, j]) + int(offsets[output, taps * reader + j])
+            total += coefficient * int(x[reader, position + 3 - j])
+    return sat(total >> 7, 8)
+
+
+def test_equalizer_against_direct_sum():
+    rng = np.random.default_rng(31)
+    for taps in (6, 7, 8):
+        x = rng.integers(-128, 128, size=(3, 400))
+        base = rng.integers(-128, 128, size=(16, 2, 3, taps))
+        offsets = rng.integers(-512, 512, size=(2, 3 * taps))
+        window = windows(x, taps)
+        sums = base_sums(window, base)
+        for pair in range(10, 190, 7):
+            phase = pair % 16
+            for output in range(2):
+                model = output_sample(sums[pair, output, phase], offsets[output], window[pair, output])
+                assert model == direct_output(x, base[phase], offsets, pair, output, taps)
+
+
+# ----------------------------------------------------------------------------
+# Framing and history
+# ----------------------------------------------------------------------------
+
+def test_sector_acceptance():
+    flags = [0] * 40000
+    for pair in (10, 601, 602, 700, 602 + 18431, 602 + 18432, 602 + 18433):
+        flags[pair] = 1
+    assert accepted_sectors(flags) == [602, 602 + 18432]
+
+
+def test_fill_collection():
+    words = [(0, 1)] + [(1, 100)] + [(0, 2)] * 10 + [(1, 200)] + [(0, 3)] * 1151 + [(0, 4)]
+    fills = collect_fills(words)
+    assert len(fills) == 1
+    assert fills[0][0] == 200 and fills[0][1:] == [3] * 1151
+
+
+# ----------------------------------------------------------------------------
+# Loop delays
+# ----------------------------------------------------------------------------
+
+SHORT_SECTOR = 300
+
+
+def short_read(rng):
+    taps = 8
+    zone = 3
+    profiles = rng.integers(0, 16, size=(16, 16))
+    coefficients = rng.integers(-20, 20, size=(16, 16, 2, 3, taps))
+    coefficients[zone, :, :, :, 3] += 60
+    mean = sorted(rng.integers(-60, 60, 32).tolist())
+    pred = rng.integers(-8, 8, 32).tolist()
+    settings = Settings(taps, zone, 1, 1, (5, 7), (16, 16, 16), mean, pred, profiles, coefficients)
+
+    lead_in = 610
+    pairs = lead_in + 2 * SHORT_SECTOR + 4
+    words = pack_samples(rng.integers(-32, 32, size=(3, 2 * pairs)))
+    starts = {lead_in, lead_in + SHORT_SECTOR}
+    cycles = [(1, 1 if pair in starts else 0, int(word)) for pair, word in enumerate(words)]
+    history = []
+    for _ in range(2):
+        history += [(1, int(rng.integers(0, 1 << 63)))] + [(0, int(v)) for v in rng.integers(0, 1 << 63, 1151)]
+    return settings, cycles, history
+
+
+def replay_offsets(settings, result, delay, window_signs):
+    """Offsets for every detected pair from the recorded error signs."""
+    offsets = np.zeros((2, 3 * settings.taps), dtype=np.int64)
+    step = 1 << settings.adapt_step
+    applied = 0
+    replayed = []
+    for pair in result.pairs:
+        while applied < len(result.pairs) and result.pairs[applied] <= pair - delay:
+            signs = result.error_signs[applied]
+            source = result.pairs[applied]
+            for output in range(2):
+                offsets[output] = np.clip(offsets[output] - step * signs[output] * window_signs[source, output], -512, 511)
+            applied += 1
+        replayed.append(offsets.copy())
+    return replayed
+
+
+def replay_jitter(settings, result, delay):
+    jitter = 0
+    applied = 0
+    replayed = []
+    for pair in result.pairs:
+        while applied < len(result.pairs) and result.pairs[applied] <= pair - delay:
+            tentative = result.tentative[applied]
+            timing_error = result.error_signs[applied][0] * (((tentative >> 2) & 1) - (tentative & 1))
+            jitter = sat(jitter + timing_error * (1 << settings.jitter_shift), 10)
+            applied += 1
+        replayed.append(jitter)
+    return replayed
+
+
+def gained_samples(settings, cycles):
+    raw = unpack_samples([word for _, _, word in cycles])
+    return np.stack([apply_gain(align(raw[r], d), settings.gains[r])
+                     for r, d in enumerate(tuple(settings.delays) + (0,))])
+
+
+def equalizer_mismatches(settings, cycles, result):
+    x = gained_samples(settings, cycles)
+    profile = settings.profiles[settings.zone]
+    base = settings.coefficients[settings.zone]
+    mismatches = []
+    for index, pair in enumerate(result.pairs):
+        sector = 0 if pair < result.sector_starts[1] else 1
+        n = pair - result.sector_starts[sector]
+        phase = (profile[(n >> 10) % 16] + (result.jitter[index] >> 6)) % 16
+        offsets = result.offset_trace[index]
+        expected = tuple(direct_output(x, base[phase], offsets, pair, output, settings.taps) for output in range(2))
+        if result.equalized[index] != expected:
+            mismatches.append(pair)
+    return mismatches
+
+
+def loop_mismatches(settings, cycles, result, offset_delay, phase_delay):
+    x = gained_samples(settings, cycles)
+    window_signs = np.where(windows(x, settings.taps) >= 0, 1, -1)
+    offsets = replay_offsets(settings, result, offset_delay, window_signs)
+    jitter = replay_jitter(settings, result, phase_delay)
+    mismatches = [pair for pair, used, expected in zip(result.pairs, result.offset_trace, offsets)
+                  if not np.array_equal(used, expected)]
+    mismatches += [pair for pair, used, expected in zip(result.pairs, result.jitter, jitter) if used != expected]
+    return mismatches
+
+
+def neighbor_code(fill, k):
+    upper = (fill[k >> 6] >> (k & 63)) & 1
+    lower = (fill[576 + (k >> 6)] >> (k & 63)) & 1
+    return 2 * upper + lower
+
+
+def error_sign_mismatches(settings, history, result):
+    fills = [[word for _, word in history[1152 * f:1152 * (f + 1)]] for f in range(2)]
+    mismatches = []
+    for index, pair in enumerate(result.pairs):
+        sector = 0 if pair < result.sector_starts[1] else 1
+        n = pair - result.sector_starts[sector]
+        t = [(result.tentative[index] >> bit) & 1 for bit in range(4)]
+        z_even, z_odd = result.equalized[index]
+        even = 16 * t[1] + 8 * t[2] + 4 * t[3] + neighbor_code(fills[sector], 2 * n)
+        odd = 16 * t[0] + 8 * t[1] + 4 * t[2] + neighbor_code(fills[sector], 2 * n + 1)
+        expected = (1 if z_even >= settings.mean[even] else -1, 1 if z_odd >= settings.mean[odd] else -1)
+        if result.error_signs[index] != expected:
+            mismatches.append(pair)
+    return mismatches
+
+
+def test_loop_delays():
+    rng = np.random.default_rng(41)
+    settings, cycles, history = short_read(rng)
+    result = run_read(settings, cycles, history, [True, True], sector_pairs=SHORT_SECTOR, trace=True)
+    assert any(trace.any() for trace in result.offset_trace)
+    assert any(result.jitter)
+    assert equalizer_mismatches(settings, cycles, result) == []
+    assert error_sign_mismatches(settings, history, result) == []
+    assert loop_mismatches(settings, cycles, result, 13, 16) == []
+    assert loop_mismatches(settings, cycles, result, 12, 16) != []
+    assert loop_mismatches(settings, cycles, result, 13, 17) != []
+
+
+# ----------------------------------------------------------------------------
+# Committed vectors
+# ----------------------------------------------------------------------------
+
+CASE_DIR = os.path.join(os.path.dirname(os.path.abspath(__file__)), '..', 'tests', 'cases')
+
+
+def signed(value, bits):
+    value &= (1 << bits) - 1
+    return value - (1 << bits) if value >> (bits - 1) else value
+
+
+def read_records(case, name):
+    with open(os.path.join(CASE_DIR, case, name)) as handle:
+        lines = handle.read().splitlines()
+    assert lines[0] == '# generated by model/gen_cases.py; do not edit'
+    return [line.split() for line in lines if not line.startswith('#')]
+
+
+def decode_config(meta, writes):
+    """Settings from the register writes, decoded from the register map."""
+    taps = int(meta['taps'])
+    mean = [0] * 32
+    pred = [0] * 32
+    profiles = np.zeros((16, 16), dtype=np.int64)
+    coefficients = np.zeros((16, 16, 2, 3, taps), dtype=np.int64)
+    registers = {}
+    low = 0
+    for address, data in writes:
+        if 0x100 <= address < 0x120:
+            for k in range(4):
+                mean[(address - 0x100) + k] = signed(data >> (8 * k), 8)
+        elif 0x120 <= address < 0x140:
+            for k in range(4):
+                pred[(address - 0x120) + k] = signed(data >> (8 * k), 6)
+        elif 0x200 <= address < 0x280:
+            zone, half = (address - 0x200) // 8, ((address - 0x200) // 4) & 1
+            for entry in range(8):
+                profiles[zone, 8 * half + entry] = (data >> (4 * entry)) & 15
+        elif address == 0x1004:
+            low = data
+        elif address == 0x1008:
+            select = registers[0x1000]
+            word = (data << 32) | low
+            row, reader, copy = select & 255, (select >> 8) & 3, (select >> 12) & 1
+            for j in range(taps):
+                coefficients[row >> 4, row & 15, copy, reader, j] = signed(word >> (8 * j), 8)
+        registers[address] = data
+    config = registers[0x0004]
+    gains = tuple((registers[0x0018] >> (8 * r)) & 255 for r in range(3))
+    return Settings(taps, config & 15, (config >> 4) & 3, (config >> 8) & 3,
+                    (registers[0x0010], registers[0x0014]), gains, mean, pred, profiles, coefficients)
+
+
+def test_committed_vectors_decode_to_their_decisions():
+    case = 'delays_b'
+    meta = {record[0]: ' '.join(record[1:]) for record in read_records(case, 'meta.txt')}
+    writes = [(int(a, 16), int(d, 16)) for a, d in read_records(case, 'config.txt')]
+    cycles = [(int(v), int(s), int(d, 16)) for v, s, d in read_records(case, 'samples.txt')]
+    history = [(int(f), int(d, 16)) for f, d in read_records(case, 'history.txt')]
+    decisions = [(int(s), int(b, 16), int(r, 16)) for s, b, r in read_records(case, 'decisions.txt')]
+    assert len(cycles) == int(meta['pairs']) and len(decisions) == int(meta['decisions'])
+
+    settings = decode_config(meta, writes)
+    sectors = int(meta['sectors'])
+    adapt = [bool(int(meta['ctrl']) & 2)] * sectors
+    late = (int(meta['late_fill']),) if 'late_fill' in meta else ()
+    assert run_read(settings, cycles, history, adapt, late).decisions == decisions
+
+
+# ----------------------------------------------------------------------------
+# Runner without pytest
+# ----------------------------------------------------------------------------
+
+def main():
+    failed = 0
+    tests = [(name, value) for name, value in globals().items() if name.startswith('test_') and callable(value)]
+    for name, function in tests:
+        try:
+            function()
+            print('PASS ' + name)
+        except Exception:
+            failed += 1
+            print('FAIL ' + name)
+            traceback.print_exc()
+    print('%d of %d checks passed' % (len(tests) - failed, len(tests)))
+    return 1 if failed else 0
+
+
+if __name__ == '__main__':
+    sys.exit(main())
