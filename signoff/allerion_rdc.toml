@@ -1,0 +1,51 @@
+# ============================================================================
+# allerion_rdc.toml
+# Sign-off configuration of the Allerion-RDC block
+# ============================================================================
+
+include = "signoff/allerion_rdc.limits.toml"
+design  = "design.json"
+patience = 4
+
+# ----------------------------------------------------------------------------
+# Built files
+# ----------------------------------------------------------------------------
+
+[files]
+synth = "build/flow/results/asap7/allerion_rdc/base/1_2_yosys.v"
+odb   = "build/flow/results/asap7/allerion_rdc/base/6_final.odb"
+gds   = "build/flow/results/asap7/allerion_rdc/base/6_final.gds"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/allerion_rdc_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/allerion_rdc_shift.sdc"]
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+
+[[macro]]
+name  = "fakeram_256x64"
+model = ["sim/fakeram_256x64.sv"]
+
+[[macro]]
+name  = "fakeregfile_128x64"
+model = ["sim/fakeregfile_128x64.sv"]
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in and the chains stitched by the flow after synthesis"

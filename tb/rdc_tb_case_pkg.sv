@@ -1,0 +1,277 @@
+// ============================================================================
+// rdc_tb_case_pkg.sv
+// Test case vectors for the Allerion-RDC testbench
+// ============================================================================
+
+`timescale 1ns/1ps
+
+package rdc_tb_case_pkg;
+
+  // --------------------------------------------------------------------------
+  // Sizes from the specification
+  // --------------------------------------------------------------------------
+
+  localparam int SECTOR_PAIRS  = 18432;
+  localparam int FILL_WORDS    = 1152;
+  localparam int PREROLL_PAIRS = 602;
+
+  // --------------------------------------------------------------------------
+  // Records
+  // --------------------------------------------------------------------------
+
+  typedef struct packed {
+    logic        valid;
+    logic        sos;
+    logic [35:0] data;
+  } sample_t;
+
+  typedef struct packed {
+    logic        first;
+    logic [63:0] data;
+  } word_t;
+
+  typedef struct packed {
+    logic       sos;
+    logic [1:0] bits;
+    logic [7:0] rel;
+  } decision_t;
+
+  typedef struct packed {
+    logic [15:0] address;
+    logic [31:0] data;
+  } write_t;
+
+  // --------------------------------------------------------------------------
+  // One case directory
+  // --------------------------------------------------------------------------
+
+  class rdc_case;
+
+    string       name;
+    string       directory;
+    string       problem;
+    string       meta [string];
+    write_t      writes [$];
+    sample_t     samples [$];
+    word_t       words [$];
+    decision_t   decisions [$];
+    decision_t   decisions_la12 [$];
+    decision_t   decisions_la14 [$];
+    bit          has_la;
+
+    // Derived by scan_sectors
+    int          sos_line [$];
+    int          detected_line [$];
+    bit          sos_error;
+
+    function new(string case_name);
+      name      = case_name;
+      directory = {"tests/cases/", case_name};
+      problem   = "";
+      has_la    = 0;
+      sos_error = 0;
+    endfunction
+
+    // Non-empty lines that are not comments
+    function automatic bit read_lines(string file_name, ref string lines [$]);
+      int    fd;
+      string line;
+      string path;
+
+      path = {directory, "/", file_name};
+      fd = $fopen(path, "r");
+      if (fd == 0) begin
+        problem = {"cannot open ", path};
+        return 0;
+      end
+      while (!$feof(fd)) begin
+        line = "";
+        if ($fgets(line, fd) == 0) break;
+        line = strip(line);
+        if (line.len() == 0) continue;
+        if (line[0] == "#") continue;
+        lines.push_back(line);
+      end
+      $fclose(fd);
+      return 1;
+    endfunction
+
+    static function automatic string strip(string text);
+      int first;
+      int last;
+
+      first = 0;
+      last  = text.len() - 1;
+      while (first <= last && is_space(text[first])) first++;
+      while (last >= first && is_space(text[last])) last--;
+      if (last < first) return "";
+      return text.substr(first, last);
+    endfunction
+
+    static function automatic bit is_space(byte character);
+      return character == " " || character == "\t" || character == "\n" || character == "\r";
+    endfunction
+
+    function automatic bit load_decisions(string file_name, ref decision_t target [$]);
+      string lines [$];
+      logic  sos;
+      logic  [3:0] bits;
+      logic  [7:0] rel;
+      decision_t record;
+
+      if (!read_lines(file_name, lines)) return 0;
+      foreach (lines[i]) begin
+        if ($sscanf(lines[i], "%h %h %h", sos, bits, rel) != 3) begin
+          problem = $sformatf("%s line %0d unreadable: %s", file_name, i, lines[i]);
+          return 0;
+        end
+        record.sos  = sos;
+        record.bits = bits[1:0];
+        record.rel  = rel;
+        target.push_back(record);
+      end
+      return 1;
+    endfunction
+
+    // Reads every file of the case; problem names the first failure
+    function automatic bit load(bit need_la);
+      string lines [$];
+      string key;
+      string value;
+      int    split;
+      logic  [15:0] address;
+      logic  [31:0] data32;
+      logic  valid;
+      logic  sos;
+      logic  first;
+      logic  [35:0] data36;
+      logic  [63:0] data64;
+
+      // Metadata
+      if (!read_lines("meta.txt", lines)) return 0;
+      foreach (lines[i]) begin
+        split = 0;
+        while (split < lines[i].len() && !is_space(lines[i][split])) split++;
+        key = lines[i].substr(0, split - 1);
+        if (split < lines[i].len()) value = strip(lines[i].substr(split, lines[i].len() - 1));
+        else value = "";
+        meta[key] = value;
+      end
+
+      // Register writes
+      lines.delete();
+      if (!read_lines("config.txt", lines)) return 0;
+      foreach (lines[i]) begin
+        if ($sscanf(lines[i], "%h %h", address, data32) != 2) begin
+          problem = $sformatf("config.txt line %0d unreadable: %s", i, lines[i]);
+          return 0;
+        end
+        writes.push_back('{address: address, data: data32});
+      end
+
+      // Sample stream
+      lines.delete();
+      if (!read_lines("samples.txt", lines)) return 0;
+      foreach (lines[i]) begin
+        if ($sscanf(lines[i], "%h %h %h", valid, sos, data36) != 3) begin
+          problem = $sformatf("samples.txt line %0d unreadable: %s", i, lines[i]);
+          return 0;
+        end
+        samples.push_back('{valid: valid, sos: sos, data: data36});
+      end
+
+      // History stream
+      lines.delete();
+      if (!read_lines("history.txt", lines)) return 0;
+      foreach (lines[i]) begin
+        if ($sscanf(lines[i], "%h %h", first, data64) != 2) begin
+          problem = $sformatf("history.txt line %0d unreadable: %s", i, lines[i]);
+          return 0;
+        end
+        words.push_back('{first: first, data: data64});
+      end
+
+      // Expected decisions
+      if (!load_decisions("decisions.txt", decisions)) return 0;
+      if (need_la) begin
+        if (!load_decisions("decisions_la12.txt", decisions_la12)) return 0;
+        if (!load_decisions("decisions_la14.txt", decisions_la14)) return 0;
+        if (decisions_la12.size() != decisions.size() || decisions_la14.size() != decisions.size()) begin
+          problem = "decision streams of the three loop delays differ in length";
+          return 0;
+        end
+        has_la = 1;
+      end
+
+      // Meta counts must agree with the files
+      if (meta.exists("pairs") && meta_int("pairs", -1) != samples.size()) begin
+        problem = $sformatf("meta pairs %0d but samples.txt has %0d lines", meta_int("pairs", -1), samples.size());
+        return 0;
+      end
+      if (meta.exists("words") && meta_int("words", -1) != words.size()) begin
+        problem = $sformatf("meta words %0d but history.txt has %0d lines", meta_int("words", -1), words.size());
+        return 0;
+      end
+      if (meta.exists("decisions") && meta_int("decisions", -1) != decisions.size()) begin
+        problem = $sformatf("meta decisions %0d but decisions.txt has %0d lines", meta_int("decisions", -1),
+                            decisions.size());
+        return 0;
+      end
+      if (!meta.exists("ctrl")) begin
+        problem = "meta.txt has no ctrl";
+        return 0;
+      end
+      return 1;
+    endfunction
+
+    function automatic int meta_int(string key, int default_value);
+      string value;
+
+      if (!meta.exists(key)) return default_value;
+      value = meta[key];
+      if (value.len() > 2 && value.substr(0, 1) == "0x") return value.substr(2, value.len() - 1).atohex();
+      return value.atoi();
+    endfunction
+
+    // Sector framing of section 5.3 applied to the sample stream. A line
+    // counts as detected when it is one of the 18,432 pairs that follow an
+    // accepted smp_sos. No sector starts after max_sectors.
+    function automatic void scan_sectors(int max_sectors);
+      int valid_pairs;
+      int remaining;
+
+      sos_line.delete();
+      detected_line.delete();
+      sos_error   = 0;
+      valid_pairs = 0;
+      remaining   = 0;
+      foreach (samples[i]) begin
+        if (samples[i].valid !== 1'b1) continue;
+        if (remaining > 0) begin
+          if (samples[i].sos) sos_error = 1;
+          detected_line.push_back(i);
+          remaining--;
+        end else if (samples[i].sos) begin
+          if (sos_line.size() == 0 && valid_pairs < PREROLL_PAIRS) begin
+            sos_error = 1;
+          end else if (sos_line.size() < max_sectors) begin
+            sos_line.push_back(i);
+            detected_line.push_back(i);
+            remaining = SECTOR_PAIRS - 1;
+          end
+        end
+        valid_pairs++;
+      end
+    endfunction
+
+    // Word index of every hist_first in the history stream
+    function automatic void fill_starts(ref int starts [$]);
+      starts.delete();
+      foreach (words[i]) begin
+        if (words[i].first) starts.push_back(i);
+      end
+    endfunction
+
+  endclass
+
+endpackage
