@@ -183,7 +183,10 @@ module rdc_detector (
 
   always_ff @(posedge clk) begin
     tentative_best <= best_state;
-    for (int state = 0; state < 8; state++) begin
+  end
+
+  for (genvar state = 0; state < 8; state++) begin : g_tentative
+    always_ff @(posedge clk) begin
       tentative_path[state] <= survivor[state][3:0];
     end
   end

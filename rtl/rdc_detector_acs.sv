@@ -38,13 +38,17 @@ module rdc_detector_acs (
   // The predecessors of state s' are {s'[0], q}. Sums are compared modulo
   // 4096 and a tie goes to the lower q.
   for (genvar state = 0; state < 8; state++) begin : g_state
+    localparam logic [2:0] STATE_BITS = 3'(state);
+
     logic [3:0][11:0] candidate;
+    logic [3:0][15:0] candidate_path;
     logic [3:0]       choose;
     logic [11:0]      next_metric;
     logic [15:0]      kept_path;
 
     for (genvar q = 0; q < 4; q++) begin : g_candidate
-      assign candidate[q] = loop_metric[4*(state%2)+q] + {3'b000, branch_metric[4*state+q]};
+      assign candidate[q]      = loop_metric[4*(state%2)+q] + {3'b000, branch_metric[4*state+q]};
+      assign candidate_path[q] = start_survivor[4*(state%2)+q][15:0];
     end
 
     assign choose[0] = !less(candidate[1], candidate[0]) && !less(candidate[2], candidate[0]) && !less(candidate[3], candidate[0]);
@@ -57,7 +61,7 @@ module rdc_detector_acs (
       kept_path   = '0;
       for (int q = 0; q < 4; q++) begin
         next_metric = next_metric | ({12{choose[q]}} & candidate[q]);
-        kept_path   = kept_path | ({16{choose[q]}} & start_survivor[4*(state%2)+q][15:0]);
+        kept_path   = kept_path | ({16{choose[q]}} & candidate_path[q]);
       end
     end
 
@@ -71,7 +75,7 @@ module rdc_detector_acs (
         loop_metric[state] <= next_metric;
       end
       path_metric[state] <= next_metric;
-      survivor[state]    <= {kept_path, 1'(state / 2), 1'(state / 4)};
+      survivor[state]    <= {kept_path, STATE_BITS[1], STATE_BITS[2]};
     end
   end
 

@@ -25,23 +25,23 @@ module rdc_detector_branch (
   // complement magnitude. The XOR in front of the table also keeps synthesis
   // from turning the table into a ROM that absorbs the residual register and
   // pulls the lookup into the stage before.
-  function automatic logic [127:0][7:0] metric_table();
+  function automatic logic [1023:0] metric_table();
     for (int index = 0; index < 128; index++) begin
       int magnitude;
       int square;
       magnitude = (index >= 64) ? (index - 64) + 1 : index;
       square    = (magnitude * magnitude) >> 4;
-      metric_table[index] = (square > 255) ? 8'd255 : 8'(square);
+      metric_table[8*index +: 8] = (square > 255) ? 8'd255 : 8'(square);
     end
   endfunction
 
-  localparam logic [127:0][7:0] METRIC_TABLE = metric_table();
+  localparam logic [1023:0] METRIC_TABLE = metric_table();
 
   function automatic logic [7:0] bit_metric(input logic [8:0] residual);
     logic [6:0] index;
     index = {residual[6], residual[5:0] ^ {6{residual[6]}}};
     if (residual[8:6] == 3'b000 || residual[8:6] == 3'b111) begin
-      bit_metric = METRIC_TABLE[index];
+      bit_metric = METRIC_TABLE[8*index +: 8];
     end else begin
       bit_metric = 8'd255;
     end
@@ -56,8 +56,8 @@ module rdc_detector_branch (
   logic [7:0][7:0] error0;
   logic [7:0][7:0] error1;
   logic [7:0][7:0] previous_error;
-  logic [7:0][5:0] prediction0;
-  logic [7:0][5:0] prediction1;
+  logic [7:0][8:0] prediction0;
+  logic [7:0][8:0] prediction1;
 
   for (genvar k = 0; k < 8; k++) begin : g_pattern
     logic [4:0] pattern0;
@@ -79,8 +79,8 @@ module rdc_detector_branch (
       error1[k]      <= saturate(difference1);
       below_mean0[k] <= difference0[8];
       below_mean1[k] <= difference1[8];
-      prediction0[k] <= pred[6*pattern0 +: 6];
-      prediction1[k] <= pred[6*pattern1 +: 6];
+      prediction0[k] <= booth_digits(pred[6*pattern0 +: 6]);
+      prediction1[k] <= booth_digits(pred[6*pattern1 +: 6]);
     end
 
     // The first bit of a sector predicts from a zero error.
@@ -101,31 +101,56 @@ module rdc_detector_branch (
     end
   endfunction
 
+  // Radix-4 digits of PRED, each {flip, two, one}. flip is set for a digit
+  // that is zero or positive, because the product is subtracted.
+  function automatic logic [8:0] booth_digits(input logic [5:0] value);
+    logic [6:0] extended;
+    extended = {value, 1'b0};
+    for (int i = 0; i < 3; i++) begin
+      logic [2:0] group;
+      group = extended[2*i +: 3];
+      booth_digits[3*i]     = group[1] ^ group[0];
+      booth_digits[3*i + 1] = (group[2] ^ group[1]) && !(group[1] ^ group[0]);
+      booth_digits[3*i + 2] = !group[2];
+    end
+  endfunction
+
   // --------------------------------------------------------------------------
   // Prediction residuals (E11)
   // --------------------------------------------------------------------------
 
   // Index j is {b[i], b[i-1], b[i-2], b[i-3]} for each bit i of the pair. The
   // residual is computed as (32e + 31 - PRED * e_prev) >>> 5, which equals
-  // e - ((PRED * e_prev) >>> 5) and lets the product and the subtraction
+  // e - ((PRED * e_prev) >>> 5) and lets the three Booth terms and the error
   // share one carry-save tree.
+  function automatic logic [8:0] residual(input logic [7:0] error,
+                                          input logic [8:0] digits,
+                                          input logic [7:0] previous);
+    logic [13:0] sum;
+    sum = {error[7], error, 5'b11111};
+    for (int i = 0; i < 3; i++) begin
+      logic [8:0]  multiple;
+      logic [13:0] term;
+      if (digits[3*i]) begin
+        multiple = {previous[7], previous};
+      end else if (digits[3*i + 1]) begin
+        multiple = {previous, 1'b0};
+      end else begin
+        multiple = '0;
+      end
+      term = {{5{multiple[8]}}, multiple} ^ {14{digits[3*i + 2]}};
+      sum  = sum + (term << (2 * i)) + (14'(digits[3*i + 2]) << (2 * i));
+    end
+    residual = sum[13:5];
+  endfunction
+
   logic [15:0][8:0] residual0;
   logic [15:0][8:0] residual1;
 
   for (genvar j = 0; j < 16; j++) begin : g_residual
-    logic signed [13:0] product0;
-    logic signed [13:0] product1;
-    logic signed [13:0] sum0;
-    logic signed [13:0] sum1;
-
-    assign product0 = $signed(prediction0[j/2]) * $signed(previous_error[j%8]);
-    assign product1 = $signed(prediction1[j/2]) * $signed(error0[j%8]);
-    assign sum0     = $signed({error0[j/2][7], error0[j/2], 5'b11111}) - product0;
-    assign sum1     = $signed({error1[j/2][7], error1[j/2], 5'b11111}) - product1;
-
     always_ff @(posedge clk) begin
-      residual0[j] <= 9'(sum0 >>> 5);
-      residual1[j] <= 9'(sum1 >>> 5);
+      residual0[j] <= residual(error0[j/2], prediction0[j/2], previous_error[j%8]);
+      residual1[j] <= residual(error1[j/2], prediction1[j/2], error0[j%8]);
     end
   end
 

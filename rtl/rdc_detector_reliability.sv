@@ -60,7 +60,7 @@ module rdc_detector_reliability (
   end
 
   // --------------------------------------------------------------------------
-  // Best survivor bits (E22)
+  // Best state capture (E22)
   // --------------------------------------------------------------------------
 
   // Bit 0 of each pair is the earlier bit, survivor index 17 or its drained

@@ -582,7 +582,7 @@ module allerion_rdc_tb;
     // counts from the cycle in which the cursor pair enters the FIR input
     // register, two cycles of look-ahead before its first multiply
     // (section 4.2), so the figure is L_A + 2.
-    matching    = 0;
+    matching   = 0;
     loop_delay = 0;
     if (dec_mismatches == 0) begin
       matching++;
@@ -696,7 +696,6 @@ module allerion_rdc_tb;
     logic [15:0] address [$];
     logic [31:0] mask [$];
     logic [31:0] value;
-    logic [31:0] data;
     axi_result_t result;
     logic [15:0] unmapped [12] = '{16'h0020, 16'h001C, 16'h00FC, 16'h0140, 16'h01FC, 16'h0280, 16'h0FFC,
                                  16'h100C, 16'h1018, 16'h2000, 16'h8000, 16'hFFFC};
@@ -1057,7 +1056,6 @@ module allerion_rdc_tb;
 
   task automatic test_both_resets();
     rdc_case c;
-    int      response;
 
     c = load_case("frozen", 0);
     if (c == null) return;

@@ -46,6 +46,7 @@ package rdc_tb_axi_pkg;
   localparam int      AXI_TIMEOUT     = 64;
   localparam int      MAX_ERROR_LINES = 40;
 
+  // Responses and ready cycles of one transfer
   typedef struct {
     int          write_response;
     int          read_response;
@@ -87,8 +88,8 @@ package rdc_tb_axi_pkg;
     realtime               mid_time;
     logic [63:0]           coef_model [logic [15:0]];
 
-    function new(virtual rdc_reg_bus_if bus);
-      this.bus = bus;
+    function new(virtual rdc_reg_bus_if port);
+      bus      = port;
       errors   = 0;
       busy     = 0;
       mid_time = -1.0;
