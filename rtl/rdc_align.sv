@@ -112,7 +112,11 @@ module rdc_align (
     end else if (read_start) begin
       write_slot <= '0;
     end else if (in_valid & delay_long) begin
-      write_word[12*write_slot +: 12] <= in_pair;
+      for (int k = 0; k < WORD_PAIRS; k++) begin
+        if (write_slot == 3'(k)) begin
+          write_word[12*k +: 12] <= in_pair;
+        end
+      end
       write_slot <= (write_slot == 3'(WORD_PAIRS - 1)) ? '0 : write_slot + 3'd1;
     end
   end

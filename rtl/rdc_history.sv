@@ -24,46 +24,57 @@ module rdc_history (
 
   localparam int SLOTS        = 2;
   localparam int MACROS       = 5;
-  localparam int LOAD_STAGE   = 7;
-  localparam int SELECT_STAGE = 8;
+  localparam int LOAD_STAGE   = 6;
+  localparam int SELECT_STAGE = 7;
 
   // Last fill word, row 127 of macro 4
   localparam logic [10:0] FILL_LAST  = 11'd1151;
   localparam logic [9:0]  LOWER_BASE = 10'd576;
 
+  typedef struct packed {
+    logic       fill_active;
+    logic       fill_slot;
+    logic       next_fill_slot;
+    logic [1:0] fill_started;
+    logic [1:0] fill_done;
+  } slot_state_t;
+
   logic        ready_state;
-  logic        fill_active;
-  logic        fill_slot;
-  logic        next_fill_slot;
+  logic        ready_after_idle;
+  logic        ready_after_first;
+  logic        ready_after_other;
+  slot_state_t slot_state;
+  slot_state_t slot_next;
   logic [10:0] fill_word;
-  logic [1:0]  fill_started;
-  logic [1:0]  fill_done;
+  logic [10:0] fill_word_next;
+  logic        fill_last;
+  logic        fill_before_last;
+  logic        fill_last_next;
   logic        sector_slot;
   logic        serve_slot;
   logic        serve_history;
 
   logic        accept;
-  logic        fill_begin;
-  logic        fill_restart;
-  logic        fill_continue;
-  logic        word_dropped;
-  logic        fill_complete;
-  logic        accept_slot;
-  logic [10:0] accept_word;
+  logic        word_valid;
+  logic        word_first;
+  logic [63:0] word_data;
+  logic        took_first;
+  logic        took_other;
+  logic [17:0] event_tag;
   logic        sector_begin;
   logic        sector_end;
 
-  logic        fill_active_next;
-  logic        fill_slot_next;
-  logic        next_fill_slot_next;
-  logic [1:0]  fill_started_next;
-  logic [1:0]  fill_done_next;
+  logic        serve_slot_next;
+  logic        ready_idle;
+  logic        ready_first;
+  logic        ready_other;
 
   logic        write_request;
   logic        write_slot;
   logic [2:0]  write_macro;
   logic [7:0]  write_row;
   logic [63:0] write_data;
+  logic [10:0] write_word;
 
   logic        stage_emit     [1:SELECT_STAGE];
   logic [4:0]  stage_bit      [1:SELECT_STAGE];
@@ -89,108 +100,140 @@ module rdc_history (
   logic [63:0] lower_current;
 
   // ---------------------------------------------------------------------------
-  // Ready and clock enable
+  // Slot state step
   // ---------------------------------------------------------------------------
 
-  // ready_state is left from the previous read while the datapath clock is
-  // off, so the port is masked in the read_start cycle until it is cleared.
-  // The synchronized reset asserts at once, so rst_n also masks the port and
-  // no word is taken on the edge that enters reset.
-  assign hist_ready        = ready_state & read_active & ~read_start & rst_n;
-  assign hist_clock_enable = hist_ready | write_request;
+  // One word and one slot release, the word first. A release aborts a fill
+  // still going into the slot, and skips the fill of its sector if that fill
+  // never started, so fill f keeps serving sector f.
+  function automatic slot_state_t slot_step(
+    input slot_state_t state,
+    input logic        word,
+    input logic        first,
+    input logic        last,
+    input logic        release_slot,
+    input logic        serve
+  );
+    slot_state_t next;
+    next = state;
+
+    if (word & first & ~state.fill_active) begin
+      next.fill_active = 1'b1;
+      next.fill_slot = state.next_fill_slot;
+      next.next_fill_slot = ~state.next_fill_slot;
+      next.fill_started[state.next_fill_slot] = 1'b1;
+    end
+
+    if (word & ~first & state.fill_active & last) begin
+      next.fill_active = 1'b0;
+      next.fill_done[state.fill_slot] = 1'b1;
+    end
+
+    if (release_slot) begin
+      if (~next.fill_started[serve]) begin
+        next.next_fill_slot = ~next.next_fill_slot;
+      end
+      if (next.fill_active & (next.fill_slot == serve)) begin
+        next.fill_active = 1'b0;
+      end
+      next.fill_started[serve] = 1'b0;
+      next.fill_done[serve] = 1'b0;
+    end
+
+    return next;
+  endfunction
+
+  /* verilator lint_off UNUSEDSIGNAL */
+  function automatic logic ready_for(input slot_state_t state);
+    return state.fill_active | ~state.fill_started[state.next_fill_slot];
+  endfunction
+  /* verilator lint_on UNUSEDSIGNAL */
 
   // ---------------------------------------------------------------------------
-  // Accepted words
+  // Port register
   // ---------------------------------------------------------------------------
 
-  assign accept        = hist_valid & hist_ready;
-  assign fill_begin    = accept & hist_first & ~fill_active;
-  assign fill_restart  = accept & hist_first & fill_active;
-  assign fill_continue = accept & ~hist_first & fill_active;
-  assign word_dropped  = accept & ~hist_first & ~fill_active;
-  assign fill_complete = fill_continue & (fill_word == FILL_LAST);
-  assign accept_slot   = fill_active ? fill_slot : next_fill_slot;
-  assign accept_word   = hist_first ? '0 : fill_word;
+  // hist_* arrive late in the cycle, so a word is only registered here and
+  // applied to the slot state one edge later.
+  assign accept = hist_valid & hist_ready;
 
-  // ---------------------------------------------------------------------------
-  // Sector events (E0 tag)
-  // ---------------------------------------------------------------------------
+  always_ff @(posedge clk_hist) begin
+    if (!rst_n) begin
+      word_valid <= 1'b0;
+      word_first <= 1'b0;
+      word_data <= '0;
+    end else begin
+      word_valid <= accept;
+      word_first <= hist_first;
+      word_data <= hist_data;
+    end
+  end
 
-  assign sector_begin = pair_tag[16];
-  assign sector_end   = pair_tag[17];
+  // Word decode for hist_ready only
+  always_ff @(posedge clk_hist) begin
+    if (!rst_n) begin
+      took_first <= 1'b0;
+      took_other <= 1'b0;
+    end else begin
+      took_first <= accept & hist_first;
+      took_other <= accept & ~hist_first;
+    end
+  end
+
+  // Sector events wait one edge as well, so a word and a release of the
+  // same edge keep their order.
+  always_ff @(posedge clk_datapath) begin
+    if (!rst_n) begin
+      event_tag <= '0;
+    end else begin
+      event_tag <= pair_tag[17:0];
+    end
+  end
+
+  assign sector_begin = event_tag[16];
+  assign sector_end   = event_tag[17];
 
   // ---------------------------------------------------------------------------
   // Slot state
   // ---------------------------------------------------------------------------
 
-  // Words are applied before the slot release of the same edge. A release
-  // aborts a fill still going into the slot, and skips the fill of its
-  // sector if that fill never started, so fill f keeps serving sector f.
+  assign slot_next = slot_step(slot_state, word_valid, word_first, fill_last, sector_end, serve_slot);
+
   always_comb begin
-    fill_active_next = fill_active;
-    fill_slot_next = fill_slot;
-    next_fill_slot_next = next_fill_slot;
-    fill_started_next = fill_started;
-    fill_done_next = fill_done;
-
-    if (fill_begin) begin
-      fill_active_next = 1'b1;
-      fill_slot_next = next_fill_slot;
-      next_fill_slot_next = ~next_fill_slot;
-      fill_started_next[next_fill_slot] = 1'b1;
+    fill_word_next = fill_word;
+    if (word_valid & word_first) begin
+      fill_word_next = 11'd1;
+    end else if (word_valid & slot_state.fill_active) begin
+      fill_word_next = fill_word + 11'd1;
     end
+  end
 
-    if (fill_complete) begin
-      fill_active_next = 1'b0;
-      fill_done_next[fill_slot] = 1'b1;
-    end
-
-    if (sector_end) begin
-      if (~fill_started_next[serve_slot]) begin
-        next_fill_slot_next = ~next_fill_slot_next;
-      end
-      if (fill_active_next & (fill_slot_next == serve_slot)) begin
-        fill_active_next = 1'b0;
-      end
-      fill_started_next[serve_slot] = 1'b0;
-      fill_done_next[serve_slot] = 1'b0;
+  // Fill count flags
+  always_comb begin
+    fill_last_next = fill_last;
+    if (word_valid & word_first) begin
+      fill_last_next = 1'b0;
+    end else if (word_valid & slot_state.fill_active) begin
+      fill_last_next = fill_before_last;
     end
   end
 
   always_ff @(posedge clk_datapath) begin
     if (!rst_n) begin
-      fill_active <= 1'b0;
-      fill_slot <= 1'b0;
-      next_fill_slot <= 1'b0;
-      fill_started <= '0;
-      fill_done <= '0;
-      ready_state <= 1'b0;
+      slot_state <= '0;
+      fill_word <= '0;
+      fill_last <= 1'b0;
+      fill_before_last <= 1'b0;
     end else if (read_start) begin
-      fill_active <= 1'b0;
-      fill_slot <= 1'b0;
-      next_fill_slot <= 1'b0;
-      fill_started <= '0;
-      fill_done <= '0;
-      ready_state <= 1'b1;
+      slot_state <= '0;
+      fill_word <= '0;
+      fill_last <= 1'b0;
+      fill_before_last <= 1'b0;
     end else begin
-      fill_active <= fill_active_next;
-      fill_slot <= fill_slot_next;
-      next_fill_slot <= next_fill_slot_next;
-      fill_started <= fill_started_next;
-      fill_done <= fill_done_next;
-      ready_state <= fill_active_next | ~fill_started_next[next_fill_slot_next];
-    end
-  end
-
-  always_ff @(posedge clk_datapath) begin
-    if (!rst_n) begin
-      fill_word <= '0;
-    end else if (read_start) begin
-      fill_word <= '0;
-    end else if (fill_begin | fill_restart) begin
-      fill_word <= 11'd1;
-    end else if (fill_continue) begin
-      fill_word <= fill_word + 11'd1;
+      slot_state <= slot_next;
+      fill_word <= fill_word_next;
+      fill_last <= fill_last_next;
+      fill_before_last <= (fill_word_next == FILL_LAST - 11'd1);
     end
   end
 
@@ -206,9 +249,48 @@ module rdc_history (
     end else if (sector_begin) begin
       sector_slot <= ~sector_slot;
       serve_slot <= sector_slot;
-      serve_history <= fill_done[sector_slot];
+      serve_history <= slot_state.fill_done[sector_slot];
     end
   end
+
+  // ---------------------------------------------------------------------------
+  // Ready, one word ahead
+  // ---------------------------------------------------------------------------
+
+  // The state after the next edge is not known before the word of that edge
+  // is applied. Ready is therefore registered for the three cases of the
+  // word on the port, with the release the tag will bring, and the word
+  // register picks one after the edge. No port input reaches this logic.
+  assign serve_slot_next = sector_begin ? sector_slot : serve_slot;
+
+  assign ready_idle  = ready_for(slot_step(slot_next, 1'b0, 1'b0, 1'b0, pair_tag[17], serve_slot_next));
+  assign ready_first = ready_for(slot_step(slot_next, 1'b1, 1'b1, 1'b0, pair_tag[17], serve_slot_next));
+  assign ready_other = ready_for(slot_step(slot_next, 1'b1, 1'b0, fill_last_next, pair_tag[17], serve_slot_next));
+
+  always_ff @(posedge clk_datapath) begin
+    if (!rst_n) begin
+      ready_after_idle <= 1'b0;
+      ready_after_first <= 1'b0;
+      ready_after_other <= 1'b0;
+    end else if (read_start) begin
+      ready_after_idle <= 1'b1;
+      ready_after_first <= 1'b1;
+      ready_after_other <= 1'b1;
+    end else begin
+      ready_after_idle <= ready_idle;
+      ready_after_first <= ready_first;
+      ready_after_other <= ready_other;
+    end
+  end
+
+  assign ready_state = took_first ? ready_after_first : (took_other ? ready_after_other : ready_after_idle);
+
+  // The candidates are left from the previous read while the datapath clock
+  // is off, so the port is masked in the read_start cycle until they are set
+  // again. The synchronized reset asserts at once, so rst_n also masks the
+  // port and no word is taken on the edge that enters reset.
+  assign hist_ready        = ready_state & read_active & ~read_start & rst_n;
+  assign hist_clock_enable = hist_ready | word_valid | write_request;
 
   // ---------------------------------------------------------------------------
   // Status
@@ -222,10 +304,10 @@ module rdc_history (
       status_hist_late <= 1'b0;
       status_hist_error <= 1'b0;
     end else begin
-      if (sector_begin & ~fill_done[sector_slot]) begin
+      if (sector_begin & ~slot_state.fill_done[sector_slot]) begin
         status_hist_late <= 1'b1;
       end
-      if (fill_restart | word_dropped) begin
+      if (word_valid & (word_first == slot_state.fill_active)) begin
         status_hist_error <= 1'b1;
       end
     end
@@ -235,11 +317,16 @@ module rdc_history (
   // Fill write register
   // ---------------------------------------------------------------------------
 
+  // The address and data load on every fill clock without an enable, which
+  // keeps word_valid lightly loaded. They are used only with write_request.
+
+  assign write_word = word_first ? '0 : fill_word;
+
   always_ff @(posedge clk_hist) begin
     if (!rst_n) begin
       write_request <= 1'b0;
     end else begin
-      write_request <= fill_begin | fill_restart | fill_continue;
+      write_request <= word_valid & (word_first | slot_state.fill_active);
     end
   end
 
@@ -249,19 +336,19 @@ module rdc_history (
       write_macro <= '0;
       write_row <= '0;
       write_data <= '0;
-    end else if (accept) begin
-      write_slot <= accept_slot;
-      write_macro <= accept_word[10:8];
-      write_row <= accept_word[7:0];
-      write_data <= hist_data;
+    end else begin
+      write_slot <= slot_state.fill_active ? slot_state.fill_slot : slot_state.next_fill_slot;
+      write_macro <= write_word[10:8];
+      write_row <= write_word[7:0];
+      write_data <= word_data;
     end
   end
 
   // ---------------------------------------------------------------------------
-  // Read pipeline, stage 1 (E1)
+  // Read pipeline, stage 1 (E2)
   // ---------------------------------------------------------------------------
 
-  assign emit_next = pair_tag[15] & (sector_begin ? fill_done[sector_slot] : serve_history);
+  assign emit_next = event_tag[15] & (sector_begin ? slot_state.fill_done[sector_slot] : serve_history);
 
   always_ff @(posedge clk_datapath) begin
     if (!rst_n) begin
@@ -271,14 +358,14 @@ module rdc_history (
       stage_slot <= 1'b0;
     end else begin
       stage_emit[1] <= emit_next;
-      stage_bit[1] <= pair_tag[4:0];
-      stage_word <= pair_tag[14:5];
+      stage_bit[1] <= event_tag[4:0];
+      stage_word <= event_tag[14:5];
       stage_slot <= sector_begin ? sector_slot : serve_slot;
     end
   end
 
   // ---------------------------------------------------------------------------
-  // Macro read request (E2)
+  // Macro read request (E3)
   // ---------------------------------------------------------------------------
 
   // Upper track word w is slot word w and lower track word w is slot word
@@ -430,7 +517,7 @@ module rdc_history (
   );
 
   // ---------------------------------------------------------------------------
-  // Bit select pipeline (E2 to E8)
+  // Bit select pipeline (E3 to E8)
   // ---------------------------------------------------------------------------
 
   always_ff @(posedge clk_datapath) begin
@@ -451,7 +538,7 @@ module rdc_history (
   // Current words (E8)
   // ---------------------------------------------------------------------------
 
-  // The read of a word lands in the wrapper at E4 and stays there until the
+  // The read of a word lands in the wrapper at E5 and stays there until the
   // same macro is read again, at least 32 cycles later, so the load at E8
   // takes it straight from the wrapper.
   always_comb begin
