@@ -69,7 +69,9 @@
       "+test=reg_reset",
       "+test=both_resets +verilator+rand+reset+2",
       "+test=handshake",
-      "+test=protocol"
+      "+test=protocol",
+      "+test=gain_adapt",
+      "+test=test_mode"
     ]
   },
   "spec": "doc/specification.rst",

@@ -102,10 +102,17 @@ The slave handles one access at a time. A write needs both the address and the
 data; ``awready`` and ``wready`` rise together in the cycle after both
 ``awvalid`` and ``wvalid`` are high. ``arready`` rises in the cycle after
 ``arvalid``. When a write and a read arrive in the same cycle, the write is
-served first. ``awprot`` and ``arprot`` are ignored. A write with ``wstrb``
-other than ``4'hF``, an unmapped address and any access refused below complete
-with SLVERR (``2'b10``) and change nothing. A read with SLVERR returns 0.
-While ``reg_rst_n`` is asserted no ready is raised.
+served first. A new access can be taken on the edge that completes the
+previous response. ``awprot`` and ``arprot`` are ignored. A write with
+``wstrb`` other than ``4'hF``, a write to a read-only register, an address
+that is not a multiple of 4 or is unmapped, and any access refused below
+complete with SLVERR (``2'b10``) and change nothing. A read with SLVERR returns
+0. While ``reg_rst_n`` is asserted no ready is raised.
+
+A coefficient access is a request to the core, made by a write of
+COEF_WDATA_HI or a read of COEF_RDATA_LO. The request is a toggle that the core
+answers with an acknowledge toggle, read data and an error flag. The response
+is given once the acknowledge arrives, a few core cycles later.
 
 4. Registers
 ============
@@ -161,11 +168,13 @@ Case                                      Outcome
 ========================================  ====================================
 coefficient write or read while the       SLVERR, nothing changes, the read
 channel runs (ENABLE or READ_ACTIVE)      returns 0
-coefficient access while the core is      SLVERR
-in reset, or pending when it is reset
+coefficient access while the core is      SLVERR; a write that was pending
+in reset, or pending when it is reset     when the core reset arrived may
+                                          have been stored
 COEF_ADDR reader field 3                  the write of COEF_WDATA_HI or read
                                           of COEF_RDATA_LO ends with SLVERR
-reader delay above 1,200                  SLVERR, the register keeps its value
+reader delay above 1,200                  SLVERR, the register keeps its value;
+                                          bits above [10:0] are ignored
 idle register written during a read       SLVERR, the register keeps its value
 CTRL.ENABLE cleared during a sector       the sector is completed, then the
                                           read ends
@@ -179,7 +188,14 @@ history word without ``hist_first``       accepted and dropped, HIST_ERROR
 between fills
 fill not complete at its ``smp_sos``      the sector uses neighbor bits 0,
                                           HIST_LATE, the next sector uses its
-                                          own fill
+                                          own fill; a last word transferred on
+                                          the edge that captures ``smp_sos``
+                                          completes the fill in time
+fill still running when its late          the fill is ended and its remaining
+sector ends                               words are dropped, HIST_ERROR
+fill not started by the end of its        the fill is skipped; the next word
+sector                                    with ``hist_first`` starts the next
+                                          sector's fill
 ``smp_sos`` fewer than 602 pairs into     ignored, SOS_ERROR
 a read, or inside a sector
 simultaneous AXI write and read           write first, then read

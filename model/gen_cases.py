@@ -17,6 +17,7 @@ from pathlib import Path
 import numpy as np
 
 from channel import OWN, ChannelParameters, fill_words, make_layout, make_read
+from frontend import align, apply_gain, unpack_samples
 from rdc import OFFSET_LOOP_DELAY, SECTOR_PAIRS, Settings, run_read
 from tables import design_coefficients, fit_mean, fit_pred
 
@@ -36,6 +37,8 @@ PRED_LIMIT = 15
 PROFILE = (0, 1, 2, 4, 6, 8, 10, 12, 14, 15, 13, 11, 9, 7, 5, 3)
 DESIGN_SEED = 1000
 JUNK_PAIRS = 64
+SATURATED_GAINS = (0xFF, 0x90, 0xC0)
+MIN_SATURATED = 500
 
 # ----------------------------------------------------------------------------
 # Register map
@@ -69,6 +72,8 @@ class Case:
     late_fill: int = None
     junk: int = 0
     loop_variants: bool = False
+    gains: tuple = GAINS
+    adapt_sectors: tuple = None
 
 
 CASES = [
@@ -77,16 +82,20 @@ CASES = [
     Case('delays_b', 1, 3,  1, (1, 1199),    3, 0, seed=22),
     Case('delays_c', 1, 12, 1, (31, 32),     0, 3, seed=23),
     Case('delays_d', 1, 0,  1, (33, 600),    1, 1, seed=24),
+    Case('delays_e', 1, 7,  1, (64, 31),     2, 1, seed=25),
+    Case('delays_f', 1, 13, 1, (1199, 1),    0, 2, seed=26),
     Case('limits',   1, 15, 1, (1200, 1199), 2, 2, seed=31, lead_in=602, trailing=2, junk=JUNK_PAIRS),
     Case('histlate', 2, 6,  1, (400, 800),   1, 1, seed=41, gap=64, late_fill=1),
     Case('frozen',   2, 9,  1, (500, 900),   0, 2, seed=51, gap=37),
+    Case('gainsat',  1, 11, 1, (250, 17),    1, 3, seed=61, gains=SATURATED_GAINS),
+    Case('adaptmix', 3, 4,  3, (300, 900),   3, 1, seed=71, gap=21, adapt_sectors=(1, 0, 1)),
 ]
 
 
-def design_tables():
-    base = design_coefficients(CHANNEL, TAPS, GAINS, TARGET, seed=DESIGN_SEED)
-    mean = fit_mean(CHANNEL, TAPS, GAINS, base, seed=DESIGN_SEED + 1)
-    pred = fit_pred(CHANNEL, TAPS, GAINS, base, mean, seed=DESIGN_SEED + 2, limit=PRED_LIMIT)
+def design_tables(gains=GAINS):
+    base = design_coefficients(CHANNEL, TAPS, gains, TARGET, seed=DESIGN_SEED)
+    mean = fit_mean(CHANNEL, TAPS, gains, base, seed=DESIGN_SEED + 1)
+    pred = fit_pred(CHANNEL, TAPS, gains, base, mean, seed=DESIGN_SEED + 2, limit=PRED_LIMIT)
     return base, [int(v) for v in mean], [int(v) for v in pred]
 
 
@@ -104,7 +113,7 @@ def case_settings(case, base, mean, pred):
     for zone in zones[1:]:
         coefficients[zone] = rng.integers(-128, 128, size=(16, 2, 3, TAPS))
 
-    settings = Settings(TAPS, case.zone, case.adapt_step, case.jitter_shift, case.delays, GAINS,
+    settings = Settings(TAPS, case.zone, case.adapt_step, case.jitter_shift, case.delays, case.gains,
                         mean, pred, profiles, coefficients)
     return settings, zones
 
@@ -177,10 +186,19 @@ def with_junk(case, cycles, seed):
     return junk_cycles(case.junk, seed) + cycles + junk_cycles(case.junk, seed + 1)
 
 
-def detect(case, settings, cycles, history, offset_delay=OFFSET_LOOP_DELAY):
-    adapt = [bool(case.ctrl & 2)] * case.sectors
+def adapt_flags(case):
+    if case.adapt_sectors is None:
+        return [bool(case.ctrl & 2)] * case.sectors
+    return [bool(flag) for flag in case.adapt_sectors]
+
+
+def detect(case, settings, cycles, history, offset_delay=OFFSET_LOOP_DELAY, adapt=None, trace=False,
+           gain_functions=None):
+    if adapt is None:
+        adapt = adapt_flags(case)
     late = () if case.late_fill is None else (case.late_fill,)
-    return run_read(settings, cycles, history, adapt, late, offset_delay=offset_delay)
+    return run_read(settings, cycles, history, adapt, late, offset_delay=offset_delay, trace=trace,
+                    gain_functions=gain_functions)
 
 
 def bit_errors(result, bits):
@@ -229,12 +247,75 @@ def write_case(case, settings, zones, cycles, history, result):
         meta.append(('late_fill', case.late_fill))
     if case.loop_variants:
         meta.append(('la_candidates', '12 13 14'))
+    if case.adapt_sectors is not None:
+        meta.append(('adapt_sectors', ' '.join(str(flag) for flag in case.adapt_sectors)))
 
     write_lines(directory / 'meta.txt', ['%s %s' % item for item in meta])
     write_lines(directory / 'config.txt', ['%04x %08x' % write for write in config_writes(settings, zones)])
     write_lines(directory / 'samples.txt', ['%d %d %09x' % cycle for cycle in cycles])
     write_lines(directory / 'history.txt', ['%d %016x' % word for word in history])
     write_lines(directory / 'decisions.txt', decision_lines(result))
+
+
+# ----------------------------------------------------------------------------
+# Checks of the stronger cases
+# ----------------------------------------------------------------------------
+
+def wrapping_gain(samples, gain):
+    product = (np.asarray(samples, dtype=np.int64) * gain) >> 4
+    return ((product + 128) & 255) - 128
+
+
+def check_saturation(case, settings, cycles, history, result):
+    """Both limits of sat_8 act on every reader and reach the decisions."""
+    failures = []
+    valid = [cycle for cycle in cycles if cycle[0]]
+    raw = unpack_samples([word for _, _, word in valid])
+    delays = tuple(settings.delays) + (0,)
+    first = 2 * result.sector_starts[0] - (TAPS - 4)
+    last = 2 * (result.sector_starts[-1] + SECTOR_PAIRS) + 3
+    for reader in range(3):
+        aligned = align(raw[reader], delays[reader])[first:last + 1]
+        product = (aligned * settings.gains[reader]) >> 4
+        high = int(np.count_nonzero(product > 127))
+        low = int(np.count_nonzero(product < -128))
+        print('%-9s reader %d gain %3d saturates %5d times at +127 and %5d at -128'
+              % ('', reader, settings.gains[reader], high, low))
+        if min(high, low) < MIN_SATURATED:
+            failures.append('%s: reader %d saturates %d and %d times, fewer than %d'
+                            % (case.name, reader, high, low, MIN_SATURATED))
+
+        functions = [apply_gain] * 3
+        functions[reader] = wrapping_gain
+        wrapped = detect(case, settings, cycles, history, gain_functions=functions)
+        changed = sum(a != b for a, b in zip(wrapped.decisions, result.decisions))
+        print('%-9s reader %d without saturation changes %d decision lines' % ('', reader, changed))
+        if changed == 0:
+            failures.append('%s: reader %d gives the same decisions without saturation' % (case.name, reader))
+    return failures
+
+
+def check_adapt_sectors(case, settings, cycles, history, result):
+    """Offsets reach a limit, and the flag of every sector matters."""
+    failures = []
+    traced = detect(case, settings, cycles, history, trace=True)
+    trace = np.array(traced.offset_trace)
+    high = int(np.count_nonzero(trace == 511))
+    low = int(np.count_nonzero(trace == -512))
+    print('%-9s offsets held at +511 %d times and at -512 %d times' % ('', high, low))
+    if high + low == 0:
+        failures.append('%s: no offset reaches +511 or -512' % case.name)
+
+    flags = adapt_flags(case)
+    for sector in range(1, case.sectors):
+        other = flags[:]
+        other[sector] = not other[sector]
+        variant = detect(case, settings, cycles, history, adapt=other)
+        changed = sum(a != b for a, b in zip(variant.decisions, result.decisions))
+        print('%-9s adaptation flag of sector %d inverted changes %d decision lines' % ('', sector, changed))
+        if changed == 0:
+            failures.append('%s: the adaptation flag of sector %d changes no decision' % (case.name, sector))
+    return failures
 
 
 # ----------------------------------------------------------------------------
@@ -264,6 +345,12 @@ def generate(case, base, mean, pred):
                 failures.append('%s: L_A %d gives the same decisions as L_A 13' % (case.name, delay))
             write_lines(CASE_DIR / case.name / ('decisions_la%d.txt' % delay), decision_lines(variant))
 
+    if case.gains != GAINS:
+        failures += check_saturation(case, settings, cycles, history, result)
+
+    if case.adapt_sectors is not None:
+        failures += check_adapt_sectors(case, settings, cycles, history, result)
+
     if case.junk:
         other = with_junk(case, cycles[case.junk:len(cycles) - case.junk], case.seed + 950)
         if other[:case.junk] == cycles[:case.junk] or other[-case.junk:] == cycles[-case.junk:]:
@@ -282,11 +369,15 @@ def main(names):
     if unknown:
         sys.exit('unknown case: %s' % ' '.join(unknown))
 
-    base, mean, pred = design_tables()
+    tables = {}
     failures = []
     for case in CASES:
         if not names or case.name in names:
-            failures += generate(case, base, mean, pred)
+            # Tables are fitted to the case's gains, so that the saturated
+            # samples of gainsat still give equalizer outputs inside sat_8.
+            if case.gains not in tables:
+                tables[case.gains] = design_tables(case.gains)
+            failures += generate(case, *tables[case.gains])
     for failure in failures:
         print('FAIL ' + failure)
     return 1 if failures else 0

@@ -98,11 +98,12 @@ def neighbor_codes(fill):
 
 def run_read(settings, cycles, history_words, adapt_by_sector, late_fills=(),
              offset_delay=OFFSET_LOOP_DELAY, phase_delay=PHASE_LOOP_DELAY, offsets=None,
-             sector_pairs=SECTOR_PAIRS, trace=False):
+             sector_pairs=SECTOR_PAIRS, trace=False, gain_functions=None):
     """cycles: (valid, sos, data) per cycle of the sample port from the start of the read.
 
-    sector_pairs other than 18,432 and the loop delays other than 13 and 16
-    exist for the self-checks and the loop-delay vectors only.
+    sector_pairs other than 18,432, the loop delays other than 13 and 16 and
+    gain functions other than apply_gain exist for the self-checks and the
+    checks of the vectors only.
     """
     taps = settings.taps
 
@@ -122,7 +123,9 @@ def run_read(settings, cycles, history_words, adapt_by_sector, late_fills=(),
     # alignment and gain
     raw = unpack_samples(words)
     delays = tuple(settings.delays) + (0,)
-    x = np.stack([apply_gain(align(raw[r], delays[r]), settings.gains[r]) for r in range(3)])
+    if gain_functions is None:
+        gain_functions = [apply_gain] * 3
+    x = np.stack([gain_functions[r](align(raw[r], delays[r]), settings.gains[r]) for r in range(3)])
 
     # equalizer sums for every phase
     window = windows(x, taps)

@@ -521,20 +521,51 @@ def decode_config(meta, writes):
                     (registers[0x0010], registers[0x0014]), gains, mean, pred, profiles, coefficients)
 
 
-def test_committed_vectors_decode_to_their_decisions():
-    case = 'delays_b'
+def committed_case(case):
     meta = {record[0]: ' '.join(record[1:]) for record in read_records(case, 'meta.txt')}
     writes = [(int(a, 16), int(d, 16)) for a, d in read_records(case, 'config.txt')]
     cycles = [(int(v), int(s), int(d, 16)) for v, s, d in read_records(case, 'samples.txt')]
     history = [(int(f), int(d, 16)) for f, d in read_records(case, 'history.txt')]
     decisions = [(int(s), int(b, 16), int(r, 16)) for s, b, r in read_records(case, 'decisions.txt')]
     assert len(cycles) == int(meta['pairs']) and len(decisions) == int(meta['decisions'])
+    return meta, decode_config(meta, writes), cycles, history, decisions
 
-    settings = decode_config(meta, writes)
+
+def committed_adapt_flags(meta):
     sectors = int(meta['sectors'])
-    adapt = [bool(int(meta['ctrl']) & 2)] * sectors
+    if 'adapt_sectors' in meta:
+        flags = [bool(int(flag)) for flag in meta['adapt_sectors'].split()]
+        assert len(flags) == sectors and flags[0] == bool(int(meta['ctrl']) & 2)
+        return flags
+    return [bool(int(meta['ctrl']) & 2)] * sectors
+
+
+def decode_and_run(case):
+    meta, settings, cycles, history, decisions = committed_case(case)
     late = (int(meta['late_fill']),) if 'late_fill' in meta else ()
-    assert run_read(settings, cycles, history, adapt, late).decisions == decisions
+    result = run_read(settings, cycles, history, committed_adapt_flags(meta), late)
+    return meta, settings, cycles, history, decisions, result
+
+
+def test_committed_vectors_decode_to_their_decisions():
+    _, _, _, _, decisions, result = decode_and_run('delays_b')
+    assert result.decisions == decisions
+
+
+def test_committed_saturated_gains_decode_to_their_decisions():
+    _, settings, _, _, decisions, result = decode_and_run('gainsat')
+    assert min(settings.gains) > 16
+    assert result.decisions == decisions
+
+
+def test_committed_adaptation_flags_decode_to_their_decisions():
+    meta, settings, cycles, history, decisions, result = decode_and_run('adaptmix')
+    assert result.decisions == decisions
+
+    # The same read with the flag of the first sector kept throughout
+    # must not match, or the per-sector flags would go unchecked.
+    uniform = [bool(int(meta['ctrl']) & 2)] * int(meta['sectors'])
+    assert run_read(settings, cycles, history, uniform).decisions != decisions
 
 
 # ----------------------------------------------------------------------------

@@ -611,7 +611,7 @@ module allerion_rdc_tb;
   // ==========================================================================
 
   task automatic test_delays();
-    string   names [4] = '{"delays_a", "delays_b", "delays_c", "delays_d"};
+    string   names [6] = '{"delays_a", "delays_b", "delays_c", "delays_d", "delays_e", "delays_f"};
     rdc_case c;
     int      latency_max;
 
@@ -1330,6 +1330,174 @@ module allerion_rdc_tb;
   endtask
 
   // ==========================================================================
+  // Test: gain saturation and adaptation switched between sectors
+  // ==========================================================================
+
+  task automatic test_gain_adapt();
+    rdc_case     c;
+    int          flags [$];
+    logic [31:0] ctrl;
+
+    power_up();
+
+    // Large gains drive sat_8 of the gain stage on every reader
+    c = load_case("gainsat", 0);
+    if (c == null) return;
+    if (c.meta_int("ctrl", 0) != 1) fail("gain_adapt: gainsat must run with adaptation off");
+    run_case(c, 0, 0);
+    print_latency_figure();
+
+    // The offsets must start from 0 again
+    core_reset_pulse(CORE_RESET_CYCLES);
+    hist_idle_check = 1;
+
+    // ADAPT_EN written in the middle of the sector before each change
+    c = load_case("adaptmix", 0);
+    if (c == null) return;
+    c.meta_list("adapt_sectors", flags);
+    ctrl = case_ctrl(c);
+    if (flags.size() != c.sos_line.size() || flags.size() < 2 || ctrl[1] !== flags[0][0]) begin
+      fail($sformatf("gain_adapt: adapt_sectors has %0d flags for %0d sectors, CTRL %h", flags.size(),
+                     c.sos_line.size(), ctrl));
+      return;
+    end
+    axi.configure(c);
+    start_read(ctrl, "adaptmix start");
+    axi.check_flags(0, 0, 0, "adaptmix flags at the start of the read");
+    stream_case(c, c.words, FILL_WORDS);
+    for (int sector = 1; sector < flags.size(); sector++) begin
+      wait_line(c.sos_line[sector - 1] + SECTOR_PAIRS / 2);
+      ctrl[1] = flags[sector][0];
+      axi.write_ok(CTRL, ctrl, $sformatf("adaptmix ADAPT_EN %0d for sector %0d", flags[sector], sector));
+      axi.read_expect(CTRL, ctrl, "adaptmix CTRL");
+      if (smp_index >= c.sos_line[sector])
+        fail($sformatf("adaptmix: ADAPT_EN for sector %0d written after its smp_sos", sector));
+    end
+    finish_stream(c);
+    axi.check_flags(0, c.sos_error, 0, "adaptmix flags at the end of the read");
+    end_read("adaptmix end");
+    print_latency_figure();
+  endtask
+
+  // ==========================================================================
+  // Test: reset synchronizer bypass
+  // ==========================================================================
+
+  // Register reset released with a read of ID waiting on the port. Returns
+  // the reg_clk cycle after the release in which arready is seen.
+  task automatic reg_reset_release(output int ready_at);
+    bit responded;
+    int waited;
+
+    axi.reg_tick();
+    assert_reg_reset();
+    reg_bus.arvalid = 1'b1;
+    reg_bus.araddr  = ID;
+    reg_bus.rready  = 1'b1;
+    repeat (REG_RESET_CYCLES / 2) begin
+      axi.reg_tick();
+      if (reg_bus.arready !== 1'b0 || reg_bus.rvalid !== 1'b0)
+        fail($sformatf("test_mode %0d: AXI ready or response while reg_rst_n is low", test_mode));
+    end
+    reg_rst_n = 1'b1;
+
+    ready_at  = -1;
+    responded = 0;
+    waited    = 0;
+    while (!responded && waited < 16) begin
+      axi.reg_tick();
+      waited++;
+      if (ready_at < 0 && reg_bus.arready === 1'b1) begin
+        ready_at        = waited;
+        reg_bus.arvalid = 1'b0;
+      end
+      if (reg_bus.rvalid === 1'b1) begin
+        responded = 1;
+        if (reg_bus.rresp !== 2'b00 || reg_bus.rdata !== ID_VALUE)
+          fail($sformatf("test_mode %0d: ID read after the register reset gave %0d %h", test_mode, reg_bus.rresp,
+                         reg_bus.rdata));
+      end
+    end
+
+    // rready stays high through the edge that completes the response
+    axi.reg_tick();
+    axi.idle();
+    if (!responded) fail($sformatf("test_mode %0d: no response to the read after the register reset", test_mode));
+    $display("NOTE test_mode %0d: arready %0d reg_clk cycles after reg_rst_n rose", test_mode, ready_at);
+  endtask
+
+  // Core reset of minimum length, then one STATUS read presented a given
+  // number of reg_clk cycles after the release
+  task automatic core_ready_after(input int delay, output bit ready);
+    logic [31:0] data;
+
+    axi.reg_tick();
+    assert_core_reset();
+    repeat (CORE_RESET_CYCLES / 2) axi.reg_tick();
+    rst_n = 1'b1;
+    repeat (delay) axi.reg_tick();
+    axi.read_ok(STATUS, data, "STATUS after the core reset");
+    ready = data[CORE_READY];
+  endtask
+
+  task automatic test_test_mode();
+    int          reg_ready [2];
+    int          core_ready [2];
+    bit          ready;
+    logic [31:0] data;
+
+    power_up();
+
+    // Register reset release in both modes
+    for (int mode = 0; mode < 2; mode++) begin
+      test_mode = mode[0];
+      reg_reset_release(reg_ready[mode]);
+    end
+
+    // With the synchronizer bypassed the port answers like any read: arready
+    // in the cycle after arvalid, which was presented with the release.
+    if (reg_ready[1] != 1)
+      fail($sformatf("test_mode 1: arready %0d reg_clk cycles after reg_rst_n rose, expected 1", reg_ready[1]));
+    if (reg_ready[0] <= reg_ready[1])
+      fail($sformatf("register reset release: arready at %0d with the synchronizer and %0d bypassed", reg_ready[0],
+                     reg_ready[1]));
+
+    // Core reset release seen as STATUS.CORE_READY, swept by reg_clk cycle
+    for (int mode = 0; mode < 2; mode++) begin
+      test_mode        = mode[0];
+      core_ready[mode] = -1;
+      for (int delay = 0; delay <= 6 && core_ready[mode] < 0; delay++) begin
+        core_ready_after(delay, ready);
+        if (ready) core_ready[mode] = delay;
+      end
+      $display("NOTE test_mode %0d: CORE_READY first read as 1 from a read presented %0d reg_clk cycles after rst_n rose",
+               mode, core_ready[mode]);
+      if (core_ready[mode] < 0) fail($sformatf("test_mode %0d: CORE_READY stayed 0 after the core reset", mode));
+    end
+
+    // The documents give no exact count here, so only the order is checked
+    if (core_ready[1] < 0 || core_ready[0] <= core_ready[1])
+      fail($sformatf("core reset release: CORE_READY from delay %0d with the synchronizer and %0d bypassed",
+                     core_ready[0], core_ready[1]));
+
+    // Core reset asserted during a read with the synchronizer bypassed
+    test_mode = 1'b1;
+    start_read(32'h1, "test_mode read");
+    if (hist_ready !== 1'b1) fail("test_mode 1: hist_ready low at the start of a read");
+    assert_core_reset();
+    tick();
+    if (hist_ready !== 1'b0) fail("test_mode 1: hist_ready high in the cycle after rst_n fell");
+    axi.read_ok(STATUS, data, "STATUS during the core reset");
+    if (data[CORE_READY] !== 1'b0 || data[READ_ACTIVE] !== 1'b0)
+      fail($sformatf("test_mode 1: STATUS %h during the core reset", data));
+    rst_n = 1'b1;
+    axi.write_ok(CTRL, 32'h0, "CTRL low after the core reset");
+    hist_idle_check = 1;
+    axi.read_expect(STATUS, 32'h1, "STATUS after the core reset in test_mode 1");
+    test_mode = 1'b0;
+  endtask
+
+  // ==========================================================================
   // Run selection
   // ==========================================================================
 
@@ -1338,7 +1506,7 @@ module allerion_rdc_tb;
     void'($value$plusargs("test=%s", test_name));
     case (test_name)
       "workload":    watchdog_cycles = 100000;
-      "delays":      watchdog_cycles = 160000;
+      "delays":      watchdog_cycles = 240000;
       "limits":      watchdog_cycles = 50000;
       "histlate":    watchdog_cycles = 80000;
       "regs":        watchdog_cycles = 20000;
@@ -1347,6 +1515,8 @@ module allerion_rdc_tb;
       "both_resets": watchdog_cycles = 90000;
       "handshake":   watchdog_cycles = 30000;
       "protocol":    watchdog_cycles = 80000;
+      "gain_adapt":  watchdog_cycles = 120000;
+      "test_mode":   watchdog_cycles = 5000;
       default:       watchdog_cycles = 1000;
     endcase
     $display("NOTE test %s, clk period %0.3f ns", test_name, period_ns);
@@ -1369,6 +1539,8 @@ module allerion_rdc_tb;
       "both_resets": test_both_resets();
       "handshake":   test_handshake();
       "protocol":    test_protocol();
+      "gain_adapt":  test_gain_adapt();
+      "test_mode":   test_test_mode();
       default:       fail($sformatf("unknown test '%s'", test_name));
     endcase
 

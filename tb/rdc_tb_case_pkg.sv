@@ -233,6 +233,26 @@ package rdc_tb_case_pkg;
       return value.atoi();
     endfunction
 
+    // Whole numbers of a key, separated by spaces
+    function automatic void meta_list(string key, ref int values [$]);
+      string value;
+      int    first;
+      int    last;
+
+      values.delete();
+      if (!meta.exists(key)) return;
+      value = meta[key];
+      first = 0;
+      while (first < value.len()) begin
+        while (first < value.len() && is_space(value[first])) first++;
+        if (first >= value.len()) break;
+        last = first;
+        while (last + 1 < value.len() && !is_space(value[last + 1])) last++;
+        values.push_back(value.substr(first, last).atoi());
+        first = last + 1;
+      end
+    endfunction
+
     // Sector framing of section 5.3 applied to the sample stream. A line
     // counts as detected when it is one of the 18,432 pairs that follow an
     // accepted smp_sos. No sector starts after max_sectors.

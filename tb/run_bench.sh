@@ -31,6 +31,8 @@ runs=(
   "+test=both_resets +verilator+rand+reset+2"
   "+test=handshake"
   "+test=protocol"
+  "+test=gain_adapt"
+  "+test=test_mode"
 )
 
 if [ $# -gt 0 ]; then
