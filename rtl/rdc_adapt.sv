@@ -20,14 +20,16 @@ module rdc_adapt #(
   output logic                 adapt_clock_enable
 );
 
-  localparam int SIGN_DELAY = 11;
+  localparam int SIGN_DELAY = 10;
 
   logic [1:0]         step;
+  logic [1:0]         step_next;
+  logic signed [4:0]  step_size;
+  logic signed [4:0]  step_active;
   logic [5:0]         sign_pair [SIGN_DELAY];
   logic               sign_line [3][TAPS];
   logic               update_due;
-  logic [1:0]         err_neg;
-  logic signed [10:0] step_size;
+  logic signed [4:0]  increment   [2][3][TAPS];
   logic signed [9:0]  offset      [2][3][TAPS];
   logic signed [9:0]  offset_next [2][3][TAPS];
 
@@ -35,22 +37,26 @@ module rdc_adapt #(
   // Configuration capture
   // ---------------------------------------------------------------------------
 
+  assign step_next = read_start ? cfg_adapt_step : step;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       step <= '0;
-    end else if (read_start) begin
-      step <= cfg_adapt_step;
+    end else begin
+      step <= step_next;
     end
   end
 
-  assign step_size = 11'sd1 <<< step;
+  // The increment is formed a cycle ahead of the update, so it takes the step
+  // that the update would see.
+  assign step_size = 5'sd1 <<< step_next;
 
   // ---------------------------------------------------------------------------
   // Sample signs
   // ---------------------------------------------------------------------------
 
   // The signs leave the FIR station at E3 and meet the error signs of their
-  // pair at E16. At that edge the last delay stage holds pair c + 2 and the
+  // pair at E15. At that edge the last delay stage holds pair c + 2 and the
   // line the positions before it, as the FIR window did at E5.
   always_ff @(posedge clk) begin
     sign_pair[0] <= sample_signs;
@@ -70,7 +76,7 @@ module rdc_adapt #(
   end
 
   // ---------------------------------------------------------------------------
-  // Feedback station
+  // Increment per tap
   // ---------------------------------------------------------------------------
 
   // The datapath clock stops only once the pipeline is empty, so update_due
@@ -83,21 +89,16 @@ module rdc_adapt #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    err_neg <= fb_err_neg;
-  end
-
   assign adapt_clock_enable = update_due;
 
-  // ---------------------------------------------------------------------------
-  // Offset update
-  // ---------------------------------------------------------------------------
+  // The increment is zero unless an update is due, so the offsets need no
+  // load enable and E17 holds only the saturating add.
+  assign step_active = (rst_n & fb_valid & fb_adapt) ? step_size : 5'sd0;
 
   for (genvar o = 0; o < 2; o++) begin : g_output
     for (genvar r = 0; r < 3; r++) begin : g_reader
       for (genvar j = 0; j < TAPS; j++) begin : g_tap
-        logic               sample_neg;
-        logic signed [10:0] sum;
+        logic sample_neg;
 
         if (j < o) begin : g_station
           assign sample_neg = sign_pair[SIGN_DELAY-1][2*r];
@@ -105,8 +106,27 @@ module rdc_adapt #(
           assign sample_neg = sign_line[r][j-o];
         end
 
-        assign sum = (sample_neg == err_neg[o]) ? 11'(offset[o][r][j]) - step_size :
-                                                  11'(offset[o][r][j]) + step_size;
+        always_ff @(posedge clk) begin
+          if (sample_neg == fb_err_neg[o]) begin
+            increment[o][r][j] <= -step_active;
+          end else begin
+            increment[o][r][j] <= step_active;
+          end
+        end
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Offset update
+  // ---------------------------------------------------------------------------
+
+  for (genvar o = 0; o < 2; o++) begin : g_update_output
+    for (genvar r = 0; r < 3; r++) begin : g_update_reader
+      for (genvar j = 0; j < TAPS; j++) begin : g_update_tap
+        logic signed [10:0] sum;
+
+        assign sum = 11'(offset[o][r][j]) + 11'(increment[o][r][j]);
 
         assign offset_next[o][r][j] = (sum > 11'sd511)  ? 10'sd511 :
                                       (sum < -11'sd512) ? -10'sd512 :
@@ -124,7 +144,7 @@ module rdc_adapt #(
           end
         end
       end
-    end else if (update_due) begin
+    end else begin
       for (int o = 0; o < 2; o++) begin
         for (int r = 0; r < 3; r++) begin
           for (int j = 0; j < TAPS; j++) begin
