@@ -8,7 +8,6 @@ cd "$(dirname "$0")/.."
 
 passed=0
 failed=0
-jobs="${NUM_CORES:-8}"
 
 step() {
     local name="$1"
@@ -24,17 +23,12 @@ step() {
     fi
 }
 
-# Verdict of a sign-off run
-# An open item on the pending list gives SIGNOFF OPEN, which exits 0; FAIL and
-# ERROR exit non-zero.
-signoff_step() {
-    signoff run signoff/allerion_rdc.toml -j "$jobs" "$@"
-}
-
-step model       python3 model/test_model.py
-step bench       signoff_step --only lock,design,bench --out build/signoff/ci-bench
-step place       make place NUM_CORES="$jobs"
-step early       signoff_step --early build/flow/results/asap7/allerion_rdc/base/3_place.odb --out build/signoff/ci-early
+# A sign-off run exits 0 on PASS, OPEN (every failure on the pending list) and
+# PARTIAL; FAIL and ERROR exit non-zero.
+step model       make model-check
+step bench       make signoff-bench
+step place       make place
+step early       make signoff-early
 step place-check make place-check
 
 echo "ci: $passed passed, $failed failed"

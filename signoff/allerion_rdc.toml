@@ -29,6 +29,23 @@ name = "shift"
 sdc  = ["constraints/allerion_rdc_shift.sdc"]
 
 # ----------------------------------------------------------------------------
+# Port budgets of the shift mode, drivers and loads
+# ----------------------------------------------------------------------------
+
+# Scan shift at 100 MHz: every port has 4 ns of the 10 ns period against its
+# clock (specification section 5.5, interface section 2).
+[[timing.port]]
+name      = ["*"]
+modes     = ["shift"]
+input_ns  = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name    = ["*"]
+driver  = "BUFx4_ASAP7_75t_L"
+load_ff = 5
+
+# ----------------------------------------------------------------------------
 # Macros
 # ----------------------------------------------------------------------------
 

@@ -1,0 +1,111 @@
+# ============================================================================
+# Makefile
+# Build and check targets for Allerion-RDC
+# ============================================================================
+
+FLOW_HOME ?= /opt/orfs/flow
+NUM_CORES ?= 8
+OPENROAD  ?= openroad
+
+FLOW_DIR     := $(CURDIR)/build/flow
+RESULTS      := $(FLOW_DIR)/results/asap7/allerion_rdc/base
+FLOORPLAN    := $(FLOW_DIR)/floorplan
+FLOW_CONFIG  := $(CURDIR)/flow/config.mk
+RTL_FILES    := $(wildcard rtl/*.sv)
+FUNC_SDC     := constraints/allerion_rdc_func.sdc
+
+# The platform overwrites DONT_USE_CELLS in its own config, so the list is
+# given on the command line. DFFHQx4 has no scan twin.
+DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+	DESIGN_CONFIG=$(FLOW_CONFIG) \
+	WORK_HOME=$(FLOW_DIR) \
+	NUM_CORES=$(NUM_CORES) \
+	DONT_USE_CELLS='$(DONT_USE_CELLS)'
+
+.PHONY: synth floorplan global-place place place-check place-check-selftest clean-flow
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+synth: $(RESULTS)/1_synth.odb
+
+$(RESULTS)/1_2_yosys.v: $(RTL_FILES) $(FLOW_CONFIG)
+	$(ORFS) do-yosys-canonicalize
+	$(ORFS) do-yosys
+
+# The netlist does not depend on the SDC, since the clock period for ABC is
+# set in config.mk, so a constraint change restarts here.
+$(RESULTS)/1_synth.odb: $(RESULTS)/1_2_yosys.v $(FUNC_SDC)
+	cp $(FUNC_SDC) $(RESULTS)/1_2_yosys.sdc
+	$(ORFS) do-1_synth
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+floorplan: $(RESULTS)/2_floorplan.odb
+
+$(FLOORPLAN)/floorplan.mk: $(RESULTS)/1_synth.odb flow/floorplan.py flow/pins.txt
+	mkdir -p $(FLOORPLAN)
+	$(OPENROAD) -python -exit flow/floorplan.py $(RESULTS)/1_synth.odb flow/pins.txt $(FLOORPLAN)
+
+$(RESULTS)/2_1_floorplan.odb: $(RESULTS)/1_synth.odb $(FLOORPLAN)/floorplan.mk \
+		flow/place_pins.tcl flow/pins.txt flow/scan_swap.tcl $(FLOW_CONFIG)
+	$(ORFS) SKIP_REPORT_METRICS=1 do-2_1_floorplan do-2_floorplan.sdc
+
+$(RESULTS)/2_2_floorplan_macro.odb: $(RESULTS)/2_1_floorplan.odb flow/place_macros.tcl
+	$(ORFS) SKIP_REPORT_METRICS=1 do-2_2_floorplan_macro
+
+$(RESULTS)/2_3_floorplan_tapcell.odb: $(RESULTS)/2_2_floorplan_macro.odb
+	$(ORFS) SKIP_REPORT_METRICS=1 do-2_3_floorplan_tapcell
+
+$(RESULTS)/2_floorplan.odb: $(RESULTS)/2_3_floorplan_tapcell.odb flow/pdn.tcl
+	$(ORFS) SKIP_REPORT_METRICS=1 do-2_4_floorplan_pdn do-2_floorplan
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+global-place: $(RESULTS)/3_3_place_gp.odb
+
+place: $(RESULTS)/3_place.odb
+
+# Metrics are reported once, after detailed placement, to save time in CI.
+$(RESULTS)/3_3_place_gp.odb: $(RESULTS)/2_floorplan.odb $(FLOW_CONFIG)
+	$(ORFS) SKIP_REPORT_METRICS=1 do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+
+$(RESULTS)/3_place.odb: $(RESULTS)/3_3_place_gp.odb flow/check_grid.tcl
+	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+
+# ----------------------------------------------------------------------------
+# Floorplan and scan check
+# ----------------------------------------------------------------------------
+
+CHECK_FLOORPLAN = $(OPENROAD) -python -exit scripts/check_floorplan.py
+
+place-check: $(RESULTS)/3_place.odb
+	$(CHECK_FLOORPLAN) $(RESULTS)/3_place.odb flow/pins.txt $(FLOW_CONFIG) $(FLOORPLAN)
+
+# Two neighbouring sample bits are swapped in a copy of the pin file. The
+# check must reject the placed design against that copy.
+place-check-selftest: $(RESULTS)/3_place.odb
+	mkdir -p $(FLOW_DIR)/selftest
+	sed -e 's/^\(south *M5 *samples *\)smp_data\[0\]$$/\1SWAP/' \
+	    -e 's/^\(south *M5 *samples *\)smp_data\[1\]$$/\1smp_data[0]/' \
+	    -e 's/^\(south *M5 *samples *\)SWAP$$/\1smp_data[1]/' \
+	    flow/pins.txt > $(FLOW_DIR)/selftest/pins_swapped.txt
+	! cmp -s flow/pins.txt $(FLOW_DIR)/selftest/pins_swapped.txt
+	if $(CHECK_FLOORPLAN) $(RESULTS)/3_place.odb $(FLOW_DIR)/selftest/pins_swapped.txt \
+	    $(FLOW_CONFIG) $(FLOORPLAN) > $(FLOW_DIR)/selftest/check.log 2>&1; then \
+	    echo "place-check-selftest: the check passed a pin file with two bits swapped"; exit 1; \
+	fi
+	grep -q 'FAIL.*smp_data\[0\]' $(FLOW_DIR)/selftest/check.log
+	@echo "place-check-selftest: the swapped pin file was rejected"
+
+clean-flow:
+	rm -rf $(FLOW_DIR)
+
+include mk/project.mk
