@@ -441,8 +441,14 @@ disabled.
 In mode ``func`` both clocks run at their functional periods. In mode
 ``shift`` both run at 10 ns, ``scan_en`` is high, and ``test_mode`` bypasses
 the reset synchronizers. Scan uses 16 chains, each inside one clock domain, on
-``scan_in[15:0]`` and ``scan_out[15:0]``. The scan ports are in the RTL from
-the start, with ``scan_out`` tied low until the flow stitches the chains.
+``scan_in[15:0]`` and ``scan_out[15:0]``. Chains 0 to 12 hold the flops of the
+``clk`` domain, including its gated branches, and chains 13 to 15 those of the
+``reg_clk`` domain, which holds about a sixth of the flops. The scan ports are
+in the RTL from the start, with ``scan_out`` tied low until the flow stitches
+the chains. In mode ``shift`` every port has a budget of 4 ns of the 10 ns
+period against its clock. In mode ``func`` ``test_mode`` is held low, and
+``scan_en`` is held low in sign-off but left free in the flow, so that the
+shift paths get hold repair.
 
 6. Sizing parameter
 ===================
@@ -450,8 +456,11 @@ the start, with ``scan_out`` tied low until the flow stitches the chains.
 ``TAPS`` is the number of taps per reader, from 6 to 8, with the main cursor at
 tap 3 at every value. One copy of the coefficients is ``3 * TAPS * 8`` bits,
 at most 192, so it fits three 64-bit words and the macro count stays at 18.
-``TAPS`` is set at the first synthesis to bring the cell count nearest to
-50,000 (section 8).
+``TAPS`` was set at the first synthesis to bring the cell count nearest to
+50,000. The first synthesis of the full RTL gave 98,241 cells at ``TAPS = 8``
+and 87,913 at ``TAPS = 6``, so ``TAPS`` is 6 and the planned size is corrected
+to about 88,000 cells at synthesis (run record *first synthesis and TAPS*).
+The design was neither padded nor cut to reach a count.
 
 7. Floorplan and clocking
 =========================
@@ -468,7 +477,18 @@ adaptation and phase model spread under both FIRs towards the decision pins.
 The south edge holds, from west to east, the sample, history and decision pins
 on M5, in the order of the committed pin file. The west edge holds the register
 port, clocks, resets and scan on M4. Signals use M1 to M7. M8 and M9 carry
-power.
+power. The grid has M1 and M2 rails, M5 and M6 straps, M5 straps over the
+macros, sparse M7 straps (0.544 um every 21.6 um, about 5% of the M7 tracks)
+and M8 and M9 straps. The M7 straps are needed because M6 and M8 both run
+horizontally and cannot be joined by vias directly.
+
+The core is 264.8 x 165.8 um (die 267.0 x 167.9 um), from 10,269 um2 of standard
+cells at synthesis, 487 um2 of hold buffers at the 1,336 macro inputs and
+11,798 um2 of macros. The north row of four history macros of each
+slot and the tops of both coefficient columns needs 224.7 um of that width,
+including the pin and hold-buffer channels that the floorplan script derives
+from each macro edge's pin count. The outline is provisional until the RTL is
+frozen.
 
 8. Derived sizes
 ================
