@@ -75,7 +75,7 @@ No.  Failing case                                Severity  Fix                  
                                                            gives that sector neighbor bits 0 and
                                                            HIST_LATE, and the next sector still uses
                                                            its own fill.
-10   Synchronous resets never reach flops        high      Every functional clock gate is held open    ``both_resets``: from a
+10   Synchronous resets never reach flops        high      Every functional clock gate is held open    ``both_resets``, ``gain_adapt``:
      behind a closed clock gate, so the                    while its domain's synchronized reset is    random start with adaptation
      offsets keep random values after                      asserted, and the minimum reset length      frozen, a read bit-exact
      power-up with adaptation frozen.                      covers the gate opening and a clock edge.   with offsets 0

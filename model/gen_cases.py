@@ -18,7 +18,7 @@ import numpy as np
 
 from channel import OWN, ChannelParameters, fill_words, make_layout, make_read
 from frontend import align, apply_gain, unpack_samples
-from rdc import OFFSET_LOOP_DELAY, SECTOR_PAIRS, Settings, run_read
+from rdc import FILL_WORDS, OFFSET_LOOP_DELAY, SECTOR_PAIRS, Settings, run_read
 from tables import design_coefficients, fit_mean, fit_pred
 
 ROOT = Path(__file__).resolve().parent.parent
@@ -37,8 +37,11 @@ PRED_LIMIT = 15
 PROFILE = (0, 1, 2, 4, 6, 8, 10, 12, 14, 15, 13, 11, 9, 7, 5, 3)
 DESIGN_SEED = 1000
 JUNK_PAIRS = 64
-SATURATED_GAINS = (0xFF, 0x90, 0xC0)
+SATURATED_GAINS = (0xFE, 0xFE, 0xFE)
 MIN_SATURATED = 500
+MIN_BOUNDARY = 100
+HELD_SOURCE = 'adaptmix'
+HELD_CASE = 'frozen'
 
 # ----------------------------------------------------------------------------
 # Register map
@@ -70,6 +73,7 @@ class Case:
     gap: int = 0
     trailing: int = 4
     late_fill: int = None
+    skip_fill: int = None
     junk: int = 0
     loop_variants: bool = False
     gains: tuple = GAINS
@@ -86,6 +90,7 @@ CASES = [
     Case('delays_f', 1, 13, 1, (1199, 1),    0, 2, seed=26),
     Case('limits',   1, 15, 1, (1200, 1199), 2, 2, seed=31, lead_in=602, trailing=2, junk=JUNK_PAIRS),
     Case('histlate', 2, 6,  1, (400, 800),   1, 1, seed=41, gap=64, late_fill=1),
+    Case('histskip', 3, 2,  1, (150, 1000),  1, 1, seed=42, gap=1400, skip_fill=1),
     Case('frozen',   2, 9,  1, (500, 900),   0, 2, seed=51, gap=37),
     Case('gainsat',  1, 11, 1, (250, 17),    1, 3, seed=61, gains=SATURATED_GAINS),
     Case('adaptmix', 3, 4,  3, (300, 900),   3, 1, seed=71, gap=21, adapt_sectors=(1, 0, 1)),
@@ -174,7 +179,9 @@ def stimulus(case, settings):
     cycles = [(1, 1 if pair in starts else 0, int(word)) for pair, word in enumerate(words)]
 
     history = []
-    for sector_bits in bits:
+    for sector, sector_bits in enumerate(bits):
+        if sector == case.skip_fill:
+            continue
         for index, word in enumerate(fill_words(sector_bits)):
             history.append((1 if index == 0 else 0, word))
     return cycles, history, bits
@@ -193,12 +200,14 @@ def adapt_flags(case):
 
 
 def detect(case, settings, cycles, history, offset_delay=OFFSET_LOOP_DELAY, adapt=None, trace=False,
-           gain_functions=None):
+           gain_functions=None, offsets=None, skipped=None):
     if adapt is None:
         adapt = adapt_flags(case)
     late = () if case.late_fill is None else (case.late_fill,)
-    return run_read(settings, cycles, history, adapt, late, offset_delay=offset_delay, trace=trace,
-                    gain_functions=gain_functions)
+    if skipped is None:
+        skipped = () if case.skip_fill is None else (case.skip_fill,)
+    return run_read(settings, cycles, history, adapt, late, skipped, offset_delay=offset_delay, trace=trace,
+                    gain_functions=gain_functions, offsets=offsets)
 
 
 def bit_errors(result, bits):
@@ -245,6 +254,8 @@ def write_case(case, settings, zones, cycles, history, result):
         meta.append(('junk_pairs', case.junk))
     if case.late_fill is not None:
         meta.append(('late_fill', case.late_fill))
+    if case.skip_fill is not None:
+        meta.append(('skip_fill', case.skip_fill))
     if case.loop_variants:
         meta.append(('la_candidates', '12 13 14'))
     if case.adapt_sectors is not None:
@@ -266,8 +277,25 @@ def wrapping_gain(samples, gain):
     return ((product + 128) & 255) - 128
 
 
+def moved_lower_clamp(threshold, clamp):
+    """Gain stage whose lower clamp acts below threshold and gives clamp."""
+    def gain_function(samples, gain):
+        product = (np.asarray(samples, dtype=np.int64) * gain) >> 4
+        product = np.where(product > 127, 127, product)
+        product = np.where(product < threshold, clamp, product)
+        return ((product + 128) & 255) - 128
+    return gain_function
+
+
+# Lower clamp moved towards zero, with the clamp value kept at -128 or moved
+# with it. Clamping below -127 instead of -128 is left out because it maps
+# -128 to itself. A move away from zero changes no gained value at gains
+# 127 and 254, because no product then falls on -129 or -130.
+MOVED_CLAMPS = ((-126, -128), (-127, -127), (-126, -126))
+
+
 def check_saturation(case, settings, cycles, history, result):
-    """Both limits of sat_8 act on every reader and reach the decisions."""
+    """Both limits of sat_8 and their edges act on every reader and reach the decisions."""
     failures = []
     valid = [cycle for cycle in cycles if cycle[0]]
     raw = unpack_samples([word for _, _, word in valid])
@@ -285,6 +313,16 @@ def check_saturation(case, settings, cycles, history, result):
             failures.append('%s: reader %d saturates %d and %d times, fewer than %d'
                             % (case.name, reader, high, low, MIN_SATURATED))
 
+        edges = {'-127 exact': int(np.count_nonzero(product == -127)),
+                 '-128 clamped': low,
+                 '+127 exact': int(np.count_nonzero(product == 127)),
+                 '+127 clamped': high}
+        print('%-9s reader %d edges %s' % ('', reader, '  '.join('%s %d' % item for item in edges.items())))
+        for name, count in edges.items():
+            if count < MIN_BOUNDARY:
+                failures.append('%s: reader %d gives %s %d times, fewer than %d'
+                                % (case.name, reader, name, count, MIN_BOUNDARY))
+
         functions = [apply_gain] * 3
         functions[reader] = wrapping_gain
         wrapped = detect(case, settings, cycles, history, gain_functions=functions)
@@ -292,6 +330,17 @@ def check_saturation(case, settings, cycles, history, result):
         print('%-9s reader %d without saturation changes %d decision lines' % ('', reader, changed))
         if changed == 0:
             failures.append('%s: reader %d gives the same decisions without saturation' % (case.name, reader))
+
+        for threshold, clamp in MOVED_CLAMPS:
+            functions = [apply_gain] * 3
+            functions[reader] = moved_lower_clamp(threshold, clamp)
+            moved = detect(case, settings, cycles, history, gain_functions=functions)
+            changed = sum(a != b for a, b in zip(moved.decisions, result.decisions))
+            print('%-9s reader %d clamp below %d to %d changes %d decision lines'
+                  % ('', reader, threshold, clamp, changed))
+            if changed == 0:
+                failures.append('%s: reader %d gives the same decisions with the clamp below %d to %d'
+                                % (case.name, reader, threshold, clamp))
     return failures
 
 
@@ -318,15 +367,65 @@ def check_adapt_sectors(case, settings, cycles, history, result):
     return failures
 
 
+def check_skipped_fill(case, settings, cycles, history, result):
+    """The sector after a skipped fill uses the next fill in the stream."""
+    failures = []
+    following = case.skip_fill + 1
+    zero = detect(case, settings, cycles, history, skipped=(case.skip_fill, following))
+    changed = sum(a != b for a, b in zip(zero.decisions, result.decisions))
+    print('%-9s sector %d with neighbor bits 0 changes %d decision lines' % ('', following, changed))
+    if changed == 0:
+        failures.append('%s: sector %d gives the same decisions without its fill' % (case.name, following))
+
+    # A design that files the next fill under the skipped one reads the
+    # older fill of the same slot for that sector.
+    if following != case.sectors - 1:
+        failures.append('%s: the skipped fill must be the one before the last sector' % case.name)
+        return failures
+    stale = history[:-FILL_WORDS] + history[:FILL_WORDS]
+    misfiled = detect(case, settings, cycles, stale)
+    changed = sum(a != b for a, b in zip(misfiled.decisions, result.decisions))
+    print('%-9s sector %d with the fill of sector %d changes %d decision lines'
+          % ('', following, following - 2, changed))
+    if changed == 0:
+        failures.append('%s: sector %d gives the same decisions with an older fill' % (case.name, following))
+    return failures
+
+
+def held_offsets(source, target):
+    """The target read after the source read, with the offsets it leaves."""
+    failures = []
+    source_case, _, _, _, _, source_result, _ = source
+    case, settings, _, cycles, history, result, _ = target
+    offsets = source_result.final_offsets
+    print('%-9s after %s: %d of %d offsets nonzero, |F| max %d'
+          % (case.name, source_case.name, int(np.count_nonzero(offsets)), offsets.size,
+             int(np.abs(offsets).max())))
+    held = detect(case, settings, cycles, history, offsets=offsets)
+    changed = sum(a != b for a, b in zip(held.decisions, result.decisions))
+    print('%-9s held offsets change %d of %d decision lines' % ('', changed, len(result.decisions)))
+    if case.ctrl & 2:
+        failures.append('%s: the read after %s must run with adaptation off' % (case.name, source_case.name))
+    if changed == 0:
+        failures.append('%s: the offsets left by %s change no decision' % (case.name, source_case.name))
+    write_lines(CASE_DIR / case.name / 'decisions_held.txt', decision_lines(held))
+    return failures
+
+
 # ----------------------------------------------------------------------------
 # Main
 # ----------------------------------------------------------------------------
 
-def generate(case, base, mean, pred):
+def prepare(case, base, mean, pred):
     settings, zones = case_settings(case, base, mean, pred)
     cycles, history, bits = stimulus(case, settings)
     cycles = with_junk(case, cycles, case.seed + 900)
     result = detect(case, settings, cycles, history)
+    return case, settings, zones, cycles, history, result, bits
+
+
+def generate(prepared):
+    case, settings, zones, cycles, history, result, bits = prepared
     errors, total = bit_errors(result, bits)
     low_reliability = sum((rel & 15) < 15 for _, _, rel in result.decisions)
     low_reliability += sum((rel >> 4) < 15 for _, _, rel in result.decisions)
@@ -351,6 +450,9 @@ def generate(case, base, mean, pred):
     if case.adapt_sectors is not None:
         failures += check_adapt_sectors(case, settings, cycles, history, result)
 
+    if case.skip_fill is not None:
+        failures += check_skipped_fill(case, settings, cycles, history, result)
+
     if case.junk:
         other = with_junk(case, cycles[case.junk:len(cycles) - case.junk], case.seed + 950)
         if other[:case.junk] == cycles[:case.junk] or other[-case.junk:] == cycles[-case.junk:]:
@@ -370,6 +472,7 @@ def main(names):
         sys.exit('unknown case: %s' % ' '.join(unknown))
 
     tables = {}
+    prepared = {}
     failures = []
     for case in CASES:
         if not names or case.name in names:
@@ -377,7 +480,18 @@ def main(names):
             # samples of gainsat still give equalizer outputs inside sat_8.
             if case.gains not in tables:
                 tables[case.gains] = design_tables(case.gains)
-            failures += generate(case, *tables[case.gains])
+            prepared[case.name] = prepare(case, *tables[case.gains])
+            failures += generate(prepared[case.name])
+
+    # The held decisions need both reads, so a missing one is run again.
+    if not names or HELD_SOURCE in names or HELD_CASE in names:
+        for name in (HELD_SOURCE, HELD_CASE):
+            if name not in prepared:
+                case = next(case for case in CASES if case.name == name)
+                if case.gains not in tables:
+                    tables[case.gains] = design_tables(case.gains)
+                prepared[name] = prepare(case, *tables[case.gains])
+        failures += held_offsets(prepared[HELD_SOURCE], prepared[HELD_CASE])
     for failure in failures:
         print('FAIL ' + failure)
     return 1 if failures else 0

@@ -41,6 +41,7 @@ class ReadResult:
     decisions: list = field(default_factory=list)
     sector_starts: list = field(default_factory=list)
     offsets: np.ndarray = None
+    final_offsets: np.ndarray = None
 
     # per detected pair
     pairs: list = field(default_factory=list)
@@ -96,10 +97,13 @@ def neighbor_codes(fill):
 # Read
 # ----------------------------------------------------------------------------
 
-def run_read(settings, cycles, history_words, adapt_by_sector, late_fills=(),
+def run_read(settings, cycles, history_words, adapt_by_sector, late_fills=(), skipped_fills=(),
              offset_delay=OFFSET_LOOP_DELAY, phase_delay=PHASE_LOOP_DELAY, offsets=None,
              sector_pairs=SECTOR_PAIRS, trace=False, gain_functions=None):
     """cycles: (valid, sos, data) per cycle of the sample port from the start of the read.
+
+    late_fills and skipped_fills name sectors detected with neighbor bits 0.
+    A late fill is still in the history stream, a skipped one is not.
 
     sector_pairs other than 18,432, the loop delays other than 13 and 16 and
     gain functions other than apply_gain exist for the self-checks and the
@@ -136,8 +140,12 @@ def run_read(settings, cycles, history_words, adapt_by_sector, late_fills=(),
 
     # history
     fills = collect_fills(history_words)
-    if len(fills) < len(starts):
-        raise ValueError('%d fills for %d sectors' % (len(fills), len(starts)))
+    fill_of_sector = {}
+    for sector in range(len(starts)):
+        if sector not in skipped_fills:
+            fill_of_sector[sector] = len(fill_of_sector)
+    if len(fills) < len(fill_of_sector):
+        raise ValueError('%d fills for %d sectors' % (len(fills), len(fill_of_sector)))
 
     result = ReadResult(sector_starts=starts)
     detector = Detector(settings.mean, settings.pred)
@@ -154,10 +162,10 @@ def run_read(settings, cycles, history_words, adapt_by_sector, late_fills=(),
     jitter_updates = deque()
 
     for sector, start in enumerate(starts):
-        if sector in late_fills:
+        if sector in late_fills or sector in skipped_fills:
             codes = [0] * (2 * sector_pairs)
         else:
-            codes = [int(v) for v in neighbor_codes(fills[sector])]
+            codes = [int(v) for v in neighbor_codes(fills[fill_of_sector[sector]])]
         adapt = adapt_by_sector[sector]
         detector.start_sector()
         z_before = 0
@@ -226,4 +234,12 @@ def run_read(settings, cycles, history_words, adapt_by_sector, late_fills=(),
             result.decisions.append((0, bits, rel))
 
     result.offsets = offsets
+
+    # Updates still in the loop are applied after the last pair, so they
+    # belong to the offsets that the next read starts from.
+    final = offsets.copy()
+    for _, signs in offset_updates:
+        for output in range(2):
+            final[output] = np.clip(final[output] - step_size * signs[output], -512, 511)
+    result.final_offsets = final
     return result

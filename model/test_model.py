@@ -467,6 +467,30 @@ def test_loop_delays():
     assert loop_mismatches(settings, cycles, result, 13, 17) != []
 
 
+def test_final_offsets_include_the_updates_still_in_the_loop():
+    rng = np.random.default_rng(43)
+    settings, cycles, history = short_read(rng)
+    result = run_read(settings, cycles, history, [True, True], sector_pairs=SHORT_SECTOR, trace=True)
+    x = gained_samples(settings, cycles)
+    window_signs = np.where(windows(x, settings.taps) >= 0, 1, -1)
+    every_update = replay_offsets(settings, result, 0, window_signs)[-1]
+    assert np.array_equal(result.final_offsets, every_update)
+    assert not np.array_equal(result.offsets, every_update)
+
+
+def test_skipped_fill_leaves_the_next_fill_to_the_next_sector():
+    rng = np.random.default_rng(44)
+    settings, cycles, history = short_read(rng)
+    flags = [False, False]
+    late = run_read(settings, cycles, history, flags, late_fills=(0,), sector_pairs=SHORT_SECTOR)
+    skipped = run_read(settings, cycles, history[1152:], flags, skipped_fills=(0,), sector_pairs=SHORT_SECTOR)
+    assert skipped.decisions == late.decisions
+
+    # Fill 0 taken for sector 1 instead must differ
+    misfiled = run_read(settings, cycles, history, flags, skipped_fills=(0,), sector_pairs=SHORT_SECTOR)
+    assert misfiled.decisions != late.decisions
+
+
 # ----------------------------------------------------------------------------
 # Committed vectors
 # ----------------------------------------------------------------------------
@@ -540,10 +564,11 @@ def committed_adapt_flags(meta):
     return [bool(int(meta['ctrl']) & 2)] * sectors
 
 
-def decode_and_run(case):
+def decode_and_run(case, offsets=None):
     meta, settings, cycles, history, decisions = committed_case(case)
     late = (int(meta['late_fill']),) if 'late_fill' in meta else ()
-    result = run_read(settings, cycles, history, committed_adapt_flags(meta), late)
+    skipped = (int(meta['skip_fill']),) if 'skip_fill' in meta else ()
+    result = run_read(settings, cycles, history, committed_adapt_flags(meta), late, skipped, offsets=offsets)
     return meta, settings, cycles, history, decisions, result
 
 
@@ -566,6 +591,26 @@ def test_committed_adaptation_flags_decode_to_their_decisions():
     # must not match, or the per-sector flags would go unchecked.
     uniform = [bool(int(meta['ctrl']) & 2)] * int(meta['sectors'])
     assert run_read(settings, cycles, history, uniform).decisions != decisions
+
+
+def test_committed_skipped_fill_decodes_to_its_decisions():
+    meta, settings, cycles, history, decisions, result = decode_and_run('histskip')
+    assert int(meta['skip_fill']) == 1 and len(history) == 2 * 1152
+    assert result.decisions == decisions
+
+    # Sector 2 must use the fill sent after sector 1
+    flags = committed_adapt_flags(meta)
+    assert run_read(settings, cycles, history, flags, skipped_fills=(1, 2)).decisions != decisions
+
+
+def test_committed_held_offsets_decode_to_their_decisions():
+    source = decode_and_run('adaptmix')[5]
+    assert source.final_offsets.any()
+    meta, settings, cycles, history, decisions, held = decode_and_run('frozen', source.final_offsets)
+    assert int(meta['ctrl']) & 2 == 0
+    expected = [(int(s), int(b, 16), int(r, 16)) for s, b, r in read_records('frozen', 'decisions_held.txt')]
+    assert held.decisions == expected
+    assert decode_and_run('frozen')[5].decisions == decisions != expected
 
 
 # ----------------------------------------------------------------------------

@@ -686,6 +686,60 @@ module allerion_rdc_tb;
     axi.check_flags(1, c.sos_error, 0, "histlate flags at the end of the read");
     end_read("histlate end");
     print_latency_figure();
+
+    // Skipped fill: the next hist_first after the sector ends starts the
+    // next sector's fill.
+    c = load_case("histskip", 0);
+    if (c == null) return;
+    test_histskip(c);
+  endtask
+
+  // The fill of sector skip_fill never arrives. The next fill is held until
+  // SKIP_HOLD_PAIRS after the last pair of that sector, beyond the 32 cycles
+  // in which its slot is freed.
+  localparam int SKIP_HOLD_PAIRS = 64;
+
+  task automatic test_histskip(rdc_case c);
+    int starts [$];
+    int skip;
+    int last_line;
+
+    skip = c.meta_int("skip_fill", -1);
+    c.fill_starts(starts);
+    if (skip < 1 || c.sos_line.size() != skip + 2 || starts.size() != skip + 1) begin
+      fail($sformatf("histskip: skip_fill %0d with %0d sectors and %0d fills", skip, c.sos_line.size(),
+                     starts.size()));
+      return;
+    end
+    last_line = c.detected_line[(skip + 1) * SECTOR_PAIRS - 1];
+    axi.configure(c);
+    start_read(case_ctrl(c), "histskip start");
+    axi.check_flags(0, 0, 0, "histskip flags at the start of the read");
+    hist_hold_index = starts[skip];
+    hist_hold_line  = last_line + SKIP_HOLD_PAIRS;
+    stream_case(c, c.words, FILL_WORDS);
+    if (hist_prefix != 0) fail("histskip: a word of the previous read was still waiting");
+
+    wait_line(c.sos_line[skip - 1] + 1000);
+    axi.check_flags(0, 0, 0, "histskip flags before the sector without a fill");
+    wait_line(c.sos_line[skip] + 200);
+    axi.check_flags(1, 0, 0, "histskip flags in the sector without a fill");
+    wait_line(last_line + SKIP_HOLD_PAIRS / 2);
+    if (hist_index != starts[skip])
+      fail($sformatf("histskip: %0d words accepted before the end of sector %0d, expected %0d", hist_index, skip,
+                     starts[skip]));
+
+    // The next fill must be complete before its smp_sos
+    wait_history(starts[skip] + FILL_WORDS, 2 * FILL_WORDS, "histskip next fill");
+    if (smp_index > c.sos_line[skip + 1])
+      fail($sformatf("histskip: fill for sector %0d complete only after its smp_sos", skip + 1));
+    $display("NOTE histskip: fill for sector %0d accepted %0d pairs before its smp_sos", skip + 1,
+             c.sos_line[skip + 1] - smp_index);
+    finish_stream(c);
+    hist_hold_index = -1;
+    axi.check_flags(1, c.sos_error, 0, "histskip flags at the end of the read");
+    end_read("histskip end");
+    print_latency_figure();
   endtask
 
   // ==========================================================================
@@ -1335,6 +1389,7 @@ module allerion_rdc_tb;
 
   task automatic test_gain_adapt();
     rdc_case     c;
+    rdc_case     held;
     int          flags [$];
     logic [31:0] ctrl;
 
@@ -1376,6 +1431,33 @@ module allerion_rdc_tb;
     finish_stream(c);
     axi.check_flags(0, c.sos_error, 0, "adaptmix flags at the end of the read");
     end_read("adaptmix end");
+    print_latency_figure();
+
+    // The offsets left by adaptmix carry over into a read with adaptation
+    // off in every sector, so their clock gate is closed when the core
+    // reset arrives.
+    c = load_case("frozen", 0);
+    if (c == null) return;
+    held = load_case("frozen", 0);
+    if (held == null) return;
+    held.decisions.delete();
+    if (!held.load_decisions("decisions_held.txt", held.decisions) || held.decisions.size() != c.decisions.size()) begin
+      fail($sformatf("gain_adapt: frozen decisions_held.txt unusable: %s", held.problem));
+      return;
+    end
+    if (case_ctrl(c) !== 32'h1) fail("gain_adapt: frozen must run with adaptation off");
+    held.name = "frozen after adaptmix";
+    run_case(held, 0, 0);
+
+    // Minimum core reset alone, then the same read with offsets 0
+    core_reset_pulse(CORE_RESET_CYCLES);
+    hist_idle_check = 1;
+    start_read(case_ctrl(c), "frozen after the core reset");
+    axi.check_flags(0, 0, 0, "frozen flags at the start of the read");
+    stream_case(c, c.words, FILL_WORDS);
+    finish_stream(c);
+    axi.check_flags(0, c.sos_error, 0, "frozen flags at the end of the read");
+    end_read("frozen end");
     print_latency_figure();
   endtask
 
@@ -1508,14 +1590,14 @@ module allerion_rdc_tb;
       "workload":    watchdog_cycles = 100000;
       "delays":      watchdog_cycles = 240000;
       "limits":      watchdog_cycles = 50000;
-      "histlate":    watchdog_cycles = 80000;
+      "histlate":    watchdog_cycles = 180000;
       "regs":        watchdog_cycles = 20000;
       "core_reset":  watchdog_cycles = 110000;
       "reg_reset":   watchdog_cycles = 60000;
       "both_resets": watchdog_cycles = 90000;
       "handshake":   watchdog_cycles = 30000;
       "protocol":    watchdog_cycles = 80000;
-      "gain_adapt":  watchdog_cycles = 120000;
+      "gain_adapt":  watchdog_cycles = 240000;
       "test_mode":   watchdog_cycles = 5000;
       default:       watchdog_cycles = 1000;
     endcase
