@@ -41,3 +41,47 @@ signoff-early: $(RESULTS)/3_place.odb
 
 ci:
 	scripts/ci.sh
+
+# ----------------------------------------------------------------------------
+# Scan shift and four-state reset checks
+# ----------------------------------------------------------------------------
+
+SCAN_DIR := $(CURDIR)/build/scan
+
+.PHONY: scan-shift scan-shift-selftest four-state four-state-netlist four-state-selftest
+
+scan-shift: $(RESULTS)/3_place.odb
+	python3 scripts/scan_shift.py $(RESULTS)/3_place.odb $(RESULTS)/scan_chains.txt \
+	    --build $(SCAN_DIR)/shift
+
+# The SI pins of flops 3 and 7 of chain 0 are swapped in a copy, which cuts
+# four flops out of the chain. The simulation must reject that copy.
+scan-shift-selftest: $(RESULTS)/3_place.odb
+	mkdir -p $(SCAN_DIR)
+	if python3 scripts/scan_shift.py $(RESULTS)/3_place.odb $(RESULTS)/scan_chains.txt \
+	    --swap-links 0:3:7 --build $(SCAN_DIR)/swapped > $(SCAN_DIR)/swapped.log 2>&1; then \
+	    echo "scan-shift-selftest: the simulation passed two swapped links"; exit 1; \
+	fi
+	grep -q 'chain  0 .*FAIL' $(SCAN_DIR)/swapped.log
+	@echo "scan-shift-selftest: the swapped links were rejected"
+
+four-state:
+	scripts/four_state.sh --build $(SCAN_DIR)/four_state
+
+four-state-netlist: $(RESULTS)/3_place.odb
+	scripts/four_state.sh --netlist $(RESULTS)/3_place.odb --build $(SCAN_DIR)/four_state_netlist
+
+# The reset of dec_valid is removed in a copy of the RTL, so the check must
+# report dec_valid unknown.
+four-state-selftest:
+	rm -rf $(SCAN_DIR)/no_reset
+	mkdir -p $(SCAN_DIR)/no_reset/rtl
+	cp rtl/*.sv $(SCAN_DIR)/no_reset/rtl/
+	sed -i "/^      dec_valid <= 1'b0;$$/d" $(SCAN_DIR)/no_reset/rtl/rdc_detector_reliability.sv
+	! cmp -s rtl/rdc_detector_reliability.sv $(SCAN_DIR)/no_reset/rtl/rdc_detector_reliability.sv
+	if scripts/four_state.sh --rtl $(SCAN_DIR)/no_reset/rtl --build $(SCAN_DIR)/no_reset \
+	    > $(SCAN_DIR)/no_reset.log 2>&1; then \
+	    echo "four-state-selftest: the check passed dec_valid without reset"; exit 1; \
+	fi
+	grep -q 'ERROR.*dec_valid is unknown' $(SCAN_DIR)/no_reset.log
+	@echo "four-state-selftest: dec_valid without reset was rejected"
