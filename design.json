@@ -84,8 +84,7 @@
   "flow": {
     "config": "flow/config.mk",
     "sdc": [
-      "constraints/allerion_rdc_func.sdc",
-      "constraints/allerion_rdc_shift.sdc"
+      "constraints/allerion_rdc_func.sdc"
     ]
   },
   "goal": {

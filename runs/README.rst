@@ -1,0 +1,24 @@
+=====================
+Allerion-RDC Runs
+=====================
+
+1. Table of runs
+================
+
+Every run that decided something is listed below, failed ones too. Timing is
+func setup at the SS corner and hold at the FF corner, from the flow's own
+reports after the stage named. Placement figures use estimated wires and ideal
+clocks, before any timing repair.
+
+===  ==============  ========  ===========  ==========  =========  ==========  ========  ======  ==========================
+Run  Stage reached   TAPS      Setup WNS    Setup TNS   Hold WNS   Overflow    DRC       Util.   Record
+===  ==============  ========  ===========  ==========  =========  ==========  ========  ======  ==========================
+R1   synthesis       8         not timed    not timed   not timed  n/a         n/a       n/a     ``synth-taps.rst``
+R2   synthesis       6         not timed    not timed   not timed  n/a         n/a       n/a     ``synth-taps.rst``
+R3   detailed place  8         -484.6 ps    -763.0 ns   not read   not read    n/a       n/a     ``place.rst``
+R4   detailed place  6         -103.4 ps    -10.7 ns    not read   not read    n/a       n/a     ``place.rst``
+R5   detailed place  6         +13.4 ps     0           -23.5 ps   not read    n/a       51.6%   ``place.rst``
+===  ==============  ========  ===========  ==========  =========  ==========  ========  ======  ==========================
+
+Cell areas are given in the records. R5 is the placement of the RTL at commit
+37e4a25 and later (no RTL change since), built by ``make place``.
