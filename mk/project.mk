@@ -26,7 +26,7 @@ bench:
 	JOBS=$(NUM_CORES) BUILD=build/bench tb/run_bench.sh
 
 signoff-bench:
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants --out build/signoff/bench
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out build/signoff/bench
 
 # ----------------------------------------------------------------------------
 # Early sign-off on the placed database
