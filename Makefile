@@ -24,7 +24,8 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	NUM_CORES=$(NUM_CORES) \
 	DONT_USE_CELLS='$(DONT_USE_CELLS)'
 
-.PHONY: synth floorplan global-place place place-check place-check-selftest clean-flow
+.PHONY: synth floorplan global-place place place-check place-check-selftest clean-flow \
+	cts grt route final views clock-check clock-check-selftest
 
 # ----------------------------------------------------------------------------
 # Synthesis
@@ -79,6 +80,89 @@ $(RESULTS)/3_3_place_gp.odb: $(RESULTS)/2_floorplan.odb $(FLOW_CONFIG)
 
 $(RESULTS)/3_place.odb: $(RESULTS)/3_3_place_gp.odb flow/check_grid.tcl
 	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+cts: $(RESULTS)/4_cts.odb
+
+$(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb flow/cts.tcl flow/post_cts.tcl flow/stage_report.tcl $(FUNC_SDC)
+	$(ORFS) SKIP_REPORT_METRICS=1 do-4_1_cts do-4_cts
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+# Global routing stops on any overflow, so detailed routing starts only from
+# a clean global route.
+grt: $(RESULTS)/5_1_grt.odb
+
+route: $(RESULTS)/5_route.odb
+
+$(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb flow/global_route.tcl flow/post_global_route.tcl
+	$(ORFS) SKIP_REPORT_METRICS=1 do-5_1_grt
+
+$(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb
+	$(ORFS) SKIP_REPORT_METRICS=1 do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+# ----------------------------------------------------------------------------
+# Final database, GDS and hand-off views
+# ----------------------------------------------------------------------------
+
+final: $(RESULTS)/6_final.gds
+
+$(RESULTS)/6_final.odb: $(RESULTS)/5_route.odb flow/final.tcl flow/post_final.tcl
+	$(ORFS) SKIP_REPORT_METRICS=1 do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+
+$(RESULTS)/6_final.gds: $(RESULTS)/6_final.odb
+	$(ORFS) do-gds
+
+VIEWS        := $(FLOW_DIR)/views
+VIEW_CORNERS := slow fast typical
+
+# Each corner is written in a session of its own. With several corners
+# loaded, the fast view takes the slow corner's clock-to-output.
+views: $(RESULTS)/6_final.gds
+	mkdir -p $(VIEWS)
+	sed '/^set_driving_cell/d' $(FUNC_SDC) > $(VIEWS)/view_timing.sdc
+	for corner in $(VIEW_CORNERS); do \
+	    $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=views_$$corner \
+	        VIEW_CORNER=$$corner VIEWS_DIR=$(VIEWS) || exit 1; \
+	done
+	cp $(RESULTS)/6_final.gds $(VIEWS)/allerion_rdc.gds
+	cp $(RESULTS)/6_final.v $(VIEWS)/allerion_rdc.v
+	cp constraints/allerion_rdc_func.sdc constraints/allerion_rdc_shift.sdc $(VIEWS)/
+
+# ----------------------------------------------------------------------------
+# Clock tree check
+# ----------------------------------------------------------------------------
+
+CLOCK_MODES := func shift
+
+# One session per mode and corner, on the extracted final layout.
+clock-check: $(RESULTS)/6_final.odb
+	mkdir -p $(FLOW_DIR)/clock
+	status=0; \
+	for mode in $(CLOCK_MODES); do for corner in $(VIEW_CORNERS); do \
+	    $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/clock_report.tcl RUN_LOG_NAME_STEM=clock_$${mode}_$$corner \
+	        CLOCK_MODE=$$mode CLOCK_CORNER=$$corner CLOCK_SDC=$(CURDIR)/constraints/allerion_rdc_$$mode.sdc \
+	        CLOCK_REPORT=$(FLOW_DIR)/clock/$${mode}_$$corner.txt > /dev/null || status=1; \
+	    cat $(FLOW_DIR)/clock/$${mode}_$$corner.txt || status=1; \
+	done; done; \
+	exit $$status
+
+# The typical clock-pin slew limit is tightened to 5 ps, which the tree
+# cannot meet. The check must fail on it.
+clock-check-selftest: $(RESULTS)/6_final.odb
+	mkdir -p $(FLOW_DIR)/clock-selftest
+	if $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/clock_report.tcl RUN_LOG_NAME_STEM=clock_selftest \
+	    CLOCK_MODE=func CLOCK_CORNER=typical CLOCK_SDC=$(CURDIR)/$(FUNC_SDC) CLOCK_PIN_SLEW_LIMIT_PS=5 \
+	    CLOCK_REPORT=$(FLOW_DIR)/clock-selftest/func_typical.txt > /dev/null; then \
+	    echo "clock-check-selftest: a 5 ps clock-pin slew limit passed"; exit 1; \
+	fi
+	grep -q '^OVER' $(FLOW_DIR)/clock-selftest/func_typical.txt
+	@echo "clock-check-selftest: the 5 ps limit was rejected"
 
 # ----------------------------------------------------------------------------
 # Floorplan and scan check

@@ -73,3 +73,47 @@ export POST_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/check_grid.tcl
 export MIN_ROUTING_LAYER     = M2
 export MAX_ROUTING_LAYER     = M7
 export MIN_CLK_ROUTING_LAYER = M4
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+# The tree's own repair runs before the port budgets can count from the
+# built tree, so repair happens in post_cts.tcl after the SDC is read again.
+# SDC_FILE is no longer set by then, so the path goes under a name of its own.
+export PRE_CTS_TCL            = $(PROJECT_ROOT)/flow/cts.tcl
+export POST_CTS_TCL           = $(PROJECT_ROOT)/flow/post_cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export CLOCK_TREE_SDC_FILE    = $(PROJECT_ROOT)/constraints/allerion_rdc_func.sdc
+
+# Root nets keep the default rule, since a non-default rule on them can stop
+# the later timing repair (ODB-0445). Leaf clusters are kept smaller than
+# the builder's own choice (20 sinks, 50 um), with which register clock
+# pins reached 88 ps at the typical corner.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
+                  -buf_list BUFx12_ASAP7_75t_L -apply_ndr none \
+                  -sink_clustering_size 12 -sink_clustering_max_diameter 30
+
+# Margins in ps, at both corners
+export SETUP_SLACK_MARGIN = 0
+export HOLD_SLACK_MARGIN  = 15
+
+# ----------------------------------------------------------------------------
+# Global routing
+# ----------------------------------------------------------------------------
+
+export PRE_GLOBAL_ROUTE_TCL         = $(PROJECT_ROOT)/flow/global_route.tcl
+export POST_GLOBAL_ROUTE_TCL        = $(PROJECT_ROOT)/flow/post_global_route.tcl
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 3
+
+# ----------------------------------------------------------------------------
+# Detailed routing and finishing
+# ----------------------------------------------------------------------------
+
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
+
+export PRE_FINAL_REPORT_TCL  = $(PROJECT_ROOT)/flow/final.tcl
+export POST_FINAL_REPORT_TCL = $(PROJECT_ROOT)/flow/post_final.tcl
+
+# The register files have no layout in the kit.
+export GDS_ALLOW_EMPTY = fake.*

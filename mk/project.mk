@@ -85,3 +85,20 @@ four-state-selftest:
 	fi
 	grep -q 'ERROR.*dec_valid is unknown' $(SCAN_DIR)/no_reset.log
 	@echo "four-state-selftest: dec_valid without reset was rejected"
+
+# ----------------------------------------------------------------------------
+# Name repair on the routed database, then the whole sign-off
+# ----------------------------------------------------------------------------
+
+.PHONY: eco signoff
+
+# The stamp keeps the repair to one pass per routed database.
+eco: $(RESULTS)/6_final.eco
+$(RESULTS)/6_final.eco: $(RESULTS)/6_final.gds flow/eco_names.tcl
+	ECO_DATABASE=$(RESULTS)/6_final.odb $(OPENROAD) -exit -no_splash flow/eco_names.tcl > $(RESULTS)/6_final.eco
+
+signoff: eco
+	signoff run $(SIGNOFF_CONFIG) -D flow=$(FLOW_DIR:$(CURDIR)/%=%) -j $(SIGNOFF_JOBS) --out build/signoff/allerion_rdc
+	$(MAKE) clock-check
+	$(MAKE) place-check
+	$(MAKE) four-state

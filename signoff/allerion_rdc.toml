@@ -7,14 +7,18 @@ include = "signoff/allerion_rdc.limits.toml"
 design  = "design.json"
 patience = 4
 
+# The flow's work folder; a run of another folder is judged with -D flow=PATH
+[vars]
+flow = "build/flow"
+
 # ----------------------------------------------------------------------------
 # Built files
 # ----------------------------------------------------------------------------
 
 [files]
-synth = "build/flow/results/asap7/allerion_rdc/base/1_2_yosys.v"
-odb   = "build/flow/results/asap7/allerion_rdc/base/6_final.odb"
-gds   = "build/flow/results/asap7/allerion_rdc/base/6_final.gds"
+synth = "$flow/results/asap7/allerion_rdc/base/1_2_yosys.v"
+odb   = "$flow/results/asap7/allerion_rdc/base/6_final.odb"
+gds   = "$flow/results/asap7/allerion_rdc/base/6_final.gds"
 
 # ----------------------------------------------------------------------------
 # Modes

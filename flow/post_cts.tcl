@@ -1,0 +1,200 @@
+# ============================================================================
+# post_cts.tcl
+# SRAM clock hookup and timing repair after CTS
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# SRAM clock pins
+# ----------------------------------------------------------------------------
+
+# Leaf nets of the tree below a root net: nets that clock at least one flop.
+# Only buffers are followed, so an inverted branch is never offered.
+proc clock_leaf_nets {root} {
+  set leaves {}
+  set pending [list $root]
+  while {[llength $pending] > 0} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    set clocks_flop 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] ne "INPUT"} {
+        continue
+      }
+      set master [[$iterm getInst] getMaster]
+      if {[string match BUF* [$master getName]]} {
+        foreach output [[$iterm getInst] getITerms] {
+          if {[$output getIoType] eq "OUTPUT" && [$output getNet] ne "NULL"} {
+            lappend pending [$output getNet]
+          }
+        }
+      } elseif {[regexp {DFF|SDF} [$master getName]]} {
+        set clocks_flop 1
+      }
+    }
+    if {$clocks_flop} {
+      lappend leaves $net
+    }
+  }
+  return $leaves
+}
+
+# Each SRAM gets a buffer of its own beside its clock pins, fed from the
+# nearest register leaf. Wired straight to a leaf, their slew reached 230 ps
+# at the typical corner on the placed design.
+set block  [ord::get_db_block]
+set master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+
+set sram_pins {}
+foreach entry $::sram_clock_pins {
+  lassign $entry inst_name pin_name net_name
+  dict lappend sram_pins [list $inst_name $net_name] $pin_name
+}
+
+dict for {key pin_names} $sram_pins {
+  lassign $key inst_name net_name
+  set inst [$block findInst $inst_name]
+  lassign [[$inst findITerm [lindex $pin_names 0]] getAvgXY] found pin_x pin_y
+
+  set best_net "NULL"
+  set best_distance 0
+  foreach leaf [clock_leaf_nets [$block findNet $net_name]] {
+    set driver [$leaf getFirstOutput]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    lassign [[$driver getInst] getLocation] x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$best_net eq "NULL" || $distance < $best_distance} {
+      set best_net $leaf
+      set best_distance $distance
+    }
+  }
+  if {$best_net eq "NULL"} {
+    error "no register leaf below $net_name for $inst_name"
+  }
+
+  # A net named like an instance makes the SPEF reader take its nodes for
+  # that instance's pins, so the two names differ.
+  set name [string map {. _} $inst_name]_clock
+  set buffer [odb::dbInst_create $block $master ${name}_buffer]
+  $buffer setLocation $pin_x $pin_y
+  $buffer setPlacementStatus PLACED
+  set net [odb::dbNet_create $block $name]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $best_net
+  [$buffer findITerm Y] connect $net
+  foreach pin_name $pin_names {
+    [$inst findITerm $pin_name] connect $net
+  }
+  puts [format "SRAM clock %-36s from %-28s %6.1f um" \
+    $inst_name [$best_net getName] [expr {double($best_distance) / [$block getDbUnitsPerMicron]}]]
+}
+
+# The new buffers stand on the macro edge until they are legalized.
+detailed_placement
+
+# ----------------------------------------------------------------------------
+# Propagated constraints
+# ----------------------------------------------------------------------------
+
+# The port budgets count from the built tree, so the SDC is read again now.
+set ::clock_tree_built 1
+source $::env(CLOCK_TREE_SDC_FILE)
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Register clock against core clock
+# ----------------------------------------------------------------------------
+
+# The tree builder balances each clock alone, and delays the core clock's
+# root to meet its deep datapath branch. The register clock, whose edges
+# coincide with the core clock's, then arrives far earlier, and every
+# crossing needs hold buffers. Buffers are added at the register clock's
+# root until the mean register latencies of both clocks agree.
+proc mean_latency {clock} {
+  set sum 0.0
+  set count 0
+  foreach pin [all_registers -clock [get_clocks $clock] -clock_pins] {
+    set arrival [get_property $pin arrival_max_rise]
+    if {[string is double -strict $arrival] && abs($arrival) < 1e6} {
+      set sum [expr {$sum + $arrival}]
+      incr count
+    }
+  }
+  return [expr {$count > 0 ? $sum / $count : 0.0}]
+}
+
+proc delay_clock_root {port count first} {
+  set block  [ord::get_db_block]
+  set master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+  set root   [[$block findBTerm $port] getNet]
+
+  set loads {}
+  foreach iterm [$root getITerms] {
+    if {[$iterm getIoType] eq "INPUT"} {
+      lappend loads $iterm
+    }
+  }
+  lassign [[[lindex $loads 0] getInst] getLocation] x y
+
+  set previous $root
+  for {set index $first} {$index < $first + $count} {incr index} {
+    set buffer [odb::dbInst_create $block $master ${port}_balance_buffer_$index]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set net [odb::dbNet_create $block ${port}_balance_$index]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $previous
+    [$buffer findITerm Y] connect $net
+    set previous $net
+  }
+
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $previous
+  }
+}
+
+set stage_delay 25.0
+set added 0
+for {set round 0} {$round < 4} {incr round} {
+  set core     [mean_latency clk]
+  set register [mean_latency reg_clk]
+  set gap      [expr {$core - $register}]
+  puts [format "Mean register latency: clk %.1f ps, reg_clk %.1f ps, %d balance buffers" $core $register $added]
+
+  set count [expr {int(round($gap / $stage_delay))}]
+  if {$count <= 0} {
+    break
+  }
+  delay_clock_root reg_clk $count $added
+  incr added $count
+  estimate_parasitics -placement
+
+  set closed [expr {$gap - ([mean_latency clk] - [mean_latency reg_clk])}]
+  if {$closed > 0} {
+    set stage_delay [expr {$closed / $count}]
+  }
+}
+
+# The port budgets move with the latencies, so they are set again.
+source $::env(CLOCK_TREE_SDC_FILE)
+estimate_parasitics -placement
+
+source [file join [file dirname [info script]] stage_report.tcl]
+report_stage_timing "after the tree, before repair"
+
+# ----------------------------------------------------------------------------
+# Setup and hold repair
+# ----------------------------------------------------------------------------
+
+repair_timing_helper
+
+set result [catch { detailed_placement } message]
+if {$result != 0} {
+  error "detailed placement after timing repair failed: $message"
+}
+check_placement -verbose
+estimate_parasitics -placement
+
+report_stage_timing "after the tree and repair"
