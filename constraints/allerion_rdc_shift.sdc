@@ -48,6 +48,11 @@ set_timing_derate -late  -cell_delay 1.10 [get_lib_cells */fakeregfile_128x64]
 set_case_analysis 1 [get_ports scan_en]
 set_case_analysis 1 [get_ports test_mode]
 
+# With test_mode high the synchronizer outputs are not selected, so their
+# flops feed no register in this mode. Their removal checks against the raw
+# resets therefore time nothing that shift uses and are not applied.
+set_false_path -hold -to [get_pins {u_core_reset_sync.stage_*/RESETN u_reg_reset_sync.stage_*/RESETN}]
+
 # ----------------------------------------------------------------------------
 # Drivers and loads
 # ----------------------------------------------------------------------------

@@ -92,10 +92,22 @@ four-state-selftest:
 
 .PHONY: eco signoff
 
-# The stamp keeps the repair to one pass per routed database.
-eco: $(RESULTS)/6_final.eco
-$(RESULTS)/6_final.eco: $(RESULTS)/6_final.gds flow/eco_names.tcl
-	ECO_DATABASE=$(RESULTS)/6_final.odb $(OPENROAD) -exit -no_splash flow/eco_names.tcl > $(RESULTS)/6_final.eco
+# Names first, so that sign-off can read the netlist and extract it. The
+# threshold-voltage swaps then use sign-off's slow-corner parasitics of that
+# database, and the GDS is streamed again. The stamps keep each to one pass.
+eco: $(RESULTS)/6_final.eco_timing
+
+$(RESULTS)/6_final.eco_names: $(RESULTS)/6_final.gds flow/eco_names.tcl
+	ECO_DATABASE=$(RESULTS)/6_final.odb $(OPENROAD) -exit -no_splash flow/eco_names.tcl > $@
+
+$(RESULTS)/6_final.eco_timing: $(RESULTS)/6_final.eco_names flow/eco_timing.tcl
+	signoff run $(SIGNOFF_CONFIG) -D flow=$(FLOW_DIR:$(CURDIR)/%=%) -j $(SIGNOFF_JOBS) \
+	    --only parasitics --out build/signoff/eco-parasitics
+	ECO_DATABASE=$(RESULTS)/6_final.odb ECO_REPORT=$(RESULTS)/6_final.eco_slew \
+	    ECO_SPEF=build/signoff/eco-parasitics/parasitics/SS.spef \
+	    $(OPENROAD) -exit -no_splash -threads $(NUM_CORES) flow/eco_timing.tcl > $@.log
+	$(ORFS) do-gds
+	mv $@.log $@
 
 signoff: eco
 	signoff run $(SIGNOFF_CONFIG) -D flow=$(FLOW_DIR:$(CURDIR)/%=%) -j $(SIGNOFF_JOBS) --out build/signoff/allerion_rdc

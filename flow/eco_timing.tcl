@@ -1,0 +1,103 @@
+# ============================================================================
+# eco_timing.tcl
+# Threshold-voltage swaps for the last setup and slew misses
+# ============================================================================
+#
+# Cells on the failing paths are swapped for their SLVT twins. A twin has
+# the same footprint and pins, so the routed wiring stays as it is and only
+# the GDS is streamed again. The parasitics are sign-off's own slow-corner
+# extraction of the routed database, since the flow's extraction read 70 ps
+# more slack on the worst path.
+
+set database $::env(ECO_DATABASE)
+set margin   [expr {[info exists ::env(ECO_MARGIN_PS)] ? $::env(ECO_MARGIN_PS) : 5.0}]
+set library  /opt/orfs/flow/platforms/asap7/lib/NLDM
+
+# Slow corner
+foreach pattern {AO INVBUF OA SIMPLE} {
+  foreach vt {L R SL} {
+    read_liberty [glob $library/asap7sc7p5t_${pattern}_${vt}VT_SS_nldm_*.lib.gz]
+  }
+}
+foreach vt {L R SL} {
+  read_liberty [glob $library/asap7sc7p5t_SEQ_${vt}VT_SS_nldm_*.lib]
+}
+read_liberty $library/fakeram_256x64.lib
+read_liberty $library/fakeregfile_128x64.lib
+
+read_db $database
+set block [ord::get_db_block]
+set ::env(SIGNOFF_MODE) func
+set ::clock_tree_built 1
+read_sdc constraints/allerion_rdc_func.sdc
+
+# Parasitics as sign-off extracts them, from its last run on this database
+read_spef $::env(ECO_SPEF)
+
+proc slvt_twin {master_name} {
+  if {![regexp {^(.*)_ASAP7_75t_(L|R)$} $master_name -> base vt]} {
+    return ""
+  }
+  set twin ${base}_ASAP7_75t_SL
+  if {[llength [get_lib_cells -quiet */$twin]] == 0} {
+    return ""
+  }
+  return $twin
+}
+
+proc swap_to_slvt {inst_name} {
+  set cell [get_cells $inst_name]
+  set master [get_property [get_lib_cells -of_objects $cell] name]
+  set twin [slvt_twin $master]
+  if {$twin eq ""} {
+    return 0
+  }
+  replace_cell $cell [lindex [get_lib_cells */$twin] 0]
+  puts "swapped $inst_name $master -> $twin"
+  return 1
+}
+
+# Setup misses, worst path first
+set swapped 0
+for {set round 0} {$round < 20} {incr round} {
+  set worst [sta::worst_slack_cmd max]
+  puts [format "round %d: worst setup slack %.1f ps" $round [expr {$worst * 1e12}]]
+  if {$worst * 1e12 >= $margin} {
+    break
+  }
+  set path [lindex [find_timing_paths -path_delay max -sort_by_slack -group_path_count 1] 0]
+  set changed 0
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    if {[get_property $pin direction] ne "output"} {
+      continue
+    }
+    set inst [get_full_name [get_cells -of_objects $pin]]
+    incr changed [swap_to_slvt $inst]
+  }
+  if {$changed == 0} {
+    puts "ERROR: no cell left to swap on the worst path"
+    exit 1
+  }
+  incr swapped $changed
+}
+
+# Slew misses: swap the driving cell
+report_check_types -max_slew -violators > $::env(ECO_REPORT)
+set handle [open $::env(ECO_REPORT)]
+set text [read $handle]
+close $handle
+foreach line [split $text "\n"] {
+  if {![regexp {^(\S+)/(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+} $line -> inst pin_name]} {
+    continue
+  }
+  set net [get_nets -of_objects [get_pins $inst/$pin_name]]
+  foreach driver [get_pins -of_objects $net -filter "direction==output"] {
+    incr swapped [swap_to_slvt [get_full_name [get_cells -of_objects $driver]]]
+  }
+}
+
+report_check_types -max_slew -violators
+puts [format "final worst setup slack %.1f ps, %d cells swapped" [expr {[sta::worst_slack_cmd max] * 1e12}] $swapped]
+write_db $database
+write_def [file rootname $database].def
