@@ -267,6 +267,25 @@ report(len(synchronizers) <= 4 and all("reset" in name for name in synchronizers
        f"{len(synchronizers)} asynchronous flops, all in reset synchronizers: {synchronizers}")
 
 # ----------------------------------------------------------------------------
+# Threshold voltage share
+# ----------------------------------------------------------------------------
+
+# Taps, fill and macros are not logic cells, so they are not counted.
+SLVT_LIMIT = 0.28
+logic_cells = 0
+slvt_cells = 0
+for inst in block.getInsts():
+    master = inst.getMaster()
+    if master.isBlock() or master.getType() != "CORE":
+        continue
+    logic_cells += 1
+    if master.getName().endswith("_ASAP7_75t_SL"):
+        slvt_cells += 1
+share = slvt_cells / logic_cells if logic_cells else 1.0
+report(logic_cells > 0 and share <= SLVT_LIMIT, "SLVT share",
+       f"{slvt_cells} of {logic_cells} cells, {100 * share:.1f}% (at most {100 * SLVT_LIMIT:.0f}%)")
+
+# ----------------------------------------------------------------------------
 # Flow settings
 # ----------------------------------------------------------------------------
 
