@@ -25,7 +25,39 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	DONT_USE_CELLS='$(DONT_USE_CELLS)'
 
 .PHONY: synth floorplan global-place place place-check place-check-selftest clean-flow \
-	cts grt route final views clock-check clock-check-selftest
+	cts grt route final views clock-check clock-check-selftest FORCE
+
+# ----------------------------------------------------------------------------
+# Input sums
+# ----------------------------------------------------------------------------
+
+# A stage is redone when the content of its committed inputs changes, not
+# their dates. Each stage depends on a sum of its input files, which is
+# written again only when it differs; make then sees a new date only after
+# a change of content. Stage-to-stage results keep make's own dates.
+INPUTS := $(FLOW_DIR)/inputs
+
+# $(call input_sum,NAME,FILES): the rule for $(INPUTS)/NAME.md5
+define input_sum
+$(INPUTS)/$(1).md5: FORCE
+	@mkdir -p $(INPUTS)
+	@md5sum $(2) > $$@.new
+	@if cmp -s $$@.new $$@; then rm -f $$@.new; else mv -f $$@.new $$@; echo "inputs of $(1) changed"; fi
+endef
+
+FORCE:
+
+$(eval $(call input_sum,synth,$(RTL_FILES) $(FLOW_CONFIG)))
+$(eval $(call input_sum,synth_sdc,$(FUNC_SDC)))
+$(eval $(call input_sum,floorplan_plan,flow/floorplan.py flow/pins.txt))
+$(eval $(call input_sum,floorplan,flow/place_pins.tcl flow/pins.txt flow/scan_swap.tcl $(FLOW_CONFIG)))
+$(eval $(call input_sum,macros,flow/place_macros.tcl))
+$(eval $(call input_sum,pdn,flow/pdn.tcl))
+$(eval $(call input_sum,global_place,flow/scan_stitch.tcl $(FLOW_CONFIG)))
+$(eval $(call input_sum,place,flow/check_grid.tcl))
+$(eval $(call input_sum,cts,flow/cts.mk flow/cts.tcl flow/post_cts.tcl flow/stage_report.tcl $(FUNC_SDC)))
+$(eval $(call input_sum,grt,flow/global_route.tcl flow/post_global_route.tcl))
+$(eval $(call input_sum,final,flow/final.tcl flow/post_final.tcl))
 
 # ----------------------------------------------------------------------------
 # Synthesis
@@ -33,13 +65,13 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 
 synth: $(RESULTS)/1_synth.odb
 
-$(RESULTS)/1_2_yosys.v: $(RTL_FILES) $(FLOW_CONFIG)
+$(RESULTS)/1_2_yosys.v: $(INPUTS)/synth.md5
 	$(ORFS) do-yosys-canonicalize
 	$(ORFS) do-yosys
 
 # The netlist does not depend on the SDC, since the clock period for ABC is
 # set in config.mk, so a constraint change restarts here.
-$(RESULTS)/1_synth.odb: $(RESULTS)/1_2_yosys.v $(FUNC_SDC)
+$(RESULTS)/1_synth.odb: $(RESULTS)/1_2_yosys.v $(INPUTS)/synth_sdc.md5
 	cp $(FUNC_SDC) $(RESULTS)/1_2_yosys.sdc
 	$(ORFS) do-1_synth
 
@@ -49,21 +81,21 @@ $(RESULTS)/1_synth.odb: $(RESULTS)/1_2_yosys.v $(FUNC_SDC)
 
 floorplan: $(RESULTS)/2_floorplan.odb
 
-$(FLOORPLAN)/floorplan.mk: $(RESULTS)/1_synth.odb flow/floorplan.py flow/pins.txt
+$(FLOORPLAN)/floorplan.mk: $(RESULTS)/1_synth.odb $(INPUTS)/floorplan_plan.md5
 	mkdir -p $(FLOORPLAN)
 	$(OPENROAD) -python -exit flow/floorplan.py $(RESULTS)/1_synth.odb flow/pins.txt $(FLOORPLAN)
 
 $(RESULTS)/2_1_floorplan.odb: $(RESULTS)/1_synth.odb $(FLOORPLAN)/floorplan.mk \
-		flow/place_pins.tcl flow/pins.txt flow/scan_swap.tcl $(FLOW_CONFIG)
+		$(INPUTS)/floorplan.md5
 	$(ORFS) SKIP_REPORT_METRICS=1 do-2_1_floorplan do-2_floorplan.sdc
 
-$(RESULTS)/2_2_floorplan_macro.odb: $(RESULTS)/2_1_floorplan.odb flow/place_macros.tcl
+$(RESULTS)/2_2_floorplan_macro.odb: $(RESULTS)/2_1_floorplan.odb $(INPUTS)/macros.md5
 	$(ORFS) SKIP_REPORT_METRICS=1 do-2_2_floorplan_macro
 
 $(RESULTS)/2_3_floorplan_tapcell.odb: $(RESULTS)/2_2_floorplan_macro.odb
 	$(ORFS) SKIP_REPORT_METRICS=1 do-2_3_floorplan_tapcell
 
-$(RESULTS)/2_floorplan.odb: $(RESULTS)/2_3_floorplan_tapcell.odb flow/pdn.tcl
+$(RESULTS)/2_floorplan.odb: $(RESULTS)/2_3_floorplan_tapcell.odb $(INPUTS)/pdn.md5
 	$(ORFS) SKIP_REPORT_METRICS=1 do-2_4_floorplan_pdn do-2_floorplan
 
 # ----------------------------------------------------------------------------
@@ -75,10 +107,12 @@ global-place: $(RESULTS)/3_3_place_gp.odb
 place: $(RESULTS)/3_place.odb
 
 # Metrics are reported once, after detailed placement, to save time in CI.
-$(RESULTS)/3_3_place_gp.odb: $(RESULTS)/2_floorplan.odb $(FLOW_CONFIG)
+# The scan chains are stitched at the end of global placement, and the chain
+# list is written beside the database.
+$(RESULTS)/3_3_place_gp.odb: $(RESULTS)/2_floorplan.odb $(INPUTS)/global_place.md5
 	$(ORFS) SKIP_REPORT_METRICS=1 do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 
-$(RESULTS)/3_place.odb: $(RESULTS)/3_3_place_gp.odb flow/check_grid.tcl
+$(RESULTS)/3_place.odb: $(RESULTS)/3_3_place_gp.odb $(INPUTS)/place.md5
 	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 
 # ----------------------------------------------------------------------------
@@ -87,7 +121,7 @@ $(RESULTS)/3_place.odb: $(RESULTS)/3_3_place_gp.odb flow/check_grid.tcl
 
 cts: $(RESULTS)/4_cts.odb
 
-$(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb flow/cts.tcl flow/post_cts.tcl flow/stage_report.tcl $(FUNC_SDC)
+$(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb $(INPUTS)/cts.md5
 	$(ORFS) SKIP_REPORT_METRICS=1 do-4_1_cts do-4_cts
 
 # ----------------------------------------------------------------------------
@@ -100,7 +134,7 @@ grt: $(RESULTS)/5_1_grt.odb
 
 route: $(RESULTS)/5_route.odb
 
-$(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb flow/global_route.tcl flow/post_global_route.tcl
+$(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb $(INPUTS)/grt.md5
 	$(ORFS) SKIP_REPORT_METRICS=1 do-5_1_grt
 
 $(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb
@@ -112,7 +146,7 @@ $(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb
 
 final: $(RESULTS)/6_final.gds
 
-$(RESULTS)/6_final.odb: $(RESULTS)/5_route.odb flow/final.tcl flow/post_final.tcl
+$(RESULTS)/6_final.odb: $(RESULTS)/5_route.odb $(INPUTS)/final.md5
 	$(ORFS) SKIP_REPORT_METRICS=1 do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
 
 $(RESULTS)/6_final.gds: $(RESULTS)/6_final.odb

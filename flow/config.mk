@@ -66,6 +66,10 @@ export PLACE_DENSITY          = 0.55
 
 export POST_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/check_grid.tcl
 
+# The scan chains are stitched by location once global placement has put
+# every flop near its final place. The chain list goes to the results.
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/scan_stitch.tcl
+
 # ----------------------------------------------------------------------------
 # Routing layers
 # ----------------------------------------------------------------------------
@@ -86,13 +90,9 @@ export POST_CTS_TCL           = $(PROJECT_ROOT)/flow/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export CLOCK_TREE_SDC_FILE    = $(PROJECT_ROOT)/constraints/allerion_rdc_func.sdc
 
-# Root nets keep the default rule, since a non-default rule on them can stop
-# the later timing repair (ODB-0445). Leaf clusters are kept smaller than
-# the builder's own choice (20 sinks, 50 um), with which register clock
-# pins reached 88 ps at the typical corner.
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
-                  -buf_list BUFx12_ASAP7_75t_L -apply_ndr none \
-                  -sink_clustering_size 12 -sink_clustering_max_diameter 30
+# The tree builder's own settings are in cts.mk, which only the tree stage
+# reads through its input sum.
+include $(PROJECT_ROOT)/flow/cts.mk
 
 # Margins in ps, at both corners
 export SETUP_SLACK_MARGIN = 0

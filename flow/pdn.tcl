@@ -25,11 +25,14 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4 -offset 0.300
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 
-# M6 and M8 both run east to west, so sparse M7 straps join them. They take
-# about a twentieth of the M7 tracks, which otherwise carry signals.
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.48 -pitch 21.6 -offset 2.0
-add_pdn_stripe -grid core -layer M8 -width 1.6   -spacing 1.6  -pitch 21.6 -offset 2.0
-add_pdn_stripe -grid core -layer M9 -width 1.6   -spacing 1.6  -pitch 21.6 -offset 2.0
+# M6 and M8 both run east to west, so M7 straps join them. At a pitch of
+# 21.6 um for M7 to M9, the drop reached 3.03% at the register file of
+# u_align0 and 12 mV in the logic around it, against 3 mV on average (run
+# R7): the current spread along M6 over half a pitch. At 10.8 um the M7
+# straps take about a seventh of the M7 tracks.
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.48 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid core -layer M8 -width 1.6   -spacing 1.6  -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid core -layer M9 -width 1.6   -spacing 1.6  -pitch 10.8 -offset 2.0
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
@@ -50,6 +53,8 @@ define_pdn_grid -name macros -voltage_domains CORE -macro \
 
 # M5 straps over each macro reach its M4 supply pins, so no ring is needed.
 # The halo stays inside the row keep-out, or the end caps lose their rails.
-add_pdn_stripe  -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 1.0
+# At a pitch of 2.7 um the register file of u_align0 stood 4 mV below the
+# logic beside it (run R7), so the straps are twice as dense.
+add_pdn_stripe  -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch 1.35 -offset 1.0
 add_pdn_connect -grid macros -layers {M4 M5}
 add_pdn_connect -grid macros -layers {M5 M6}

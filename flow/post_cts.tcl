@@ -38,6 +38,76 @@ proc clock_leaf_nets {root} {
   return $leaves
 }
 
+# ----------------------------------------------------------------------------
+# Leaf buffers beside their sinks
+# ----------------------------------------------------------------------------
+
+# Where a tree point falls on a macro, the builder legalizes its buffer to
+# the macro's edge. In run R6 the column of SRAMs in the middle of the core
+# held the tree points of the clk_hist branch, and its leaf buffers stood on
+# the column's west edge while their registers lay up to 60 um east of it:
+# 87.4 ps of clock-pin slew at the typical corner. Each buffer that drives
+# register clock pins only is moved to the centre of its sinks, once that
+# lies more than leaf_move_um from it; detailed placement then legalizes it.
+set leaf_move_um 15.0
+
+proc relocate_clock_leaves {limit_um} {
+  set block [ord::get_db_block]
+  set dbu   [$block getDbUnitsPerMicron]
+  set moved 0
+  foreach net [$block getNets] {
+    if {![string match clknet_* [$net getName]]} {
+      continue
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    set buffer [$driver getInst]
+    if {![string match BUF* [[$buffer getMaster] getName]]} {
+      continue
+    }
+    set sum_x 0
+    set sum_y 0
+    set sinks 0
+    set registers_only 1
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] ne "INPUT"} {
+        continue
+      }
+      if {![regexp {^(DFF|SDF)} [[[$iterm getInst] getMaster] getName]]} {
+        set registers_only 0
+        break
+      }
+      lassign [$iterm getAvgXY] found x y
+      incr sum_x $x
+      incr sum_y $y
+      incr sinks
+    }
+    if {!$registers_only || $sinks == 0} {
+      continue
+    }
+    set centre_x [expr {$sum_x / $sinks}]
+    set centre_y [expr {$sum_y / $sinks}]
+    lassign [$buffer getLocation] x y
+    set distance [expr {double(abs($x - $centre_x) + abs($y - $centre_y)) / $dbu}]
+    if {$distance > $limit_um} {
+      $buffer setLocation $centre_x $centre_y
+      $buffer setPlacementStatus PLACED
+      puts [format "Clock leaf %-32s %3d sinks, moved %6.1f um to their centre" \
+        [$buffer getName] $sinks $distance]
+      incr moved
+    }
+  }
+  puts "Clock leaf buffers moved: $moved"
+}
+
+relocate_clock_leaves $leaf_move_um
+
+# ----------------------------------------------------------------------------
+# SRAM clock hookup
+# ----------------------------------------------------------------------------
+
 # Each SRAM gets a buffer of its own beside its clock pins, fed from the
 # nearest register leaf. Wired straight to a leaf, their slew reached 230 ps
 # at the typical corner on the placed design.

@@ -50,8 +50,12 @@ SCAN_DIR := $(CURDIR)/build/scan
 
 .PHONY: scan-shift scan-shift-selftest four-state four-state-netlist four-state-selftest
 
-scan-shift: $(RESULTS)/3_place.odb
-	python3 scripts/scan_shift.py $(RESULTS)/3_place.odb $(RESULTS)/scan_chains.txt \
+# The chains are stitched in global placement, so any later database has
+# them; make signoff runs the shift on the final one.
+SCAN_DB ?= $(RESULTS)/3_place.odb
+
+scan-shift: $(SCAN_DB)
+	python3 scripts/scan_shift.py $(SCAN_DB) $(RESULTS)/scan_chains.txt \
 	    --build $(SCAN_DIR)/shift
 
 # The SI pins of flops 3 and 7 of chain 0 are swapped in a copy, which cuts
@@ -68,8 +72,8 @@ scan-shift-selftest: $(RESULTS)/3_place.odb
 four-state:
 	scripts/four_state.sh --build $(SCAN_DIR)/four_state
 
-four-state-netlist: $(RESULTS)/3_place.odb
-	scripts/four_state.sh --netlist $(RESULTS)/3_place.odb --build $(SCAN_DIR)/four_state_netlist
+four-state-netlist: $(SCAN_DB)
+	scripts/four_state.sh --netlist $(SCAN_DB) --build $(SCAN_DIR)/four_state_netlist
 
 # The reset of dec_valid is removed in a copy of the RTL, so the check must
 # report dec_valid unknown.
@@ -94,7 +98,8 @@ four-state-selftest:
 
 # Names first, so that sign-off can read the netlist and extract it. The
 # threshold-voltage swaps then use sign-off's slow-corner parasitics of that
-# database, and the GDS is streamed again. The stamps keep each to one pass.
+# database, and the GDS is streamed again. The stamps keep each to one pass:
+# the names stamp takes the new GDS's date, since the names are unchanged.
 eco: $(RESULTS)/6_final.eco_timing
 
 $(RESULTS)/6_final.eco_names: $(RESULTS)/6_final.gds flow/eco_names.tcl
@@ -107,10 +112,28 @@ $(RESULTS)/6_final.eco_timing: $(RESULTS)/6_final.eco_names flow/eco_timing.tcl
 	    ECO_SPEF=build/signoff/eco-parasitics/parasitics/SS.spef \
 	    $(OPENROAD) -exit -no_splash -threads $(NUM_CORES) flow/eco_timing.tcl > $@.log
 	$(ORFS) do-gds
+	touch -r $(RESULTS)/6_final.gds $(RESULTS)/6_final.eco_names
 	mv $@.log $@
 
+# The whole sign-off of the final database, then the project's own checks:
+# scan shift and four-state reset on the final netlist, the clock tree at
+# every mode and corner, and the floorplan, pin order and SLVT share. Every
+# check runs; the target fails at the end if any did. SIGNOFF_FLAGS takes
+# --record, which writes runs/signoff.csv from this run.
+SIGNOFF_FLAGS ?=
+SIGNOFF_OUT   := build/signoff/allerion_rdc
+FINAL_CHECKS  := scan-shift four-state four-state-netlist clock-check place-check
+
 signoff: eco
-	signoff run $(SIGNOFF_CONFIG) -D flow=$(FLOW_DIR:$(CURDIR)/%=%) -j $(SIGNOFF_JOBS) --out build/signoff/allerion_rdc
-	$(MAKE) clock-check
-	$(MAKE) place-check
-	$(MAKE) four-state
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) -D flow=$(FLOW_DIR:$(CURDIR)/%=%) -j $(SIGNOFF_JOBS) \
+	    $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) || status=1; \
+	for check in $(FINAL_CHECKS); do \
+	    echo "signoff: ---- $$check"; \
+	    if $(MAKE) --no-print-directory $$check SCAN_DB=$(RESULTS)/6_final.odb; then \
+	        echo "signoff: $$check passed"; \
+	    else \
+	        echo "signoff: $$check FAILED"; status=1; \
+	    fi; \
+	done; \
+	exit $$status

@@ -1,7 +1,7 @@
 #!/usr/bin/env bash
 # ============================================================================
 # ci.sh
-# Landing checks: model, bench, placement, early sign-off
+# Landing checks: model, bench, placement, early sign-off, scan shift
 # ============================================================================
 set -u
 cd "$(dirname "$0")/.."
@@ -30,6 +30,7 @@ step bench       make signoff-bench
 step place       make place
 step early       make signoff-early
 step place-check make place-check
+step scan-shift  make scan-shift
 
 echo "ci: $passed passed, $failed failed"
 test "$failed" -eq 0
