@@ -104,6 +104,68 @@ proc relocate_clock_leaves {limit_um} {
 
 relocate_clock_leaves $leaf_move_um
 
+# A register left alone by sink clustering is hung on the branch net above
+# the leaves, so it is clocked one buffer early. In run R6 that put
+# u_sample_in.pair_data[25] 47 ps ahead of the other port registers, outside
+# the port-skew window. Such a register moves to the leaf of the nearest
+# buffer on the same net.
+proc hang_registers_on_leaves {} {
+  set block [ord::get_db_block]
+  set dbu   [$block getDbUnitsPerMicron]
+  set moved 0
+  foreach net [$block getNets] {
+    if {![string match clknet_* [$net getName]]} {
+      continue
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      continue
+    }
+    set buffers {}
+    set registers {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] ne "INPUT"} {
+        continue
+      }
+      set inst   [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match BUF* $master]} {
+        set output [$inst findITerm Y]
+        if {[$output getNet] ne "NULL"} {
+          lappend buffers $inst
+        }
+      } elseif {[regexp {^(DFF|SDF)} $master]} {
+        lappend registers $iterm
+      }
+    }
+    if {[llength $buffers] == 0 || [llength $registers] == 0} {
+      continue
+    }
+    foreach iterm $registers {
+      lassign [$iterm getAvgXY] found x y
+      set best "NULL"
+      set best_distance 0
+      foreach buffer $buffers {
+        lassign [$buffer getLocation] buffer_x buffer_y
+        set distance [expr {abs($buffer_x - $x) + abs($buffer_y - $y)}]
+        if {$best eq "NULL" || $distance < $best_distance} {
+          set best $buffer
+          set best_distance $distance
+        }
+      }
+      set leaf [[$best findITerm Y] getNet]
+      $iterm disconnect
+      $iterm connect $leaf
+      puts [format "Clock pin %-44s from %-28s to %-28s %6.1f um" \
+        [[$iterm getInst] getName] [$net getName] [$leaf getName] [expr {double($best_distance) / $dbu}]]
+      incr moved
+    }
+  }
+  puts "Registers moved from branch nets to leaves: $moved"
+}
+
+hang_registers_on_leaves
+
 # ----------------------------------------------------------------------------
 # SRAM clock hookup
 # ----------------------------------------------------------------------------
