@@ -14,6 +14,10 @@ FLOW_CONFIG  := $(CURDIR)/flow/config.mk
 RTL_FILES    := $(wildcard rtl/*.sv)
 FUNC_SDC     := constraints/allerion_rdc_func.sdc
 
+# Database that the checks of a built layout read (scan shift, netlist
+# four-state, floorplan): the placed one, or the final one under make signoff.
+SCAN_DB ?= $(RESULTS)/3_place.odb
+
 # The platform overwrites DONT_USE_CELLS in its own config, so the list is
 # given on the command line. DFFHQx4 has no scan twin.
 DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
@@ -156,8 +160,10 @@ VIEWS        := $(FLOW_DIR)/views
 VIEW_CORNERS := slow fast typical
 
 # Each corner is written in a session of its own. With several corners
-# loaded, the fast view takes the slow corner's clock-to-output.
-views: $(RESULTS)/6_final.gds
+# loaded, the fast view takes the slow corner's clock-to-output. The views
+# are written from the database after the ECO, and the netlist from that
+# database too, since the ECO changes cell masters.
+views: $(RESULTS)/6_final.eco_timing
 	mkdir -p $(VIEWS)
 	sed '/^set_driving_cell/d' $(FUNC_SDC) > $(VIEWS)/view_timing.sdc
 	for corner in $(VIEW_CORNERS); do \
@@ -165,7 +171,6 @@ views: $(RESULTS)/6_final.gds
 	        VIEW_CORNER=$$corner VIEWS_DIR=$(VIEWS) || exit 1; \
 	done
 	cp $(RESULTS)/6_final.gds $(VIEWS)/allerion_rdc.gds
-	cp $(RESULTS)/6_final.v $(VIEWS)/allerion_rdc.v
 	cp constraints/allerion_rdc_func.sdc constraints/allerion_rdc_shift.sdc $(VIEWS)/
 
 # ----------------------------------------------------------------------------
@@ -204,8 +209,8 @@ clock-check-selftest: $(RESULTS)/6_final.odb
 
 CHECK_FLOORPLAN = $(OPENROAD) -python -exit scripts/check_floorplan.py
 
-place-check: $(RESULTS)/3_place.odb
-	$(CHECK_FLOORPLAN) $(RESULTS)/3_place.odb flow/pins.txt $(FLOW_CONFIG) $(FLOORPLAN)
+place-check: $(SCAN_DB)
+	$(CHECK_FLOORPLAN) $(SCAN_DB) flow/pins.txt $(FLOW_CONFIG) $(FLOORPLAN)
 
 # Two neighbouring sample bits are swapped in a copy of the pin file. The
 # check must reject the placed design against that copy.

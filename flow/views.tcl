@@ -46,4 +46,5 @@ write_timing_model -library_name ${design}_$corner -cell_name $design \
 
 if {$corner eq "typical"} {
   write_abstract_lef -bloat_occupied_layers $views/$design.lef
+  write_verilog $views/$design.v
 }

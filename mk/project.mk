@@ -52,8 +52,6 @@ SCAN_DIR := $(CURDIR)/build/scan
 
 # The chains are stitched in global placement, so any later database has
 # them; make signoff runs the shift on the final one.
-SCAN_DB ?= $(RESULTS)/3_place.odb
-
 scan-shift: $(SCAN_DB)
 	python3 scripts/scan_shift.py $(SCAN_DB) $(RESULTS)/scan_chains.txt \
 	    --build $(SCAN_DIR)/shift
