@@ -427,7 +427,9 @@ manager restarts its stream at the first sector of the new read.
 Clock gates are instances of ``rdc_clock_gate``, which holds the kit's ICG
 cell with its test enable on ``scan_en``. Three groups are gated:
 
-* the datapath, closed outside a read once the pipeline is empty,
+* the datapath, closed outside a read once the pipeline is empty, one edge
+  after READ_ACTIVE falls so that a history word taken on that edge still
+  sets HIST_ERROR,
 * the adaptation registers, closed while adaptation is disabled,
 * the history fill path, closed while no fill is in progress.
 
@@ -477,18 +479,43 @@ adaptation and phase model spread under both FIRs towards the decision pins.
 The south edge holds, from west to east, the sample, history and decision pins
 on M5, in the order of the committed pin file. The west edge holds the register
 port, clocks, resets and scan on M4. Signals use M1 to M7. M8 and M9 carry
-power. The grid has M1 and M2 rails, M5 and M6 straps, M5 straps over the
-macros, sparse M7 straps (0.544 um every 21.6 um, about 5% of the M7 tracks)
-and M8 and M9 straps. The M7 straps are needed because M6 and M8 both run
-horizontally and cannot be joined by vias directly.
+power. The grid has M1 and M2 rails, M5 and M6 straps every 5.4 um, M5 straps
+every 1.35 um over the macros, M7 straps (0.544 um every 10.8 um, about 14% of
+the M7 tracks) and M8 and M9 straps every 10.8 um. The M7 straps are needed
+because M6 and M8 both run horizontally and cannot be joined by vias directly.
+With M7 to M9 every 21.6 um and the macro straps every 2.7 um, the static drop
+reached 3.03% at the register file of the first delay buffer (run R7), so both
+pitches were halved.
 
 The core is 264.8 x 165.8 um (die 267.0 x 167.9 um), from 10,269 um2 of standard
 cells at synthesis, 487 um2 of hold buffers at the 1,336 macro inputs and
 11,798 um2 of macros. The north row of four history macros of each
 slot and the tops of both coefficient columns needs 224.7 um of that width,
 including the pin and hold-buffer channels that the floorplan script derives
-from each macro edge's pin count. The outline is provisional until the RTL is
-frozen.
+from each macro edge's pin count.
+
+7.1 Freeze
+----------
+
+The RTL is frozen at the state built by run R9. It differs from the RTL of
+runs R5 to R8 only in the enable of the datapath clock gate (design review,
+finding 14). The outline and the south-edge pin order are frozen with it. The
+table gives the frozen outline, as written by the floorplan script for runs R8
+and R9.
+
+==============  =====================================  ==============
+Item            Value                                  Area
+==============  =====================================  ==============
+Die             266.976 x 167.940 um                   44,836 um2
+Core            264.816 x 165.780 um, 1.08 um margin   43,901 um2
+South pins      sample, history and decision pins on   n/a
+                M5, west to east in the committed pin
+                file's order
+==============  =====================================  ==============
+
+A later change of the RTL, the outline or the pin order needs a reason from a
+report, a review finding or a failing test, and is recorded with that reason
+in the design review.
 
 8. Derived sizes
 ================

@@ -89,6 +89,7 @@ module allerion_rdc #(
 
   logic                   read_start;
   logic                   read_active;
+  logic                   read_active_last;
   logic                   status_sos_error;
   logic                   status_hist_late;
   logic                   status_hist_error;
@@ -159,9 +160,21 @@ module allerion_rdc #(
 
   // Every gate is held open during core reset so the synchronous resets
   // reach the gated flops.
+  //
+  // The datapath clock runs one edge past the end of a read. A history word
+  // taken on the edge at which READ_ACTIVE falls sets HIST_ERROR only on the
+  // next edge, and with the gate closed there that flag was lost.
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      read_active_last <= 1'b0;
+    end else begin
+      read_active_last <= read_active;
+    end
+  end
+
   rdc_clock_gate u_gate_datapath (
     .clk         (clk),
-    .enable      (read_active | ~core_rst_n),
+    .enable      (read_active | read_active_last | ~core_rst_n),
     .test_enable (scan_en),
     .gated_clk   (clk_datapath)
   );

@@ -153,6 +153,7 @@ module allerion_rdc_tb;
   rdc_case dec_case;
   bit      dec_armed        = 0;
   bit      dec_ignore       = 0;
+  int      dec_exact_pairs  = -1;
   int      dec_index        = 0;
   int      dec_mismatches   = 0;
   int      dec_late         = 0;
@@ -188,7 +189,11 @@ module allerion_rdc_tb;
     expected = dec_case.decisions[dec_index];
     sector   = dec_index / SECTOR_PAIRS;
     pair     = dec_index % SECTOR_PAIRS;
-    if (got !== expected) begin
+
+    // Pairs from dec_exact_pairs on have no expected stream and are only
+    // counted and timed.
+    if (dec_exact_pairs >= 0 && dec_index >= dec_exact_pairs) begin
+    end else if (got !== expected) begin
       dec_mismatches++;
       if (dec_mismatches <= 8)
         fail($sformatf("%s decision %0d (sector %0d pair %0d): expected %s, got %s", dec_case.name, dec_index,
@@ -451,6 +456,7 @@ module allerion_rdc_tb;
     match_la12      = c.has_la;
     match_la14      = c.has_la;
     dec_ignore      = 0;
+    dec_exact_pairs = -1;
     dec_armed       = 1;
   endtask
 
@@ -508,7 +514,10 @@ module allerion_rdc_tb;
     ticks(2 * DECISION_LATENCY);
     if (dec_index != c.detected_line.size())
       fail($sformatf("%s: %0d decisions of %0d", c.name, dec_index, c.detected_line.size()));
-    if (dec_mismatches == 0 && dec_late == 0)
+    if (dec_mismatches == 0 && dec_late == 0 && dec_exact_pairs >= 0)
+      $display("NOTE %s: %0d decisions, the first %0d bit-exact, latency %0d cycles", c.name, dec_index,
+               dec_exact_pairs, dec_latency_max);
+    else if (dec_mismatches == 0 && dec_late == 0)
       $display("NOTE %s: %0d decisions bit-exact, latency %0d cycles", c.name, dec_index, dec_latency_max);
     else
       $display("NOTE %s: %0d decisions, %0d mismatches, latency %0d to %0d cycles", c.name, dec_index,
@@ -692,6 +701,11 @@ module allerion_rdc_tb;
     c = load_case("histskip", 0);
     if (c == null) return;
     test_histskip(c);
+
+    // Late fill into a slot that has served a sector before
+    c = load_case("workload", 0);
+    if (c == null) return;
+    test_late_refill(c);
   endtask
 
   // The fill of sector skip_fill never arrives. The next fill is held until
@@ -739,6 +753,50 @@ module allerion_rdc_tb;
     hist_hold_index = -1;
     axi.check_flags(1, c.sos_error, 0, "histskip flags at the end of the read");
     end_read("histskip end");
+    print_latency_figure();
+  endtask
+
+  // Fill 2 goes to slot 0 after sector 0 has released it, and is held until
+  // sector 2 has started. Sector 2 must then find its fill incomplete, although
+  // slot 0 still holds the complete fill 0. Its decisions have no expected
+  // stream with neighbor bits 0, so they are only counted and timed.
+  localparam int REFILL_HOLD_PAIRS = 100;
+
+  task automatic test_late_refill(rdc_case c);
+    int starts [$];
+
+    c.fill_starts(starts);
+    if (starts.size() < 3 || c.sos_line.size() < 3) begin
+      fail($sformatf("late refill: case %s has %0d fills and %0d sectors, needs 3", c.name, starts.size(),
+                     c.sos_line.size()));
+      return;
+    end
+    c.name = {c.name, " with fill 2 late"};
+    axi.configure(c);
+    start_read(case_ctrl(c), {c.name, " start"});
+    axi.check_flags(0, 0, 0, {c.name, " flags at the start of the read"});
+    hist_hold_index = starts[2];
+    hist_hold_line  = c.sos_line[2] + REFILL_HOLD_PAIRS;
+    stream_case(c, c.words, FILL_WORDS);
+    if (hist_prefix != 0) fail("late refill: a word of the previous read was still waiting");
+    dec_exact_pairs = 2 * SECTOR_PAIRS;
+
+    wait_line(c.sos_line[1] + 200);
+    axi.check_flags(0, 0, 0, {c.name, " flags in sector 1"});
+    wait_line(c.sos_line[2]);
+    if (hist_index != starts[2])
+      fail($sformatf("late refill: %0d words accepted at the smp_sos of sector 2, expected %0d", hist_index,
+                     starts[2]));
+    wait_line(hist_hold_line + 100);
+    axi.check_flags(1, 0, 0, {c.name, " flags after sector 2 started"});
+
+    // The late fill completes inside sector 2, which is not an error
+    finish_stream(c);
+    hist_hold_index = -1;
+    if (hist_index != c.words.size())
+      fail($sformatf("late refill: %0d of %0d history words accepted", hist_index, c.words.size()));
+    axi.check_flags(1, c.sos_error, 0, {c.name, " flags at the end of the read"});
+    end_read({c.name, " end"});
     print_latency_figure();
   endtask
 
@@ -1590,7 +1648,7 @@ module allerion_rdc_tb;
       "workload":    watchdog_cycles = 100000;
       "delays":      watchdog_cycles = 240000;
       "limits":      watchdog_cycles = 50000;
-      "histlate":    watchdog_cycles = 180000;
+      "histlate":    watchdog_cycles = 260000;
       "regs":        watchdog_cycles = 20000;
       "core_reset":  watchdog_cycles = 110000;
       "reg_reset":   watchdog_cycles = 60000;
