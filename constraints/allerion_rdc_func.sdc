@@ -114,6 +114,25 @@ set_input_delay  {*}$register_outside -min 0   $register_scan_inputs
 set_output_delay {*}$register_outside -max 711 $register_scan_outputs
 set_output_delay {*}$register_outside -min 0   $register_scan_outputs
 
+# With scan_en free in the flow, the scan data ports are timed at the
+# functional period, although they carry data only in mode shift, at 10 ns.
+# Chain ends lie anywhere in the core, and the first stitched placement
+# missed these ports by up to 1.3 ns before repair. The flow therefore gives
+# them the whole cycles of each clock that fit the shift period (11 of clk,
+# 5 of reg_clk), counted in the port's clock, with hold kept at the launch
+# edge. Sign-off holds scan_en low in this mode, where these ports time no
+# path, and times them in mode shift.
+if {![info exists ::env(SIGNOFF_MODE)]} {
+    set_multicycle_path -setup -end   11 -from $core_scan_inputs
+    set_multicycle_path -hold  -end   10 -from $core_scan_inputs
+    set_multicycle_path -setup -end   11 -to   $core_scan_outputs
+    set_multicycle_path -hold  -end   10 -to   $core_scan_outputs
+    set_multicycle_path -setup -start 5  -from $register_scan_inputs
+    set_multicycle_path -hold  -start 4  -from $register_scan_inputs
+    set_multicycle_path -setup -end   5  -to   $register_scan_outputs
+    set_multicycle_path -hold  -end   4  -to   $register_scan_outputs
+}
+
 # ----------------------------------------------------------------------------
 # Asynchronous resets
 # ----------------------------------------------------------------------------

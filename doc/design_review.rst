@@ -92,3 +92,20 @@ No.  Failing case                                Severity  Fix                  
      one beyond what ``smp_valid`` guaranteed.             ``smp_sos`` until 2 pairs after the last    changes no decision
                                                            sector.
 ===  ==========================================  ========  ==========================================  =============================
+
+4. Findings from verification
+=============================
+
+The finding below came from analysing the mutants that the bench did not
+catch. It was fixed in the RTL before the freeze.
+
+===  ==========================================  ========  ==========================================  =============================
+No.  Failing case                                Severity  Fix                                         Covered by
+===  ==========================================  ========  ==========================================  =============================
+14   A history word without ``hist_first``       low       The datapath clock gate stays open one      ``protocol``: stray words at
+     taken on the edge at which READ_ACTIVE                edge after READ_ACTIVE falls, so the        the end of a read, each
+     falls is dropped without HIST_ERROR,                  status flag sees the word.                  accepted one must set
+     because the flag is clocked by the                                                                HIST_ERROR
+     datapath clock, whose gate has closed
+     by the next edge.
+===  ==========================================  ========  ==========================================  =============================

@@ -450,7 +450,10 @@ in the RTL from the start, with ``scan_out`` tied low until the flow stitches
 the chains. In mode ``shift`` every port has a budget of 4 ns of the 10 ns
 period against its clock. In mode ``func`` ``test_mode`` is held low, and
 ``scan_en`` is held low in sign-off but left free in the flow, so that the
-shift paths get hold repair.
+shift paths get hold repair. The flow times the scan data ports over the whole
+cycles of their clock that fit the 10 ns shift period (11 of ``clk``, 5 of
+``reg_clk``), because they carry data only in mode ``shift``; sign-off times
+them there.
 
 6. Sizing parameter
 ===================

@@ -305,6 +305,7 @@ module allerion_rdc_tb;
   int    hist_prefix     = 0;
   int    hist_hold_index = -1;
   int    hist_hold_line  = 0;
+  int    hist_ready_edge = -1;
 
   initial begin
     forever begin
@@ -349,6 +350,7 @@ module allerion_rdc_tb;
 
       #(DRIVE_DELAY);
       hist_pending = hist_valid && hist_ready === 1'b1;
+      if (hist_ready === 1'b1) hist_ready_edge = cycle + 1;
     end
   end
 
@@ -1438,7 +1440,98 @@ module allerion_rdc_tb;
     wait_line(sector_line + 400);
     check_partial("protocol read 2");
     core_reset_pulse(CORE_RESET_CYCLES);
+    test_stray_at_end();
     print_latency_figure();
+  endtask
+
+  // ==========================================================================
+  // Test: stray history words at the end of a read
+  // ==========================================================================
+
+  // In an empty read every slot is free, so hist_ready stays high until the
+  // read ends and its last high edge is the last edge of the read. A probe
+  // read with stray words held on the port finds that edge, then single
+  // words are offered around it in further empty reads.
+  localparam int STRAY_WORDS = 200;
+
+  task automatic empty_read(input string what, output int reference);
+    start_read(32'h1, what);
+    axi.check_flags(0, 0, 0, {what, " at the start"});
+    hist_ready_edge = -1;
+    axi.write_ok(CTRL, 32'h0, {what, ", ENABLE cleared"});
+    reference = cycle;
+  endtask
+
+  task automatic close_empty_read(input string what);
+    axi.wait_status(READ_ACTIVE, 0, 100, what);
+    hist_idle_check = 1;
+    hist_run        = 0;
+    tick();
+  endtask
+
+  task automatic test_stray_at_end();
+    word_t       stray [$];
+    word_t       single [$];
+    int          reference;
+    int          last_ready;
+    int          on_last_edge;
+    bit          accepted;
+    string       outcome;
+    logic [31:0] status;
+
+    // Words still waiting from the read that was reset
+    hist_run = 0;
+    ticks(2);
+    axi.wait_status(CORE_READY, 1, 8, "stray words after the core reset");
+    axi.write_ok(CTRL, 32'h0, "ENABLE low after the core reset");
+    for (int i = 0; i < STRAY_WORDS; i++) stray.push_back('{first: 1'b0, data: pattern64(700 + i)});
+    single.push_back(stray[0]);
+
+    // Probe read
+    empty_read("stray probe read", reference);
+    start_history(stray);
+    close_empty_read("stray probe read end");
+    if (hist_ready_edge <= reference) begin
+      fail("stray probe read: hist_ready never high after ENABLE was cleared");
+      return;
+    end
+    if (hist_index >= stray.size() || hist_accept_edge.size() == 0 || hist_accept_edge[$] != hist_ready_edge)
+      fail($sformatf("stray probe read: %0d words accepted, the last at edge %0d, last hist_ready edge %0d",
+                     hist_index, hist_accept_edge.size() ? hist_accept_edge[$] : -1, hist_ready_edge));
+    last_ready = hist_ready_edge - reference;
+    $display("NOTE protocol: %0d stray words accepted, the last hist_ready edge %0d cycles after ENABLE was cleared",
+             hist_index, last_ready);
+    axi.check_flags(0, 0, 1, "stray probe read at the end");
+
+    // One word offered from each edge around the last. The driver puts a new
+    // stream on the port one or two edges after it is handed over, so the
+    // four offsets cover the last edge either way.
+    on_last_edge = 0;
+    for (int shift = -2; shift <= 1; shift++) begin
+      string what;
+
+      what = $sformatf("stray word offered %0d cycles after ENABLE was cleared", last_ready + shift);
+      empty_read(what, reference);
+      while (cycle - reference < last_ready + shift - 1) tick();
+      start_history(single);
+      close_empty_read(what);
+      axi.read_ok(STATUS, status, what);
+
+      accepted = hist_index == 1;
+      if (!accepted) begin
+        outcome = "not accepted";
+      end else if (hist_accept_edge[0] == hist_ready_edge) begin
+        outcome = "accepted on the last hist_ready edge";
+        on_last_edge++;
+      end else begin
+        outcome = $sformatf("accepted on the last hist_ready edge minus %0d", hist_ready_edge - hist_accept_edge[0]);
+      end
+      $display("NOTE protocol: %s: %s, HIST_ERROR %b", what, outcome, status[HIST_ERROR]);
+      if (status[HIST_ERROR] !== accepted || status[HIST_LATE] !== 1'b0 || status[SOS_ERROR] !== 1'b0)
+        fail($sformatf("%s: word %s, STATUS %h has HIST_LATE %b SOS_ERROR %b HIST_ERROR %b, expected 0 0 %b", what,
+                       outcome, status, status[HIST_LATE], status[SOS_ERROR], status[HIST_ERROR], accepted));
+    end
+    if (on_last_edge == 0) fail("protocol: no stray word was accepted on the last hist_ready edge of a read");
   endtask
 
   // ==========================================================================
