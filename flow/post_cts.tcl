@@ -49,6 +49,8 @@ proc clock_leaf_nets {root} {
 # 87.4 ps of clock-pin slew at the typical corner. Each buffer that drives
 # register clock pins only is moved to the centre of its sinks, once that
 # lies more than leaf_move_um from it; detailed placement then legalizes it.
+# The builder's dummy loads (clkload*) on such a net go with the buffer, or
+# the wire back to them would stay.
 set leaf_move_um 15.0
 
 proc relocate_clock_leaves {limit_um} {
@@ -71,8 +73,13 @@ proc relocate_clock_leaves {limit_um} {
     set sum_y 0
     set sinks 0
     set registers_only 1
+    set dummies {}
     foreach iterm [$net getITerms] {
       if {[$iterm getIoType] ne "INPUT"} {
+        continue
+      }
+      if {[string match clkload* [[$iterm getInst] getName]]} {
+        lappend dummies [$iterm getInst]
         continue
       }
       if {![regexp {^(DFF|SDF)} [[[$iterm getInst] getMaster] getName]]} {
@@ -92,10 +99,12 @@ proc relocate_clock_leaves {limit_um} {
     lassign [$buffer getLocation] x y
     set distance [expr {double(abs($x - $centre_x) + abs($y - $centre_y)) / $dbu}]
     if {$distance > $limit_um} {
-      $buffer setLocation $centre_x $centre_y
-      $buffer setPlacementStatus PLACED
-      puts [format "Clock leaf %-32s %3d sinks, moved %6.1f um to their centre" \
-        [$buffer getName] $sinks $distance]
+      foreach inst [concat [list $buffer] $dummies] {
+        $inst setLocation $centre_x $centre_y
+        $inst setPlacementStatus PLACED
+      }
+      puts [format "Clock leaf %-32s %3d sinks, %d dummy loads, moved %6.1f um to their centre" \
+        [$buffer getName] $sinks [llength $dummies] $distance]
       incr moved
     }
   }
