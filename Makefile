@@ -36,16 +36,17 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 # ----------------------------------------------------------------------------
 
 # A stage is redone when the content of its committed inputs changes, not
-# their dates. Each stage depends on a sum of its input files, which is
-# written again only when it differs; make then sees a new date only after
-# a change of content. Stage-to-stage results keep make's own dates.
+# their dates. Each stage depends on a sum of its input files, named from
+# the project's root, which is written again only when it differs; make then
+# sees a new date only after a change of content, and a build folder can be
+# carried to another checkout. Stage-to-stage results keep make's own dates.
 INPUTS := $(FLOW_DIR)/inputs
 
 # $(call input_sum,NAME,FILES): the rule for $(INPUTS)/NAME.md5
 define input_sum
 $(INPUTS)/$(1).md5: FORCE
 	@mkdir -p $(INPUTS)
-	@md5sum $(2) > $$@.new
+	@md5sum $(patsubst $(CURDIR)/%,%,$(2)) > $$@.new
 	@if cmp -s $$@.new $$@; then rm -f $$@.new; else mv -f $$@.new $$@; echo "inputs of $(1) changed"; fi
 endef
 
