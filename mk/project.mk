@@ -95,10 +95,13 @@ four-state-selftest:
 .PHONY: eco signoff
 
 # Names first, so that sign-off can read the netlist and extract it. The
-# threshold-voltage swaps then use sign-off's slow-corner parasitics of that
-# database, and the GDS is streamed again. The stamps keep each to one pass:
-# the names stamp takes the new GDS's date, since the names are unchanged.
-eco: $(RESULTS)/6_final.eco_timing
+# threshold-voltage swaps for setup and then for hold use sign-off's own
+# parasitics of that database, since a swap moves no wire, and the GDS is
+# streamed once at the end. The stamps keep each to one pass: the earlier
+# stamps take the new GDS's date, since their work is in it.
+ECO_PARASITICS := build/signoff/eco-parasitics/parasitics
+
+eco: $(RESULTS)/6_final.eco_hold
 
 $(RESULTS)/6_final.eco_names: $(RESULTS)/6_final.gds flow/eco_names.tcl
 	ECO_DATABASE=$(RESULTS)/6_final.odb $(OPENROAD) -exit -no_splash flow/eco_names.tcl > $@
@@ -107,10 +110,16 @@ $(RESULTS)/6_final.eco_timing: $(RESULTS)/6_final.eco_names flow/eco_timing.tcl
 	signoff run $(SIGNOFF_CONFIG) -D flow=$(FLOW_DIR:$(CURDIR)/%=%) -j $(SIGNOFF_JOBS) \
 	    --only parasitics --out build/signoff/eco-parasitics
 	ECO_DATABASE=$(RESULTS)/6_final.odb ECO_REPORT=$(RESULTS)/6_final.eco_slew \
-	    ECO_SPEF=build/signoff/eco-parasitics/parasitics/SS.spef \
+	    ECO_SPEF=$(ECO_PARASITICS)/SS.spef \
 	    $(OPENROAD) -exit -no_splash -threads $(NUM_CORES) flow/eco_timing.tcl > $@.log
+	mv $@.log $@
+
+$(RESULTS)/6_final.eco_hold: $(RESULTS)/6_final.eco_timing flow/eco_hold.tcl
+	ECO_DATABASE=$(RESULTS)/6_final.odb \
+	    ECO_SPEF_SLOW=$(ECO_PARASITICS)/SS.spef ECO_SPEF_FAST=$(ECO_PARASITICS)/FF.spef \
+	    $(OPENROAD) -exit -no_splash -threads $(NUM_CORES) flow/eco_hold.tcl > $@.log
 	$(ORFS) do-gds
-	touch -r $(RESULTS)/6_final.gds $(RESULTS)/6_final.eco_names
+	touch -r $(RESULTS)/6_final.gds $(RESULTS)/6_final.eco_names $(RESULTS)/6_final.eco_timing
 	mv $@.log $@
 
 # The whole sign-off of the final database, then the project's own checks:
@@ -122,10 +131,12 @@ SIGNOFF_FLAGS ?=
 SIGNOFF_OUT   := build/signoff/allerion_rdc
 FINAL_CHECKS  := scan-shift four-state four-state-netlist clock-check place-check
 
+# The own checks read the database only, so they run while sign-off does.
 signoff: eco
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -D flow=$(FLOW_DIR:$(CURDIR)/%=%) -j $(SIGNOFF_JOBS) \
-	    $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) || status=1; \
+	    $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) > $(SIGNOFF_OUT).log 2>&1 & \
+	signoff_pid=$$!; \
 	for check in $(FINAL_CHECKS); do \
 	    echo "signoff: ---- $$check"; \
 	    if $(MAKE) --no-print-directory $$check SCAN_DB=$(RESULTS)/6_final.odb; then \
@@ -134,4 +145,6 @@ signoff: eco
 	        echo "signoff: $$check FAILED"; status=1; \
 	    fi; \
 	done; \
+	wait $$signoff_pid || status=1; \
+	cat $(SIGNOFF_OUT).log; \
 	exit $$status
