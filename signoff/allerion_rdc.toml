@@ -44,6 +44,16 @@ modes     = ["shift"]
 input_ns  = [0.0, 4.0]
 output_ns = [0.0, 4.0]
 
+# Scan data ports in mode func carry no data, since scan_en is held low,
+# but the SDC keeps them timed at 40% of their clock's period, the share
+# they have in mode shift (specification section 5.5). The register-domain
+# chains have 711 ps of reg_clk, which covers this bound too.
+[[timing.port]]
+name      = ["scan_in*", "scan_out*"]
+modes     = ["func"]
+input_ns  = [0.0, 0.356]
+output_ns = [0.0, 0.356]
+
 [[timing.port]]
 name    = ["*"]
 driver  = "BUFx4_ASAP7_75t_L"
