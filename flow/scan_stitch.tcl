@@ -114,6 +114,24 @@ foreach root [dict keys $domain_flops] {
 }
 
 # ----------------------------------------------------------------------------
+# Port buffers
+# ----------------------------------------------------------------------------
+
+# Every scan port gets a buffer of its own at the core edge beside its pin,
+# so that no port meets a flop or the output gate directly, and the hold
+# repair has a cell to work from. The buffer and its net carry different
+# names, which the SPEF reader needs.
+proc scan_port_buffer {block master core_box bterm name} {
+    set box [$bterm getBBox]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set buffer [odb::dbInst_create $block $master ${name}_buffer]
+    $buffer setLocation [expr {[$core_box xMin] + 1000}] $y
+    $buffer setPlacementStatus PLACED
+    set net [odb::dbNet_create $block ${name}_data]
+    return [list $buffer $net]
+}
+
+# ----------------------------------------------------------------------------
 # Serpentine order and chain cut
 # ----------------------------------------------------------------------------
 
@@ -123,6 +141,11 @@ set gate_master [$db findMaster AND2x2_ASAP7_75t_L]
 if {$gate_master eq "NULL"} {
     utl::error FLW 910 "AND2x2_ASAP7_75t_L is not in the library"
 }
+set buffer_master [$db findMaster BUFx2_ASAP7_75t_L]
+if {$buffer_master eq "NULL"} {
+    utl::error FLW 918 "BUFx2_ASAP7_75t_L is not in the library"
+}
+set core_box    [$block getCoreArea]
 set chain_file  $::env(RESULTS_DIR)/scan_chains.txt
 set chain_out   [open $chain_file w]
 puts $chain_out "# chain index, clock port, length, inversions, then flops from scan_in"
@@ -168,10 +191,16 @@ foreach entry $chain_plan {
         incr start $length
 
         # scan_in to the first SI
-        set scan_in [[$block findBTerm "scan_in\[$chain\]"] getNet]
+        set scan_in_port [$block findBTerm "scan_in\[$chain\]"]
+        set scan_in [$scan_in_port getNet]
         if {$scan_in eq "NULL"} {
             utl::error FLW 916 "scan_in\[$chain\] has no net"
         }
+        lassign [scan_port_buffer $block $buffer_master $core_box $scan_in_port scan_in_$chain] \
+            in_buffer in_net
+        [$in_buffer findITerm A] connect $scan_in
+        [$in_buffer findITerm Y] connect $in_net
+        set scan_in $in_net
         set previous_net $scan_in
         set previous_x 0
         set previous_y 0
@@ -205,10 +234,14 @@ foreach entry $chain_plan {
             odb::dbInst_destroy $tie
         }
         set last [lindex $members end 2]
+        lassign [scan_port_buffer $block $buffer_master $core_box $port scan_out_$chain] \
+            out_buffer gate_net
+        [$out_buffer findITerm A] connect $gate_net
+        [$out_buffer findITerm Y] connect $out_net
         set gate [odb::dbInst_create $block $gate_master "scan_out_gate_$chain"]
         [$gate findITerm A] connect $previous_net
         [$gate findITerm B] connect $scan_enable
-        [$gate findITerm Y] connect $out_net
+        [$gate findITerm Y] connect $gate_net
         $gate setLocation {*}[$last getLocation]
         $gate setPlacementStatus PLACED
 

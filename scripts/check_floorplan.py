@@ -231,7 +231,9 @@ for edge, direction in (("south", "west to east"), ("west", "south to north")):
 
 def reaches_port(net, port, depth=0):
     """True when the net is the port's, or is fed from it through buffers only."""
-    if net is None or depth > 30:
+    # Slew repair can string the scan enable through dozens of buffers, so
+    # the depth bound only stops a loop.
+    if net is None or depth > 500:
         return False
     if any(bterm.getName() == port for bterm in net.getBTerms()):
         return True
