@@ -1,6 +1,6 @@
-=================================================
+==================================================
 Run record: stitched scan and whole sign-off runs
-=================================================
+==================================================
 
 1. Purpose
 ==========
@@ -80,10 +80,10 @@ slack hold/func/FF             -7.7 ps, 120 endpoints       short flop-to-flop p
 slack hold/func/SS, shift/SS   -18.3 ps, 1 endpoint         ``scan_in[10]`` meets the SI pin of its first
                                                             flop with no cell between; the stitch now puts
                                                             a buffer at every scan port
-clocks slew/*/TT               84.0 ps, 22 pins             clk_hist leaves with a dummy load not moved;
+clocks ``slew/*/TT``           84.0 ps, 22 pins             clk_hist leaves with a dummy load not moved;
                                                             fixed in the tree stage for R10
 electrical port_buffers        18 ports                     scan ports without a buffer; stitch fixed
-electrical slew/*              359 ps at SS (320), 26 pins  repair buffers of the scan_en tree and two
+electrical ``slew/*``          359 ps at SS (320), 26 pins  repair buffers of the scan_en tree and two
                                                             clones, seen only after detailed routing
 sdc input_delay/func           scan ports                   no port entry for the scan ports in func; added
 =============================  ===========================  ==============================================
@@ -99,7 +99,53 @@ database. The clock check failed at the typical corner in both modes with
 4. Run R10
 ==========
 
-R10_RESULTS
+R10 took 10 min for the clock tree, 30 min for global routing and 41 min for
+detailed routing (router violations by iteration ended at 1 and 0). The tree
+stage moved seven leaf buffers, six of them with a dummy load, to their
+registers. The flow's final report read +2.1 ps of setup at SS and +4.6 ps of
+hold. The ECO then swapped 25 cells for setup (``round 0: worst setup slack
+-3.6 ps``, ``final worst setup slack 11.7 ps``) and 753 cells for hold. The
+verdict of the whole sign-off was::
+
+    SIGNOFF FAIL allerion_rdc (not signed off): 24 passed; failed: slack,
+    clocks, electrical; not applicable: lock, frozen, antenna, rebuilt,
+    levels, faults, record
+
+``lock`` is not applicable in a clone outside the project's work area, where
+the locked limits are not present; the included limits file was read. The
+misses, now in ``signoff/pending``:
+
+============================  ===========================  ==============================================
+Item                          Figure                       Cause and next step
+============================  ===========================  ==============================================
+slack hold/func/FF,           -3.4 ps, 12 endpoints        flop-to-flop links into SI and D with no slower
+hold/shift/FF                                              cell left within the setup margin; a hold
+                                                           buffer ECO with incremental routing
+clocks port_skew/func/SS/clk  52.2 ps (44.5), 27 of 191    the moved clk_hist leaves now clock the history
+                                                           port registers late; balance that branch
+electrical ``slew/*``         374.7 ps at FF (320),        repair buffers of the scan_en tree after
+                              26 to 31 SE pins             detailed routing; repair with slew margin
+electrical port_buffers       17 scan ports                fixed in the stitch (commit 171efb3), not yet
+                                                           in a routed run
+============================  ===========================  ==============================================
+
+Against R9, the clock-pin slew at TT passed in sign-off (the clk_hist
+register pins are now beside their leaf buffers), the scan-in hold into
+``u_fir0.tag_line[2][12]`` passed, and func setup was +4.0 ps at SS. The
+project's own checks in ``make signoff`` gave: scan shift pass (16 chains on
+the final netlist), four-state pass on RTL and netlist, floorplan check pass
+(outline, pins, SLVT share), clock check FAIL at the typical corner in both
+modes on one pin, ``u_gate_datapath.u_icg/CLK`` at 98.5 ps, whose driver
+stands 37 um away on the far side of the coefficient columns (also so in R9;
+sign-off's clock slew item judges register clock pins and passed).
+
+Main figures of R10 (``runs/signoff.csv`` was written by this run with
+``--record``): synthesized cells 81,511, cell area 11,600 um2, die
+44,836 um2, core 43,901 um2, wire length 541,700 um, power 150.3 mW, IR
+drop 1.24%, utilization 53.7%, placed cells 86,048, clock-pin slew 28.2 ps
+at TT, setup slack +4.0 ps, hold slack -3.4 ps, mutants 90% and 95% in
+control, coverage 99.5% of lines and 99.0% of branches. The layout picture
+``runs/layout.png`` is that of R10.
 
 5. Not checked
 ==============

@@ -57,7 +57,13 @@ foreach library $libraries {
   read_liberty $library
 }
 
+# A database with extracted parasitics has its clock tree, so the clocks
+# are propagated as the constraints do after the tree; a placed one keeps
+# ideal clocks.
 read_db $database
+if {$parasitics ne ""} {
+  set ::clock_tree_built 1
+}
 read_sdc $sdc
 source $platform/setRC.tcl
 
