@@ -73,3 +73,11 @@ max = 27
 [[goal]]
 figure = "bench_max_adaptation_latency_cycles"
 max = 15
+
+# Outline frozen at RTL freeze: 52% starting utilization, 1.6:1, long edge
+# south (die 266.976 x 167.940 um)
+
+[[goal]]
+figure = "die_area_um2"
+min = 44835
+max = 44837
