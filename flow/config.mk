@@ -66,9 +66,15 @@ export PLACE_DENSITY          = 0.55
 
 export POST_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/check_grid.tcl
 
-# The scan chains are stitched by location once global placement has put
-# every flop near its final place. The chain list goes to the results.
-export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/scan_stitch.tcl
+# Once global placement has put every flop near its final place, the port
+# registers are set beside their pins, the scan chains are stitched by
+# location and scan_en gets a buffer tree. The chain list goes to the
+# results.
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/global_place.tcl
+
+# Repair keeps a fifth of the slew limit in hand at every corner, since
+# routed wires come out longer than placement and global routing estimate.
+export SLEW_MARGIN = 20
 
 # ----------------------------------------------------------------------------
 # Routing layers
@@ -90,13 +96,9 @@ export POST_CTS_TCL           = $(PROJECT_ROOT)/flow/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export CLOCK_TREE_SDC_FILE    = $(PROJECT_ROOT)/constraints/allerion_rdc_func.sdc
 
-# The tree builder's own settings are in cts.mk, which only the tree stage
-# reads through its input sum.
+# The tree builder's own settings and the repair margins are in cts.mk,
+# which only the tree stage reads through its input sum.
 include $(PROJECT_ROOT)/flow/cts.mk
-
-# Margins in ps, at both corners
-export SETUP_SLACK_MARGIN = 0
-export HOLD_SLACK_MARGIN  = 15
 
 # ----------------------------------------------------------------------------
 # Global routing

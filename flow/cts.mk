@@ -10,3 +10,7 @@
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
                   -buf_list BUFx12_ASAP7_75t_L -apply_ndr none \
                   -sink_clustering_size 12 -sink_clustering_max_diameter 30
+
+# Repair margins in ps, at both corners, for the tree and global routing
+export SETUP_SLACK_MARGIN = 0
+export HOLD_SLACK_MARGIN  = 15
