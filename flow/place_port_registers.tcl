@@ -3,11 +3,13 @@
 # Port registers of each interface placed beside their pins
 # ============================================================================
 
-# Sourced after global placement, ahead of the scan stitch. Each interface's
-# port registers are set out in a compact block of slots along the core edge
-# in front of its pins, in the order of the pins that they meet, so that
-# the clock tree can give each group leaves of its own. Detailed placement
-# legalizes them.
+# Sourced once the pins are placed in the floorplan. Each interface's port
+# registers are set out in a compact block of slots along the core edge in
+# front of its pins, in the order of the pins that they meet, so that the
+# clock tree can give each group leaves of its own. They stay fixed through
+# global placement, which then draws their logic towards them, and are
+# released afterwards for legalization. Moved only after global placement,
+# they left their logic behind: -126.6 ps between two history registers.
 source [file join [file dirname [info script]] port_registers.tcl]
 
 set block [ord::get_db_block]
@@ -102,7 +104,7 @@ foreach {interface registers} [port_register_groups] {
       set y [expr {round($along_um * $dbu)}]
     }
     $inst setLocation $x $y
-    $inst setPlacementStatus PLACED
+    $inst setPlacementStatus FIRM
     incr index
   }
   puts [format "place_port_registers: %-10s %3d registers in %d columns of %d along the %s edge" \
