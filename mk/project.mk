@@ -40,7 +40,7 @@ signoff-early: $(RESULTS)/3_place.odb
 # ----------------------------------------------------------------------------
 
 ci:
-	scripts/ci.sh
+	scripts/ci.sh $(RESULTS)
 
 # ----------------------------------------------------------------------------
 # Scan shift and four-state reset checks
