@@ -39,6 +39,46 @@ proc clock_leaf_nets {root} {
 }
 
 # ----------------------------------------------------------------------------
+# Clock gates beside their drivers
+# ----------------------------------------------------------------------------
+
+# The builder treats a clock gate as a sink of the clock above it, so the
+# gate keeps its placed location, and in run R10 the datapath gate stood
+# 37 um from the buffer that drives it, across the coefficient macros:
+# 98.5 ps at its clock pin at the typical corner. Each gate moves beside
+# the driver of its clock pin, and the root buffer of the tree below it
+# moves with it, since the gate itself drives weakly.
+proc move_clock_gates {} {
+  set block [ord::get_db_block]
+  foreach gate [$block getInsts] {
+    if {![string match ICG* [[$gate getMaster] getName]]} {
+      continue
+    }
+    set driver [[[$gate findITerm CLK] getNet] getFirstOutput]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    lassign [[$driver getInst] getLocation] x y
+    lassign [$gate getLocation] old_x old_y
+    $gate setLocation $x $y
+    $gate setPlacementStatus PLACED
+    set roots 0
+    foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+      if {[$iterm getIoType] eq "INPUT" && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+        [$iterm getInst] setLocation $x $y
+        [$iterm getInst] setPlacementStatus PLACED
+        incr roots
+      }
+    }
+    puts [format "Clock gate %-28s moved %6.1f um beside %s, with %d root buffer(s)" [$gate getName] \
+      [expr {double(abs($x - $old_x) + abs($y - $old_y)) / [$block getDbUnitsPerMicron]}] \
+      [[$driver getInst] getName] $roots]
+  }
+}
+
+move_clock_gates
+
+# ----------------------------------------------------------------------------
 # Leaf buffers beside their sinks
 # ----------------------------------------------------------------------------
 
@@ -317,6 +357,271 @@ for {set round 0} {$round < 4} {incr round} {
     set stage_delay [expr {$closed / $count}]
   }
 }
+
+# ----------------------------------------------------------------------------
+# Port registers on leaves of their own
+# ----------------------------------------------------------------------------
+
+# The port budgets count from the mean clock arrival at the port registers,
+# and sign-off holds each of them to 5% of the period around that mean. In
+# run R10 the history port registers shared the clk_hist leaves, which the
+# leaf moves had lengthened, and arrived up to 52 ps after the mean. Each
+# interface's registers on one gated branch are taken off the tree and
+# given leaves of their own, fed by one group buffer, which a chain of
+# buffers from the branch sets to the mean register latency of the clock.
+source [file join [file dirname [info script]] port_registers.tcl]
+source [file join [file dirname [info script]] cluster.tcl]
+
+set ::port_leaf_loads 12
+
+# Nets from the register's clock pin up to the gate or port, through
+# buffers only, nearest first
+proc clock_ancestors {iterm} {
+  set nets {}
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    lappend nets $net
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      break
+    }
+    set inst [$driver getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} {
+      break
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return $nets
+}
+
+proc pin_arrival {pin_name} {
+  set value [get_property [get_pins $pin_name] arrival_max_rise]
+  if {![string is double -strict $value] || abs($value) > 1e6} {
+    return ""
+  }
+  return $value
+}
+
+proc mean_arrival {instances} {
+  set values {}
+  foreach inst $instances {
+    set arrival [pin_arrival "[$inst getName]/CLK"]
+    if {$arrival ne ""} {
+      lappend values $arrival
+    }
+  }
+  if {[llength $values] == 0} {
+    return ""
+  }
+  return [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+}
+
+proc new_clock_buffer {name x y input output_name} {
+  set block  [ord::get_db_block]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12_ASAP7_75t_L] $name]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  set net [odb::dbNet_create $block $output_name]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $input
+  [$buffer findITerm Y] connect $net
+  return $net
+}
+
+# A buffer left with no sink but the builder's dummy loads is removed with
+# them, up the tree while a branch empties.
+proc remove_empty_leaf {net} {
+  while {$net ne "NULL"} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return
+    }
+    set buffer [$driver getInst]
+    if {![string match BUF* [[$buffer getMaster] getName]]} {
+      return
+    }
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] eq "INPUT" && ![string match clkload* [[$iterm getInst] getName]]} {
+        return
+      }
+    }
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] eq "INPUT"} {
+        odb::dbInst_destroy [$iterm getInst]
+      }
+    }
+    set above [[$buffer findITerm A] getNet]
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $net
+    set net $above
+  }
+}
+
+# Registers of one interface and one gated branch. A register on the paths
+# of two interfaces goes with the first, as in placement.
+proc port_register_sets {} {
+  set block [ord::get_db_block]
+  set sets  {}
+  set taken {}
+  foreach {interface names} [port_register_groups] {
+    foreach name $names {
+      if {[dict exists $taken $name]} {
+        continue
+      }
+      dict set taken $name 1
+      set inst  [$block findInst $name]
+      set clock [$inst findITerm CLK]
+      if {$clock eq "NULL" || [$clock getNet] eq "NULL"} {
+        continue
+      }
+      set gate_net [lindex [clock_ancestors $clock] end]
+      dict lappend sets [list $interface [$gate_net getName]] $inst
+    }
+  }
+  return $sets
+}
+
+proc build_port_leaves {} {
+  set block [ord::get_db_block]
+  set dbu   [$block getDbUnitsPerMicron]
+  set index 0
+  set ::port_leaf_groups {}
+  foreach {key instances} [port_register_sets] {
+    lassign $key interface gate_name
+    set clock_pin [[lindex $instances 0] findITerm CLK]
+    set clock [get_property [lindex [get_property [get_pins "[[lindex $instances 0] getName]/CLK"] clocks] 0] name]
+    set target [dict get $::clock_targets $clock]
+
+    # Tap: the deepest net above the registers that arrives at least three
+    # buffer stages before the target. A tap buffer beside the tap's driver
+    # keeps the long wire to the group off the tap net.
+    set tap "NULL"
+    foreach net [clock_ancestors $clock_pin] {
+      set tap $net
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} {
+        break
+      }
+      set arrival [pin_arrival "[[$driver getInst] getName]/[[$driver getMTerm] getName]"]
+      if {$arrival ne "" && $arrival + 3 * $::clock_stage_ps <= $target} {
+        break
+      }
+    }
+    set driver [$tap getFirstOutput]
+    if {$driver eq "NULL"} {
+      set box [[lindex [$tap getBTerms] 0] getBBox]
+      set tap_x [$box xMin]
+      set tap_y [$box yMin]
+    } else {
+      lassign [[$driver getInst] getLocation] tap_x tap_y
+    }
+
+    # Leaves
+    set items {}
+    set old_nets {}
+    foreach inst $instances {
+      set iterm [$inst findITerm CLK]
+      lassign [$iterm getAvgXY] found x y
+      lappend items [list $x $y $iterm]
+    }
+    lassign [centre $items] group_x group_y
+    set name port_clock_${interface}_$index
+    set tap_net   [new_clock_buffer ${name}_tap_buffer $tap_x $tap_y $tap ${name}_tap]
+    set group_net [new_clock_buffer ${name}_group_buffer $group_x $group_y $tap_net ${name}_group]
+    set leaf 0
+    foreach cluster [cut_groups $items $::port_leaf_loads] {
+      lassign [centre $cluster] x y
+      set leaf_net [new_clock_buffer ${name}_leaf_buffer_$leaf $x $y $group_net ${name}_leaf_$leaf]
+      foreach item $cluster {
+        set iterm [lindex $item 2]
+        dict set old_nets [[$iterm getNet] getName] 1
+        $iterm disconnect
+        $iterm connect $leaf_net
+      }
+      incr leaf
+    }
+    foreach net_name [dict keys $old_nets] {
+      remove_empty_leaf [$block findNet $net_name]
+    }
+    dict set ::port_leaf_groups $name [list $clock $instances [$block findInst ${name}_group_buffer] \
+      [$block findInst ${name}_tap_buffer] [list $tap_x $tap_y] 0]
+    puts [format "Port registers %-10s on %-14s %3d registers, %d leaves, tap %s" \
+      $interface $gate_name [llength $instances] $leaf [$tap getName]]
+    incr index
+  }
+}
+
+# Buffers go in or out at the head of each group's chain until the group's
+# mean latency is within half a stage of its clock's target. A group that
+# arrives late with no chain left moves its tap up the tree.
+proc raise_tap {tap_buffer levels} {
+  set raised 0
+  for {set level 0} {$level < $levels} {incr level} {
+    set input  [[$tap_buffer findITerm A] getNet]
+    set driver [$input getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      break
+    }
+    set above [[[$driver getInst] findITerm A] getNet]
+    [$tap_buffer findITerm A] disconnect
+    [$tap_buffer findITerm A] connect $above
+    incr raised
+  }
+  return $raised
+}
+
+proc balance_port_leaves {rounds} {
+  set block [ord::get_db_block]
+  for {set round 0} {$round < $rounds} {incr round} {
+    estimate_parasitics -placement
+    set changed 0
+    dict for {name entry} $::port_leaf_groups {
+      lassign $entry clock instances group_buffer tap_buffer tap_location chain
+      set mean   [mean_arrival $instances]
+      set target [dict get $::clock_targets $clock]
+      set count  [expr {int(round(($target - $mean) / $::clock_stage_ps))}]
+      puts [format "  %-28s round %d: mean %6.1f ps, target %6.1f ps, chain %d, tap %s" \
+        $name $round $mean $target $chain [[[$tap_buffer findITerm A] getNet] getName]]
+      if {$count > 0} {
+        set input [[$group_buffer findITerm A] getNet]
+        lassign $tap_location x y
+        for {set step 0} {$step < $count} {incr step} {
+          set input [new_clock_buffer ${name}_delay_buffer_$chain $x $y $input ${name}_delay_$chain]
+          incr chain
+        }
+        [$group_buffer findITerm A] disconnect
+        [$group_buffer findITerm A] connect $input
+        set changed 1
+      } elseif {$count < 0 && $chain > 0} {
+        for {set step 0} {$step < -$count && $chain > 0} {incr step} {
+          set input  [[$group_buffer findITerm A] getNet]
+          set buffer [[$input getFirstOutput] getInst]
+          set above  [[$buffer findITerm A] getNet]
+          [$group_buffer findITerm A] disconnect
+          [$group_buffer findITerm A] connect $above
+          odb::dbInst_destroy $buffer
+          odb::dbNet_destroy $input
+          incr chain -1
+        }
+        set changed 1
+      } elseif {$count < 0 && [raise_tap $tap_buffer [expr {-$count}]] > 0} {
+        set changed 1
+      }
+      dict set ::port_leaf_groups $name [list $clock $instances $group_buffer $tap_buffer $tap_location $chain]
+    }
+    if {!$changed} {
+      break
+    }
+  }
+}
+
+# Targets: the mean latency of every register of each clock
+set ::clock_stage_ps 20.0
+set ::clock_targets [dict create clk [mean_latency clk] reg_clk [mean_latency reg_clk]]
+build_port_leaves
+balance_port_leaves 6
+detailed_placement
+estimate_parasitics -placement
 
 # The port budgets move with the latencies, so they are set again.
 source $::env(CLOCK_TREE_SDC_FILE)

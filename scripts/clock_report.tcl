@@ -190,6 +190,52 @@ foreach key [lsort [dict keys $groups]] {
 }
 
 # ----------------------------------------------------------------------------
+# Port registers by interface
+# ----------------------------------------------------------------------------
+
+# Sign-off judges each port register against the mean of its clock's port
+# registers, so the groups are listed against that mean.
+source [file join [file dirname [info script]] .. flow port_registers.tcl]
+
+lappend lines ""
+lappend lines "Port registers by interface, late arrivals in ps, offset of the farthest from its clock's port-register mean"
+lappend lines [format "%-12s %-8s %6s %9s %9s %9s %7s %8s" Interface Clock Count "Min" "Mean" "Max" "Spread" "Offset"]
+
+set port_arrivals {}
+foreach {interface names} [port_register_groups] {
+  foreach name $names {
+    set pins [get_pins -quiet "$name/CLK"]
+    if {[llength $pins] == 0} {
+      lappend failures "NO PIN   $name/CLK (port register of $interface)"
+      continue
+    }
+    set arrival [late_arrival [get_full_name $pins]]
+    if {$arrival eq ""} {
+      lappend failures "NO EDGE  $name/CLK (port register of $interface)"
+      continue
+    }
+    set clock [get_property [lindex [get_property $pins clocks] 0] name]
+    dict lappend port_arrivals [list $interface $clock] $arrival
+    dict lappend port_arrivals [list * $clock] $arrival
+  }
+}
+foreach key [lsort [dict keys $port_arrivals]] {
+  lassign $key interface clock
+  set values [dict get $port_arrivals $key]
+  set all    [dict get $port_arrivals [list * $clock]]
+  set clock_mean [expr {[tcl::mathop::+ {*}$all] / [llength $all]}]
+  set low  [tcl::mathfunc::min {*}$values]
+  set high [tcl::mathfunc::max {*}$values]
+  set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+  set offset [expr {max($high - $clock_mean, $clock_mean - $low)}]
+  lappend lines [format "%-12s %-8s %6d %9.1f %9.1f %9.1f %7.1f %8.1f" \
+    [expr {$interface eq "*" ? "all" : $interface}] $clock [llength $values] $low $mean $high [expr {$high - $low}] $offset]
+}
+if {[dict size $port_arrivals] == 0} {
+  lappend failures "NO PORT REGISTERS  none was found on the interfaces' port paths"
+}
+
+# ----------------------------------------------------------------------------
 # Slew at every pin of the tree
 # ----------------------------------------------------------------------------
 
