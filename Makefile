@@ -55,12 +55,11 @@ FORCE:
 $(eval $(call input_sum,synth,$(RTL_FILES) $(FLOW_CONFIG)))
 $(eval $(call input_sum,synth_sdc,$(FUNC_SDC)))
 $(eval $(call input_sum,floorplan_plan,flow/floorplan.py flow/pins.txt))
-$(eval $(call input_sum,floorplan,flow/place_pins.tcl flow/pins.txt flow/scan_swap.tcl \
-	flow/port_registers.tcl flow/place_port_registers.tcl $(FLOW_CONFIG)))
+$(eval $(call input_sum,floorplan,flow/place_pins.tcl flow/pins.txt flow/scan_swap.tcl $(FLOW_CONFIG)))
 $(eval $(call input_sum,macros,flow/place_macros.tcl))
 $(eval $(call input_sum,pdn,flow/pdn.tcl))
 $(eval $(call input_sum,global_place,flow/global_place.tcl flow/port_registers.tcl \
-	flow/scan_stitch.tcl flow/scan_enable_tree.tcl flow/cluster.tcl $(FLOW_CONFIG)))
+	flow/place_port_registers.tcl flow/scan_stitch.tcl flow/scan_enable_tree.tcl flow/cluster.tcl $(FLOW_CONFIG)))
 $(eval $(call input_sum,place,flow/check_grid.tcl))
 $(eval $(call input_sum,cts,flow/cts.mk flow/cts.tcl flow/post_cts.tcl flow/stage_report.tcl \
 	flow/port_registers.tcl flow/cluster.tcl $(FUNC_SDC)))

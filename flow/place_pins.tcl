@@ -50,6 +50,3 @@ dict for {group ports} $pin_order {
         set position [expr {$position + $pitch}]
     }
 }
-
-# Port registers in front of their pins, held through global placement
-source [file join [file dirname [info script]] place_port_registers.tcl]

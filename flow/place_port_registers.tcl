@@ -3,7 +3,7 @@
 # Port registers of each interface placed beside their pins
 # ============================================================================
 
-# Sourced once the pins are placed in the floorplan. Each interface's port
+# Sourced ahead of global placement, once the pins are placed. Each interface's port
 # registers are set out in a compact block of slots along the core edge in
 # front of its pins, in the order of the pins that they meet, so that the
 # clock tree can give each group leaves of its own. They stay fixed through
