@@ -27,8 +27,29 @@ source [file join [file dirname [info script]] cluster.tcl]
 # Loads
 # ----------------------------------------------------------------------------
 
+# The port buffer that placement put in before the stitch still drives the
+# clock gates' SE and the loads of the floorplan's scan swap. Its loads join
+# the stitched ones on the port net, and the buffer goes.
 set port  [$block findBTerm scan_en]
 set root  [$port getNet]
+foreach iterm [$root getITerms] {
+  set inst [$iterm getInst]
+  if {[$iterm getIoType] ne "INPUT" || ![string match BUF* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set output [[$inst findITerm Y] getNet]
+  foreach load [$output getITerms] {
+    if {[$load getIoType] eq "INPUT"} {
+      $load disconnect
+      $load connect $root
+    }
+  }
+  set name [$inst getName]
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+  puts "scan_enable_tree: port buffer $name taken out"
+}
+
 set items {}
 foreach iterm [$root getITerms] {
   if {[$iterm getIoType] ne "INPUT"} {
