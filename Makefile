@@ -42,12 +42,13 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 # carried to another checkout. Stage-to-stage results keep make's own dates.
 INPUTS := $(FLOW_DIR)/inputs
 
-# $(call input_sum,NAME,FILES): the rule for $(INPUTS)/NAME.md5
+# $(call input_sum,NAME,FILES): the rule for $(INPUTS)/NAME.md5. Each make
+# writes its own temporary sum, since a check can run beside a build.
 define input_sum
 $(INPUTS)/$(1).md5: FORCE
 	@mkdir -p $(INPUTS)
-	@md5sum $(patsubst $(CURDIR)/%,%,$(2)) > $$@.new
-	@if cmp -s $$@.new $$@; then rm -f $$@.new; else mv -f $$@.new $$@; echo "inputs of $(1) changed"; fi
+	@new=$$@.new.$$$$$$$$; md5sum $(patsubst $(CURDIR)/%,%,$(2)) > $$$$new; \
+	if cmp -s $$$$new $$@; then rm -f $$$$new; else mv -f $$$$new $$@; echo "inputs of $(1) changed"; fi
 endef
 
 FORCE:
