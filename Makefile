@@ -167,7 +167,7 @@ VIEW_CORNERS := slow fast typical
 # loaded, the fast view takes the slow corner's clock-to-output. The views
 # are written from the database after the ECO, and the netlist from that
 # database too, since the ECO changes cell masters.
-views: $(RESULTS)/6_final.eco_timing
+views: $(RESULTS)/6_final.eco_buffers
 	mkdir -p $(VIEWS)
 	sed '/^set_driving_cell/d' $(FUNC_SDC) > $(VIEWS)/view_timing.sdc
 	for corner in $(VIEW_CORNERS); do \

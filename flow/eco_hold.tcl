@@ -33,12 +33,13 @@ foreach {corner kit_corner} {slow SS fast FF} {
   read_liberty -corner $corner $library/fakeregfile_128x64.lib
 }
 
+# The parasitics go in ahead of the constraints, whose port budgets take
+# the clock arrival at the time they are read.
 read_db $database
-set ::clock_tree_built 1
-read_sdc constraints/allerion_rdc_func.sdc
-
 read_spef -corner slow $::env(ECO_SPEF_SLOW)
 read_spef -corner fast $::env(ECO_SPEF_FAST)
+set ::clock_tree_built 1
+read_sdc constraints/allerion_rdc_func.sdc
 
 # ----------------------------------------------------------------------------
 # Swaps

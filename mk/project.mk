@@ -89,19 +89,23 @@ four-state-selftest:
 	@echo "four-state-selftest: dec_valid without reset was rejected"
 
 # ----------------------------------------------------------------------------
-# Name repair on the routed database, then the whole sign-off
+# ECO on the routed database, then the whole sign-off
 # ----------------------------------------------------------------------------
 
 .PHONY: eco signoff
 
 # Names first, so that sign-off can read the netlist and extract it. The
 # threshold-voltage swaps for setup and then for hold use sign-off's own
-# parasitics of that database, since a swap moves no wire, and the GDS is
-# streamed once at the end. The stamps keep each to one pass: the earlier
-# stamps take the new GDS's date, since their work is in it.
+# parasitics of that database, since a swap moves no wire. Hold buffers come
+# last: they are the only step that adds cells and wires, and they are
+# legalized and routed in place, through the flow so that the platform's
+# fill cells and routing settings apply. The GDS is streamed once at the
+# end. The stamps keep each step to one pass: the earlier stamps take the
+# new GDS's date, since their work is in it, and the last stamp is touched
+# after them.
 ECO_PARASITICS := build/signoff/eco-parasitics/parasitics
 
-eco: $(RESULTS)/6_final.eco_hold
+eco: $(RESULTS)/6_final.eco_buffers
 
 $(RESULTS)/6_final.eco_names: $(RESULTS)/6_final.gds flow/eco_names.tcl
 	ECO_DATABASE=$(RESULTS)/6_final.odb $(OPENROAD) -exit -no_splash flow/eco_names.tcl > $@
@@ -118,9 +122,19 @@ $(RESULTS)/6_final.eco_hold: $(RESULTS)/6_final.eco_timing flow/eco_hold.tcl
 	ECO_DATABASE=$(RESULTS)/6_final.odb \
 	    ECO_SPEF_SLOW=$(ECO_PARASITICS)/SS.spef ECO_SPEF_FAST=$(ECO_PARASITICS)/FF.spef \
 	    $(OPENROAD) -exit -no_splash -threads $(NUM_CORES) flow/eco_hold.tcl > $@.log
-	$(ORFS) do-gds
-	touch -r $(RESULTS)/6_final.gds $(RESULTS)/6_final.eco_names $(RESULTS)/6_final.eco_timing
 	mv $@.log $@
+
+# The flow runs the script from its own folder, so every path is absolute.
+$(RESULTS)/6_final.eco_buffers: $(RESULTS)/6_final.eco_hold flow/eco_hold_buffers.tcl
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_hold_buffers.tcl RUN_LOG_NAME_STEM=6_eco_hold_buffers \
+	    ECO_DATABASE=$(RESULTS)/6_final.odb ECO_SDC=$(CURDIR)/$(FUNC_SDC) \
+	    ECO_SPEF_SLOW=$(CURDIR)/$(ECO_PARASITICS)/SS.spef ECO_SPEF_FAST=$(CURDIR)/$(ECO_PARASITICS)/FF.spef \
+	    > $@.log
+	$(ORFS) do-gds
+	touch -r $(RESULTS)/6_final.gds $(RESULTS)/6_final.eco_names $(RESULTS)/6_final.eco_timing \
+	    $(RESULTS)/6_final.eco_hold
+	mv $@.log $@
+	touch $@
 
 # The whole sign-off of the final database, then the project's own checks:
 # scan shift and four-state reset on the final netlist, the clock tree at
