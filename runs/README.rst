@@ -23,12 +23,14 @@ R7   ECO, sign-off   6         +8.8 ps      0           +0.07 ps   0           0
 R8   partial checks  6         +10.2 ps     0           +0.4 ps    0           0         53%     ``release.rst``
 R9   make signoff    6         +17.2 ps     0           -18.3 ps   0           0         53.5%   ``release.rst``
 R10  make signoff    6         +4.0 ps      0           -3.4 ps    0           0         53.7%   ``release.rst``
+R11  make signoff    6         -9.5 ps      -177 ps     -2.8 ps    0           0         55%     ``release.rst``
 ===  ==============  ========  ===========  ==========  =========  ==========  ========  ======  ==========================
 
 Cell areas are given in the records. R5 is the placement of the RTL at commit
 37e4a25 and later (no RTL change since), built by ``make place``. R6 is that
 placement carried to GDS and judged by the whole ``signoff run``; its timing
 columns are sign-off's (SS setup, FF hold in mode ``func``), as are R7's. The
-DRC column is the router's count for R6 to R10; sign-off's own DRC deck
-passed on R6, R7, R9 and R10. R8 to R10 are sign-off's figures (SS setup,
-worst hold of all modes and corners) after the ECO.
+DRC column is the router's count for R6 to R11; sign-off's own DRC deck
+passed on R6, R7, R9 and R10. R8 to R11 are sign-off's figures (SS setup,
+worst hold of all modes and corners) after the ECO; R11's utilization is
+the flow's final report.

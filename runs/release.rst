@@ -5,11 +5,11 @@ Run record: stitched scan and whole sign-off runs
 1. Purpose
 ==========
 
-Runs R8 to R10 carry the design from a clean checkout through ``make
+Runs R8 to R11 carry the design from a clean checkout through ``make
 signoff``: synthesis, floorplan, placement with the scan chains stitched in
 global placement, clock tree, routing, GDS, the ECO stage, the whole
 ``signoff run`` and the project's own checks. Each fixed what the run before
-it showed. All three were run at ``NUM_CORES=8``, in a clone of the
+it showed. All four were run at ``NUM_CORES=8``, in a clone of the
 repository under ``/var/cache`` with an empty ``HOME``.
 
 ===  ==========================================  ====================================================
@@ -23,6 +23,9 @@ R9   clean clone of bf3ea58                      RTL with the datapath gate fix,
 R10  R9's build folder up to placement,          clock leaf move with the builder's dummy loads, hold
      checkout moved to 8659110, then 43074f4     swaps; the stages from the clock tree on were redone
      and 7c031bd before the ECO                  because their input sums changed
+R11  clone with the locked limits beside it,     port registers at their pins, scan_en tree, gates
+     4106cf5 to placement, 4157573 to final,     beside their drivers, port-register leaves, hold
+     e93520d for the ECO and sign-off            buffer ECO; whole ``make signoff``
 ===  ==========================================  ====================================================
 
 R10 reused R9's synthesis, floorplan and placement. Their input sums (the MD5
@@ -147,10 +150,202 @@ at TT, setup slack +4.0 ps, hold slack -3.4 ps, mutants 90% and 95% in
 control, coverage 99.5% of lines and 99.0% of branches. The layout picture
 ``runs/layout.png`` is that of R10.
 
-5. Not checked
+5. Run R11
+==========
+
+R11 was built in one clone of the repository whose parent folder holds the
+locked limits, so that ``lock`` was judged. Synthesis to placement ran on
+the inputs of 4106cf5, the clock tree to the final stage on 4157573 (no
+stage input changed between them), and ``make signoff`` with the ECO at
+e93520d, all at ``NUM_CORES=8``. A floorplan check started beside the tree
+stage made the floorplan and placement run again (two makes rewrote the
+same input sums at once, fixed in 4157573); the second placement gave the
+same figures as the first (+18.7 ps).
+
+Changes against R10, each at the stage that caused the miss:
+
+* Placement. The port registers of each interface (samples, history,
+  decisions and the register port, found by tracing from the ports) are set
+  out in slots in front of their pins and held there through global
+  placement, then released for legalization. Moving them only after global
+  placement left their logic behind (-126.6 ps between two history
+  registers at placement in a trial); holding them gave +18.7 ps with ideal
+  clocks. scan_en gets a buffer tree from its west pin (1,024 leaf buffers
+  of at most 12 loads, five levels above). Repair keeps a 20% slew margin.
+* Clock tree. Each clock gate moves beside the buffer that drives it, with
+  the root buffer below it. Each interface's port registers on one gated
+  branch get leaves of their own behind one group buffer, fed from the
+  branch through a tap buffer and a chain that sets the group's mean
+  latency to the clock's mean register latency.
+* ECO. Hold buffers with sign-off's parasitics, legalized and routed in
+  place, after the threshold-voltage swaps.
+
+The flow's own figures by stage (setup at SS, hold at either corner, with
+the flow's extraction at the final stage):
+
+==============  =========  =========  ==========  ==========  ========
+Stage           Setup WNS  Hold WNS   Overflow    Router DRC  Time
+==============  =========  =========  ==========  ==========  ========
+placement       +18.7 ps   n/a        n/a         n/a         21 min
+clock tree      -0.5 ps    +6.7 ps    n/a         n/a         12 min
+global route    -9.6 ps    -18.2 ps   0           n/a         101 min
+detailed route  n/a        n/a        n/a         0           58 min
+final           -60.1 ps   -17.0 ps   n/a         n/a         12 min
+==============  =========  =========  ==========  ==========  ========
+
+At the tree stage the port-register groups of clk came to 443 to 473 ps of
+mean latency at SS (target 447.9 ps, the clk_hist group could not be made
+earlier than its gate) and the register port's group to 428 ps (target
+439.2 ps). Global routing needed 14 extra iterations to clear overflow on
+the horizontal layers over the coefficient column, where the history write
+data now runs from the south edge to the history macros at both top
+corners. The global-route wire length rose from 682,291 um (R10) to
+807,174 um and the routed length from 541,700 um to 654,189 um. The
+global-route stage took 101 minutes: repair_design with the slew margin
+inserted 1,259 buffers in 560 nets (16 min), setup repair 17 min and hold
+repair 45 min.
+
+At the final stage the worst setup path ran from the coefficient readback
+register ``u_coef.access_copy`` (clk) to ``u_regs.s_axi_rdata[28]``
+(reg_clk), now at the west edge: -60.1 ps, TNS -1.71 ns. The setup ECO
+swapped 195 cells to SLVT and ended at -6.6 ps in its own view. Its slew
+report listed 24 pins over 320 ps at SS, among them the inputs of the
+clk_adapt leaf buffers (up to 339 ps): the gate's root buffer moved with
+the gate and now drives the whole branch's first wire.
+
+The ECO's hold-buffer step found 308 endpoints under its 4 ps margin at
+FF (15 under 0, worst -12.4 ps), inserted 394 buffers and rerouted their
+nets with 0 router violations. The verdict of the whole sign-off was::
+
+    SIGNOFF FAIL allerion_rdc (not signed off): 25 passed; failed: slack,
+    clocks, electrical; not applicable: frozen, antenna, rebuilt, levels,
+    faults, record
+
+``clocks`` failed only on its stale pending row: the port skew at SS is now
+37.7 ps against 44.5 ps (52.2 ps in R10), 0 of 191 port registers over, and
+the row was removed, as was the port-buffer row, under which nothing failed.
+The remaining misses, now in ``signoff/pending``:
+
+============================  ===========================  ==============================================
+Item                          Figure                       Cause
+============================  ===========================  ==============================================
+slack setup/func/SS           -9.5 ps, 52 endpoints,       core reset and coefficient readback into the
+                              177 ps in all                register-port registers at the west edge, and
+                                                           short datapath stages; R10 had +4.0 ps
+slack hold/func/FF,           -2.8 ps, 2 and 3 endpoints   the hold-buffer step judged a 4 ps margin on
+hold/shift/FF                                              its estimate, which extraction moved by up to
+                                                           6.8 ps; third attempt (Vt swaps in R9 and R10)
+electrical ``slew/*``         up to 411 ps (320), 16 to    global-route repair buffers whose routed wires
+                              21 pins                      came out longer, and the clk_adapt leaf inputs
+                                                           below the gate's moved root buffer; the SE pins
+                                                           of R10 are no longer among them
+============================  ===========================  ==============================================
+
+The ten failing setup paths, as sign-off printed them in
+``timing/func/SS/setup.rpt`` (the worst in full is ``runs/r11-worst-setup.txt``)::
+
+    Startpoint: u_core_reset_sync.stage_second$_DFF_PN0_
+                (rising edge-triggered flip-flop clocked by clk)
+    Endpoint: u_regs.cfg_profile[999]$_SDFFE_PN0P_
+    Path Group: reg_clk
+    Path Type: max
+                                           -0.0095   slack (VIOLATED)
+
+    Startpoint: u_core_reset_sync.stage_second$_DFF_PN0_
+                (rising edge-triggered flip-flop clocked by clk)
+    Endpoint: u_regs.cfg_profile[995]$_SDFFE_PN0P_
+    Path Group: reg_clk
+    Path Type: max
+                                           -0.0074   slack (VIOLATED)
+
+    Startpoint: u_coef.access_reader[1]$_SDFFE_PN0P_
+                (rising edge-triggered flip-flop clocked by clk)
+    Endpoint: u_regs.coef_rdata_high[11]$_SDFFE_PN0P_
+    Path Group: reg_clk
+    Path Type: max
+                                           -0.0068   slack (VIOLATED)
+
+    Startpoint: u_regs.coef_request_high[18]$_SDFFE_PN0P_
+                (rising edge-triggered flip-flop clocked by reg_clk)
+    Endpoint: u_coef.u_copy0_reader0.u_sram
+    Path Group: clk
+    Path Type: max
+                                           -0.0066   slack (VIOLATED)
+
+    Startpoint: u_core_reset_sync.stage_second$_DFF_PN0_
+                (rising edge-triggered flip-flop clocked by clk)
+    Endpoint: u_regs.cfg_mean[73]$_SDFFE_PN0P_
+    Path Group: reg_clk
+    Path Type: max
+                                           -0.0065   slack (VIOLATED)
+
+    Startpoint: u_core_reset_sync.stage_second$_DFF_PN0_
+                (rising edge-triggered flip-flop clocked by clk)
+    Endpoint: u_regs.cfg_mean[82]$_SDFFE_PN0P_
+    Path Group: reg_clk
+    Path Type: max
+                                           -0.0063   slack (VIOLATED)
+
+    Startpoint: u_detector.u_branch.branch_metric[136]$_DFF_P_
+                (rising edge-triggered flip-flop clocked by clk)
+    Endpoint: u_detector.u_acs.survivor[62]$_DFF_P_
+    Path Group: clk
+    Path Type: max
+                                           -0.0057   slack (VIOLATED)
+
+    Startpoint: u_fir0.sample_line[0][45]$_DFF_P_
+                (rising edge-triggered flip-flop clocked by clk)
+    Endpoint: u_fir0.product_sum[0][13]$_DFF_P_
+    Path Group: clk
+    Path Type: max
+                                           -0.0052   slack (VIOLATED)
+
+    Startpoint: u_detector.u_branch.error0[0]$_DFF_P_
+                (rising edge-triggered flip-flop clocked by clk)
+    Endpoint: u_detector.u_branch.residual0[15]$_DFF_P_
+    Path Group: clk
+    Path Type: max
+                                           -0.0043   slack (VIOLATED)
+
+    Startpoint: u_gain.gain[17]$_SDFFE_PN0P_
+                (rising edge-triggered flip-flop clocked by clk)
+    Endpoint: u_gain.gained[37]$_SDFF_PN1_
+    Path Group: clk
+    Path Type: max
+                                           -0.0039   slack (VIOLATED)
+
+The project's own checks in ``make signoff`` all passed: scan shift (16
+chains on the final netlist), four-state on RTL and netlist, floorplan check,
+and the clock check in both modes at every corner. The datapath gate's
+clock pin, 98.5 ps at TT in R10, is 9.7 ps. The clock check's port-register
+groups at SS: samples 456.6 to 460.0 ps, decisions 475.3 to 476.0 ps, the
+register port 437.6 to 440.2 ps, and history 466.5 to 535.4 ps; its history
+group holds 74 registers, which includes registers that sign-off's port set
+does not.
+
+Main figures of R11 (``runs/signoff.csv`` was written by this run with
+``--record``): cell area 12,203 um2, placed cells 92,145, utilization 55.0%,
+wire length 654,525 um, power 151.9 mW, IR drop 1.24%, clock-pin slew 27.6 ps
+at TT, DRC 0 in sign-off's deck (92 of 459 windows), LVS pass, mutants 90%
+and 95% in control, coverage 99.5% of lines and 99.0% of branches.
+
+The layout picture ``runs/layout.png`` is that of R11 after the ECO. Its
+colours mark the units: u_detector red, u_fir0 blue, u_fir1 light blue,
+u_adapt orange, u_phase purple, u_coef teal, u_history green, u_align
+yellow, u_gain brown, u_regs grey, u_sample_in pink; other cells are light
+grey and macros dark grey. The port registers show as thin bands along the
+south and west edges.
+
+Next steps: keep the register port's read-data registers near the readback
+logic (or give that path the clock offset it needs), keep the gate's root
+buffer at its branch, and give the global-route repair the routed wire's
+length.
+
+
+6. Not checked
 ==============
 
-The macro timing rests on typical-only views and is an estimate. The scan
-port buffers that the stitch script now inserts were checked by a placement
-run and a scan shift simulation on a stitched copy, not yet by a routed run
-and sign-off.
+The macro timing rests on typical-only views and is an estimate. Sign-off's
+DRC deck ran on 92 of the die's 459 windows. No functional simulation was
+run on the R11 netlist beyond sign-off's gate-level runs and the project's
+scan shift and four-state checks.
