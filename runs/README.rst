@@ -31,6 +31,6 @@ Cell areas are given in the records. R5 is the placement of the RTL at commit
 placement carried to GDS and judged by the whole ``signoff run``; its timing
 columns are sign-off's (SS setup, FF hold in mode ``func``), as are R7's. The
 DRC column is the router's count for R6 to R11; sign-off's own DRC deck
-passed on R6, R7, R9 and R10. R8 to R11 are sign-off's figures (SS setup,
+passed on R6, R7, R9, R10 and R11. R8 to R11 are sign-off's figures (SS setup,
 worst hold of all modes and corners) after the ECO; R11's utilization is
 the flow's final report.
