@@ -65,14 +65,7 @@ proc setup_slack_ps {pin_name} {
   return $slack
 }
 
-# The scan enable and the ports are held or budgeted apart at sign-off, so
-# their hold checks in this view are not mended here.
-proc judged_endpoint {pin} {
-  if {[get_property $pin is_port]} {
-    return 0
-  }
-  return [expr {[get_property $pin lib_pin_name] ne "SE"}]
-}
+source [file join [file dirname [info script]] eco_endpoints.tcl]
 
 set swapped 0
 set stuck {}

@@ -50,14 +50,7 @@ read_parasitics
 # Hold misses
 # ----------------------------------------------------------------------------
 
-# The scan enable and the ports are held or budgeted apart at sign-off, so
-# their hold checks in this view are not counted here.
-proc judged_endpoint {pin} {
-  if {[get_property $pin is_port]} {
-    return 0
-  }
-  return [expr {[get_property $pin lib_pin_name] ne "SE"}]
-}
+source [file join [file dirname [info script]] eco_endpoints.tcl]
 
 proc hold_misses {corner margin {count 100000}} {
   set endpoints {}
@@ -90,11 +83,12 @@ proc report_hold {label margin} {
     puts [format "%s: %s hold, %d endpoints under %.1f ps, %d under 0, worst %s" \
       $label $corner [llength $misses] $margin $failing $worst]
   }
-  puts [format "%s: slow setup, worst %.2f ps" $label [worst_setup_ps]]
+  set setup [worst_setup_ps]
+  puts [format "%s: slow setup, worst %.2f ps" $label $setup]
+  return $setup
 }
 
-report_hold "before" $hold_margin
-set setup_before [worst_setup_ps]
+set setup_before [report_hold "before" $hold_margin]
 
 # ----------------------------------------------------------------------------
 # Buffers
@@ -183,8 +177,7 @@ foreach inst $locked {
 }
 check_placement -verbose
 
-report_hold "placed" $hold_margin
-set setup_after [worst_setup_ps]
+set setup_after [report_hold "placed" $hold_margin]
 if {$setup_after < min($setup_before, $setup_margin)} {
   puts [format "ERROR: slow setup fell from %.2f ps to %.2f ps" $setup_before $setup_after]
   exit 1

@@ -118,14 +118,15 @@ $(RESULTS)/6_final.eco_timing: $(RESULTS)/6_final.eco_names flow/eco_timing.tcl
 	    $(OPENROAD) -exit -no_splash -threads $(NUM_CORES) flow/eco_timing.tcl > $@.log
 	mv $@.log $@
 
-$(RESULTS)/6_final.eco_hold: $(RESULTS)/6_final.eco_timing flow/eco_hold.tcl
+$(RESULTS)/6_final.eco_hold: $(RESULTS)/6_final.eco_timing flow/eco_hold.tcl flow/eco_endpoints.tcl
 	ECO_DATABASE=$(RESULTS)/6_final.odb \
 	    ECO_SPEF_SLOW=$(ECO_PARASITICS)/SS.spef ECO_SPEF_FAST=$(ECO_PARASITICS)/FF.spef \
 	    $(OPENROAD) -exit -no_splash -threads $(NUM_CORES) flow/eco_hold.tcl > $@.log
 	mv $@.log $@
 
 # The flow runs the script from its own folder, so every path is absolute.
-$(RESULTS)/6_final.eco_buffers: $(RESULTS)/6_final.eco_hold flow/eco_hold_buffers.tcl
+$(RESULTS)/6_final.eco_buffers: $(RESULTS)/6_final.eco_hold flow/eco_hold_buffers.tcl \
+		flow/eco_endpoints.tcl
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_hold_buffers.tcl RUN_LOG_NAME_STEM=6_eco_hold_buffers \
 	    ECO_DATABASE=$(RESULTS)/6_final.odb ECO_SDC=$(CURDIR)/$(FUNC_SDC) \
 	    ECO_SPEF_SLOW=$(CURDIR)/$(ECO_PARASITICS)/SS.spef ECO_SPEF_FAST=$(CURDIR)/$(ECO_PARASITICS)/FF.spef \
