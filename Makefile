@@ -236,3 +236,4 @@ clean-flow:
 	rm -rf $(FLOW_DIR)
 
 include mk/project.mk
+include mk/bus.mk

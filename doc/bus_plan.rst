@@ -5,13 +5,14 @@ Allerion-RDC Bus Plan
 1. Design
 =========
 
-Every bus wider than 16 bits is listed here with its width, its end units, the
-floorplan regions it joins, its pipeline stations and the repeaters and slack
-of each stage. A stage runs from one register group (or macro or port) to the
-next, and every stage is timed as a single-cycle path of ``clk`` or
-``reg_clk``. No bus has a multicycle or false-path exception. The stations are
-those of the Allerion-RDC Read Detector Specification, section 4. The
-macro slots are those of section 7 of that document: the two coefficient
+Every bus wider than 16 bits that joins two units of the block is listed here
+with its width, its endpoints, its pipeline stations, the layers of its routed
+wires and the repeaters and setup slack of each stage. A stage runs from one
+station (a register group, a macro or the block's pins) to the next. Every
+stage is timed as a single-cycle path of ``clk`` or ``reg_clk``, and no bus
+has a multicycle or false-path exception. The pipeline edges ``E0`` to
+``E25`` are those of the Allerion-RDC Read Detector Specification, section 4.
+The macro slots are those of section 7 of that document: the two coefficient
 columns in the middle, copy 0 facing west and copy 1 facing east, the history
 macros along the north edge with the fifth of each slot below its row at the
 west or east end, and the two delay buffers over the sample pins.
@@ -20,319 +21,539 @@ Signals are routed on M2 to M7. The macro pins lie on M4, the south pins on M5
 and the west pins on M4. The router chooses the other layers, and they are
 read from the routed wires of each net.
 
-All figures below are routed figures of run R10. They come from the final
-database after detailed routing and the threshold-voltage ECO, with the
-slow-corner parasitics that sign-off extracts from it, at the SS corner with
-the OCV and SRAM derates of the constraints. The clocks are propagated
-through the routed clock tree, so every slack includes the skew between the
-two ends of its stage. The worst stage is the history bit select to the
-detector (E9-E10), which keeps 20 ps, and every other stage keeps more than
-100 ps.
+All figures in sections 3 to 6 are routed figures of run R11. They come from
+the final database after the ECO, with the slow-corner parasitics that
+sign-off extracted from it, at the SS corner with the OCV and SRAM derates of
+the functional constraints. The clocks are propagated through the routed
+clock tree, so every slack includes the skew between the two ends of its
+stage. The report's worst setup slack of the whole design equals sign-off's
+for R11 (-9.5 ps), so the stage slacks are those that sign-off times. Every
+table and paragraph that carries an R11 figure says so. A later run replaces
+them with the command of section 1.1 on the folder of that run.
+
+Eight stages keep less than 20 ps in R11 and three of them fail by up to
+6.6 ps. Section 5 gives the cause of each. Every failing stage is part of the
+setup miss of R11 that stands in ``signoff/pending``.
+
+Stages that start or end at a macro rest on the kit's typical-only SRAM
+views with a 10% derate, so their slacks are estimates. They are marked
+"macro" in the tables.
 
 1.1 Measurement
 ---------------
 
-The figures are measured by ``scripts/bus_report.tcl``. The script reads the
-SS libraries of the three threshold voltages and both SRAM libraries, the
-database and the flow's constraints. It uses SPEF parasitics if given, and
-otherwise estimates them from the placement. With SPEF it sets
-``clock_tree_built`` before it reads the constraints, which then propagate the
-clocks as they do once the clock tree is built. For each stage it reports:
+The figures are measured by ``scripts/bus_report.tcl``, run by
+``make bus-report`` on the folder of a finished run::
+
+    make bus-report BUS_RUN=/var/cache/allerion-rdc/release11
+
+The script reads the run's ``6_final.odb``, sign-off's ``SS.spef`` of that
+database and the run's functional SDC. The SS libraries are the platform's
+slow-corner libraries of the three threshold voltages and both SRAM
+libraries, as the flow loads them. The parasitics are read before the
+constraints, because the port budgets count from the mean clock arrival that
+the SDC measures on the layout. The SDC is read with ``clock_tree_built`` set
+and in sign-off's functional mode, so the clocks are propagated and
+``scan_en`` is held low. ``BUS_NAMES`` limits the report to some buses, and
+``BUS_BUILD`` sets the output folder (``build/bus`` by default), which
+receives the report and the full worst path of each stage.
+
+The script fails, with a non-zero exit, on a missing file, a bus name that it
+does not know, a group of a stage that matches nothing, a stage whose groups
+no timed path joins, a slack that is not a finite number, an annotation
+report that it cannot read, a bus net without parasitics and a bus whose
+nets have no routed wire. It reports these columns:
 
 ==========  ===================================================================
 Column      Meaning
 ==========  ===================================================================
-From bits   registers, connected macro pins or ports of the source group
-To ends     endpoints that a path from the source group reaches
+Source      station at which the stage starts
+Sink        station at which the stage ends
+Bits        registers, connected macro pins or ports of the source station
+Ends        endpoints that a path from the source station reaches
 Slack       worst setup slack of those paths at SS, in ps
 Dist        Manhattan distance between the source and endpoint centroids
+From, To    centroids in um from the die origin
 Rep         buffers and inverters on the source nets, up to the first logic
-Rep/b       repeaters per source bit
+Hold        hold buffers among the same cells
+Rep/b       repeaters (without hold buffers) per source bit
 Spacing     Dist divided by (Rep/b + 1), the mean repeated segment
 Longest     the largest driver to load distance on any of those nets
-From, To    centroids in um from the die origin
-Layers      routed length per layer in percent (``unrouted`` if not routed)
+PRep        buffers and inverters anywhere on the worst path
+PHold       hold buffers on the worst path
+PWire       driver to load distances added up along the worst path
+PSeg        the longest driver to load distance on the worst path
+Layers      routed length per layer in percent
 ==========  ===================================================================
 
-The script exits with an error when a group matches nothing or when no timed
-path joins the two groups of a stage. The R10 table was made with::
-
-    BUS_DATABASE=build/flow/results/asap7/allerion_rdc/base/6_final.odb \
-    BUS_SDC=constraints/allerion_rdc_func.sdc \
-    BUS_SPEF=build/signoff/eco-parasitics/parasitics/SS.spef \
-    openroad -exit -threads 2 scripts/bus_report.tcl
-
 The repeater count includes the inverter that synthesis places after a scan
-flop, because the kit's scan flop has only a ``QN`` output, the buffer that
-the flow places at each port and the hold buffers of the routed database.
-On a short stage the hold buffers are most of the count (362 of the 422
-repeaters of the reader 0 write word, 657 of the 845 of the ``MEAN`` table),
-so a high Rep/b there does not mean a long wire.
+flop, because the kit's scan flop has only a ``QN`` output, and the buffer
+that the flow places at each port. Hold buffers are counted apart, because
+they add delay and not reach.
 
-2. Bus groups
-=============
+1.2 Stations and latency
+------------------------
 
-The core is 264.8 x 165.8 um. Coordinates below are centroids in um from the
-die origin at the south-west corner.
+The stations are registers of the frozen RTL, the read registers of the
+macro wrappers among them, and the macros themselves. The flow places them
+as follows:
 
-2.1 Samples
+* The macros stand in their slots, fixed by the floorplan script.
+* The port registers (``pair_data``, ``word_data``, ``access_data`` and
+  ``s_axi_rdata``) are set beside their pins before global placement and held
+  there until it ends, and are then legalized with the other cells. In R11
+  their centroids lie 4 to 12 um from those of their pins.
+* Every other station is placed by the timing-driven global placer with no
+  region, fence or fixed location. Synthesis keeps one FIR input station and
+  one sample line for both FIR halves, so these stations serve both windows.
+
+No step of the flow adds, removes or retimes a register. Placement repair,
+clock-tree repair and routing repair add buffers, inverters and hold buffers,
+and resize cells or swap their threshold voltage, and the ECO steps do the
+same on the routed database. A stage therefore keeps its one cycle
+whatever its wire, and neither fixed latency can change. Sign-off's
+equivalence check of R11 proved the next state of each of the 9,369
+registers of the final netlist equal to that of the synthesized netlist, and
+its gate-level simulation of the R11 final netlist measured 25 cycles of
+decision latency and 15 cycles of adaptation latency (limits 27 and 15) in
+the workload test.
+
+The adaptation loop has no spare cycle, so a stage on it (the sample line,
+the FIR windows, the equalizer output, the history bits to the detector and
+the offsets) is repaired by placement or sizing and never by a station. The
+decision latency has two spare cycles, and this plan uses none of them.
+
+2. Buses
+========
+
+The following table lists the buses, their endpoints and their stations.
+Each name is the bus name of the report.
+
+=============  =====  =========================  =========================  ==================================
+Bus            Bits   From                       To                         Stations (edges)
+=============  =====  =========================  =========================  ==================================
+samples-in     36     south pins                 ``rdc_align``,             ``pair_data`` (E0), ``out_pair``
+                                                 trailing pair              (E1)
+samples        36,    ``rdc_align``,             FIR products               ``gained`` (E2), FIR station
+               48     trailing pair                                         (E3), sample line (E4), products
+                                                                            (E6)
+delay0,        60     ``write_word``             ``out_pair``               macro, wrapper register,
+delay1                                                                      ``out_pair`` (E1)
+coef0-read,    192    coefficient macros         FIR coefficient            macro (E3), wrapper register (E4),
+coef1-read                                       register                   coefficient register (E5)
+coef-write     64     ``rdc_regs``               coefficient macros         macro
+coef-back      384    coefficient wrappers       ``rdc_regs``               ``s_axi_rdata``,
+                                                                            ``coef_rdata_high``
+offsets        180    ``rdc_adapt``              FIR coefficient            offsets (E17), coefficient
+               each                              register                   register (E18)
+fir-out        35     ``z_0``, ``z_1``, tag      ``rdc_detector``           detector station (E10)
+hist-write     64     south pins                 history macros             ``word_data``, ``write_data``,
+                                                                            macro
+hist-read      320,   history macros             ``rdc_detector``           wrapper (E5), current words (E8),
+               128,                                                         ``hist_bits`` (E9), detector
+               4                                                            station (E10)
+tables         24 to  ``rdc_regs``               detector, phase model,     captured at the start of a read
+               1024                              gain
+axi-data       32     west pins                  ``rdc_regs`` and back      ``access_data``, ``s_axi_rdata``
+=============  =====  =========================  =========================  ==================================
+
+The history read bus narrows at each station: 320 bits of one slot reach the
+current words, which select 128 bits, and 4 neighbor bits reach the detector.
+The 16 bits of ``z`` alone are not a wide bus, but with the 19-bit tag they
+are 35 bits on one station. The decision port carries 12 bits and is not
+listed.
+
+3. Stages
+=========
+
+The core is 264.8 x 165.8 um. Coordinates are centroids in um from the die
+origin at the south-west corner, distances and spacings are in um and slacks
+in ps. Every figure in this section is from R11.
+
+3.1 Samples
 -----------
 
 The 36 sample bits enter at the south edge under the delay buffers. Readers 0
-and 1 pass through ``rdc_align``, and the 48 gained bits go from ``rdc_gain``
-to the FIR input station (E3). Synthesis keeps one input station and one sample
-line for both FIR halves, held in ``u_fir1.station`` and ``u_fir0.sample_line``.
-Both windows are read from that copy, so the window stage of FIR 1 is the
-longer one. The following table gives each stage.
+and 1 pass through ``rdc_align``, and the trailing reader's pair is held in
+``rdc_sample_in``. The gain output feeds the FIR station, which feeds the
+sample line and, with it, the windows of both FIR halves. The stages of R11
+are:
 
-=============  =======  ======  ======================  ======================  =====  =====  =======  =======
-Stage          Edges    Bits    Source (x, y)           Destination (x, y)      Dist   Rep/b  Spacing  Slack
-=============  =======  ======  ======================  ======================  =====  =====  =======  =======
-port           E0       36      pins, south (68, 0)     ``rdc_sample_in``       22.7   2.81   6.0      205.5
-                                                        (64, 19)
-to alignment   E0-E1    36      ``rdc_sample_in``       ``rdc_align`` and       17.4   3.03   4.3      247.0
-                                (64, 19)                trailing pair (66, 35)
-gain station   E2-E3    48      ``rdc_gain``            FIR station             29.8   1.52   11.8     547.8
-                                (108, 78)               (138, 78)
-sample line    E3-E4    48      FIR station (142, 78)   sample line (170, 78)   27.5   2.06   9.0      596.9
-FIR 0 window   E5-E6    177     station and line        FIR 0 products          25.7   2.47   7.4      140.8
-                                (175, 84)               (191, 94)
-FIR 1 window   E5-E6    177     station and line        FIR 1 products          37.6   2.47   10.8     148.2
-                                (175, 84)               (210, 81)
-=============  =======  ======  ======================  ======================  =====  =====  =======  =======
+=============  =====  ====  ============================  ============================  =====  =====  =======  =====  =======
+Stage          Edges  Bits  Source (x, y)                 Sink (x, y)                   Dist   Rep/b  Spacing  PSeg   Slack
+=============  =====  ====  ============================  ============================  =====  =====  =======  =====  =======
+port           E0     36    pins (68, 0)                  ``pair_data`` (78, 3)         12.3   1.00   6.1      4.4    230.6
+to alignment   E0-E1  36    ``pair_data`` (78, 3)         ``rdc_align`` (62, 27)        39.9   1.33   17.1     73.8   290.9
+to gain        E1-E2  36    ``out_pair`` (68, 38)         ``gained`` (124, 59)          77.4   1.72   28.4     90.9   1.2
+gain station   E2-E3  48    ``gained`` (125, 59)          FIR station (149, 70)         36.0   1.65   13.6     85.7   432.9
+sample line    E3-E4  48    FIR station (152, 70)         sample line (165, 78)         21.5   1.90   7.4      102.5  413.3
+FIR 0 window   E5-E6  177   station and line (168, 82)    FIR 0 products (153, 90)      22.0   2.56   6.2      86.6   -5.2
+FIR 1 window   E5-E6  177   station and line (168, 82)    FIR 1 products (210, 87)      46.7   2.56   13.1     102.0  9.8
+=============  =====  ====  ============================  ============================  =====  =====  =======  =====  =======
 
-Distances are in um and slacks in ps (R10). The window stages include the
-partial-product logic of the multipliers, which sets their slack.
+The window stages include the partial-product logic of the multipliers, and
+the gain stage includes the gain multiply, so logic sets their slack.
 
-2.2 Delay-buffer words
+3.2 Delay-buffer words
 ----------------------
 
 Each leading reader packs five pairs into a 60-bit word for its
-``fakeregfile_128x64`` macro and reads 60 bits back. The macros stand back to
-back over the sample pins. The stages are not on the pipeline edges of the
-specification, because the buffer path is a fixed delay in front of E1.
+``fakeregfile_128x64`` macro and reads 60 bits back into the wrapper
+register. The write and read stages lie on the fixed delay in front of E1 and
+not on a pipeline edge. The stages of R11 are:
 
-======  ======  ====  ============================  ============================  =====  =====  =======  =======
-Reader  Stage   Bits  Source (x, y)                 Destination (x, y)            Dist   Rep/b  Spacing  Slack
-======  ======  ====  ============================  ============================  =====  =====  =======  =======
-0       write   60    ``write_word`` (53, 26)       macro ``wdata_in`` (59, 26)   5.7    7.03   0.7      543.8
-0       read    60    macro ``rdata_out`` (59, 16)  wrapper register (41, 22)     24.2   0.00   24.2     498.9
-0       output  60    wrapper register (41, 22)     line and output (47, 32)      16.5   1.53   6.5      434.8
-1       write   60    ``write_word`` (81, 25)       macro ``wdata_in`` (76, 26)   6.0    7.17   0.7      527.4
-1       read    60    macro ``rdata_out`` (76, 16)  wrapper register (50, 16)     25.5   0.00   25.5     487.1
-1       output  60    wrapper register (51, 16)     line and output (53, 25)      11.7   1.47   4.7      436.7
-======  ======  ====  ============================  ============================  =====  =====  =======  =======
+======  ================  ====  ============================  ============================  =====  =====  =======  =====  =======
+Reader  Stage             Bits  Source (x, y)                 Sink (x, y)                   Dist   Rep/b  Spacing  PSeg   Slack
+======  ================  ====  ============================  ============================  =====  =====  =======  =====  =======
+0       write (macro)     60    ``write_word`` (54, 26)       macro ``wdata_in`` (59, 26)   5.1    1.00   2.5      5.0    537.8
+0       read (macro)      60    macro ``rdata_out`` (59, 16)  wrapper register (44, 23)     22.4   0.00   22.4     18.2   490.8
+0       output, E0-E1     60    wrapper register (44, 23)     ``out_pair`` (45, 28)         5.6    1.00   2.8      84.7   453.8
+1       write (macro)     60    ``write_word`` (80, 25)       macro ``wdata_in`` (76, 26)   5.2    1.00   2.6      9.2    535.3
+1       read (macro)      60    macro ``rdata_out`` (76, 16)  wrapper register (48, 16)     27.6   0.00   27.6     34.8   488.0
+1       output, E0-E1     60    wrapper register (48, 16)     ``out_pair`` (46, 20)         6.2    1.00   3.1      25.5   514.7
+======  ================  ====  ============================  ============================  =====  =====  =======  =====  =======
 
-The wrapper registers of both readers were placed west of the reader 0 macro
-(x = 41 um and 50 um), so the read data of each reader crosses about 25 um of
-unrepeated wire. The slack is large and no change is planned.
+The wrapper registers of both readers were placed west of the reader 0 macro,
+so the read data of reader 1 crosses 28 um of unrepeated wire. Every stage
+keeps more than 450 ps.
 
-2.3 Coefficient read data
+3.3 Coefficient read data
 -------------------------
 
-Each copy reads 192 bits from its three macros every cycle of a read. The
+Each copy reads 192 bits from its three macros in every cycle of a read. The
 address is registered at E2, the macros read at E3, the wrappers register the
 words at E4 and the FIR coefficient register takes ``4B + F`` at E5. At
 ``TAPS = 6`` only 144 bits of a copy reach the coefficient register, and the
-upper 16 bits of each word are read back over the register port only.
+upper 16 bits of each word are read back over the register port only. The
+stages of R11 are:
 
-=======  ===========  =======  ====  ===========================  ============================  =====  =====  =======  =======
-Copy     Stage        Edges    Bits  Source (x, y)                Destination (x, y)            Dist   Rep/b  Spacing  Slack
-=======  ===========  =======  ====  ===========================  ============================  =====  =====  =======  =======
-0        macro read   E3-E4    192   macro pins (117, 92)         wrapper registers (127, 91)   10.6   0.00   10.6     367.1
-0        to FIR 0     E4-E5    192   wrapper registers (127, 91)  FIR 0 coefficient (173, 93)   47.3   1.10   22.6     207.3
-1        macro read   E3-E4    192   macro pins (150, 92)         wrapper registers (153, 88)   5.7    0.00   5.7      332.3
-1        to FIR 1     E4-E5    192   wrapper registers (153, 88)  FIR 1 coefficient (190, 83)   42.3   0.84   23.0     238.1
-=======  ===========  =======  ====  ===========================  ============================  =====  =====  =======  =======
+=======  ==================  =======  ====  ============================  ============================  =====  =====  =======  =====  =======
+Copy     Stage               Edges    Bits  Source (x, y)                 Sink (x, y)                   Dist   Rep/b  Spacing  PSeg   Slack
+=======  ==================  =======  ====  ============================  ============================  =====  =====  =======  =====  =======
+0        macro read (macro)  E3-E4    192   macro pins (117, 92)          wrapper registers (114, 91)   3.4    0.00   3.4      33.2   404.4
+0        to FIR 0            E4-E5    192   wrapper registers (114, 91)   FIR 0 coefficient (135, 90)   21.1   0.62   13.0     68.9   146.8
+1        macro read (macro)  E3-E4    192   macro pins (150, 92)          wrapper registers (152, 87)   7.3    0.00   7.3      58.6   136.8
+1        to FIR 1            E4-E5    192   wrapper registers (153, 87)   FIR 1 coefficient (190, 87)   37.6   0.99   18.9     41.0   172.3
+=======  ==================  =======  ====  ============================  ============================  =====  =====  =======  =====  =======
 
-The floorplan faces copy 0 west into FIR 0, but the placer put both FIR
-halves east of the columns (the coefficient registers of FIR 0 at x = 173 um,
-those of FIR 1 at x = 190 um). The read data of copy 0 therefore leaves the
-west face of its column and reaches FIR 0 across both columns. It keeps
-207 ps, 31 ps less than copy 1.
+The placer put the coefficient registers of FIR 1 east of copy 1
+(x = 190 um), as the floorplan intends, but those of FIR 0 between the two
+columns (x = 135 um), east of the face that copy 0 turns toward FIR 0. The
+wrapper registers of copy 0 stay at its west face, so its read data crosses
+the column to reach FIR 0.
 
-2.4 Coefficient write and read-back
+3.4 Coefficient write and read-back
 -----------------------------------
 
 The 64-bit write word is held in ``rdc_regs`` (``coef_wdata_low`` and
 ``coef_request_high``) and drives the ``wd_in`` pins of all six macros
 directly. The read-back word returns from the wrappers to ``rdc_regs``. Both
-paths are used only while the core is idle and are timed from ``reg_clk`` to
-``clk`` and back.
+paths are used only while the core is idle, but they are timed as
+single-cycle paths from ``reg_clk`` to ``clk`` and back. The stages of R11
+are:
 
-===========  ====  ============================  ============================  =====  =====  =======  =======
-Stage        Bits  Source (x, y)                 Destination (x, y)            Dist   Rep/b  Spacing  Slack
-===========  ====  ============================  ============================  =====  =====  =======  =======
-to copy 0    64    ``rdc_regs`` (104, 74)        copy 0 ``wd_in`` (117, 111)   49.4   13.22  3.5      114.3
-to copy 1    64    ``rdc_regs`` (104, 74)        copy 1 ``wd_in`` (150, 111)   82.8   13.22  5.8      123.5
-read-back    384   wrapper registers (140, 90)   ``rdc_regs`` (87, 80)         63.0   0.97   32.0     177.4
-===========  ====  ============================  ============================  =====  =====  =======  =======
+==================  ====  ============================  ============================  =====  =====  =======  =====  =======
+Stage               Bits  Source (x, y)                 Sink (x, y)                   Dist   Rep/b  Spacing  PSeg   Slack
+==================  ====  ============================  ============================  =====  =====  =======  =====  =======
+to copy 0 (macro)   64    ``rdc_regs`` (103, 74)        copy 0 ``wd_in`` (117, 111)   50.7   6.23   7.0      79.9   -6.6
+to copy 1 (macro)   64    ``rdc_regs`` (103, 74)        copy 1 ``wd_in`` (150, 111)   84.1   6.23   11.6     79.9   48.0
+read-back           384   wrapper registers (134, 89)   ``rdc_regs`` (52, 73)         97.5   0.80   54.0     89.0   -5.4
+==================  ====  ============================  ============================  =====  =====  =======  =====  =======
 
 The read-back source counts all 384 wrapper bits, of which one access
-selects 64.
+selects 64. The write word is shared by both copies, so its repeaters are
+counted once for both stages.
 
-2.5 Offsets
+3.5 Offsets
 -----------
 
 ``rdc_adapt`` updates the 180 offsets of each output at E17, and the FIR
-coefficient register adds them at E18. The stage lies on the adaptation loop,
-which has no spare cycle, so it can never take a station.
+coefficient register adds them at E18. The stage lies on the adaptation loop.
+The stages of R11 are:
 
-=======  ========  ====  ===========================  ============================  =====  =====  =======  =======
-Output   Edges     Bits  Source (x, y)                Destination (x, y)            Dist   Rep/b  Spacing  Slack
-=======  ========  ====  ===========================  ============================  =====  =====  =======  =======
-0        E17-E18   180   offsets 0 (162, 93)          FIR 0 coefficient (172, 95)   11.3   2.04   3.7      282.9
-1        E17-E18   180   offsets 1 (165, 83)          FIR 1 coefficient (190, 82)   25.0   1.82   8.9      275.3
-=======  ========  ====  ===========================  ============================  =====  =====  =======  =======
+=======  ========  ====  ===========================  ============================  =====  =====  =======  =====  =======
+Output   Edges     Bits  Source (x, y)                Sink (x, y)                   Dist   Rep/b  Spacing  PSeg   Slack
+=======  ========  ====  ===========================  ============================  =====  =====  =======  =====  =======
+0        E17-E18   180   offsets 0 (123, 89)          FIR 0 coefficient (135, 90)   12.0   0.53   7.8      92.3   1.5
+1        E17-E18   180   offsets 1 (171, 86)          FIR 1 coefficient (190, 88)   20.7   0.55   13.4     39.4   7.3
+=======  ========  ====  ===========================  ============================  =====  =====  =======  =====  =======
 
-2.6 Equalizer output to the detector
+3.6 Equalizer output to the detector
 ------------------------------------
 
 ``z_0``, ``z_1`` and the 19-bit tag leave the FIR halves at E9 and reach the
-detector station at E10. The 16 bits of ``z`` alone are not a wide bus, but
-with the tag they are 35 bits on one station.
+detector station at E10. The stage of R11 is:
 
-=======  ====  ============================  ============================  =====  =====  =======  =======
-Edges    Bits  Source (x, y)                 Destination (x, y)            Dist   Rep/b  Spacing  Slack
-=======  ====  ============================  ============================  =====  =====  =======  =======
-E9-E10   35    FIR outputs and tag (98, 90)  detector (100, 42)            49.8   1.60   19.2     170.4
-=======  ====  ============================  ============================  =====  =====  =======  =======
+=======  ====  ============================  ============================  =====  =====  =======  =====  =======
+Edges    Bits  Source (x, y)                 Sink (x, y)                   Dist   Rep/b  Spacing  PSeg   Slack
+=======  ====  ============================  ============================  =====  =====  =======  =====  =======
+E9-E10   35    FIR outputs and tag (79, 46)  detector (100, 37)            29.8   0.83   16.3     61.8   145.8
+=======  ====  ============================  ============================  =====  =====  =======  =====  =======
 
-2.7 History write data
+3.7 History write data
 ----------------------
 
 History words enter at the south edge in the middle, are registered in
-``rdc_history`` and then written to one of the two slot rows at the north
-edge. The fill path is not on the pipeline edges.
+``word_data`` beside the pins and in ``write_data``, and are then written to
+one of the two slot rows at the north edge. The fill path is not on a
+pipeline edge. The stages of R11 are:
 
-=============  ====  ============================  ============================  =====  =====  =======  =======
-Stage          Bits  Source (x, y)                 Destination (x, y)            Dist   Rep/b  Spacing  Slack
-=============  ====  ============================  ============================  =====  =====  =======  =======
-port           64    pins, south (135, 0)          ``word_data`` (133, 71)       72.5   3.38   16.6     131.2
-word station   64    ``word_data`` (133, 71)       ``write_data`` (133, 79)      8.3    1.30   3.6      607.0
-to slot 0      64    ``write_data`` (134, 79)      slot 0 ``wd_in`` (40, 145)    159.6  10.92  13.4     229.0
-to slot 1      64    ``write_data`` (134, 79)      slot 1 ``wd_in`` (227, 145)   158.7  10.92  13.3     241.9
-=============  ====  ============================  ============================  =====  =====  =======  =======
+==================  ====  ============================  ============================  =====  =====  =======  =====  =======
+Stage               Bits  Source (x, y)                 Sink (x, y)                   Dist   Rep/b  Spacing  PSeg   Slack
+==================  ====  ============================  ============================  =====  =====  =======  =====  =======
+port                64    pins, south (135, 0)          ``word_data`` (137, 2)        4.0    1.00   2.0      4.7    140.4
+word station        64    ``word_data`` (137, 2)        ``write_data`` (139, 98)      97.3   0.00   97.3     117.7  589.1
+to slot 0 (macro)   64    ``write_data`` (139, 98)      slot 0 ``wd_in`` (40, 145)    146.1  7.14   17.9     63.1   247.3
+to slot 1 (macro)   64    ``write_data`` (139, 98)      slot 1 ``wd_in`` (227, 145)   134.8  7.14   16.6     83.9   115.4
+==================  ====  ============================  ============================  =====  =====  =======  =====  =======
 
-The port stage has the 445 ps input budget of the history port and keeps
-131 ps. ``word_data`` was placed 71 um north of the pins, so most of the
-port's wire lies inside the budget of the first stage.
+The port stage has the 445 ps input budget of the history port. The word
+station stage passes one gate and one buffer, which drives 118 um of wire to
+``write_data`` near the middle of the block, and still keeps 589 ps. Both slot stages share the write word and
+its repeaters.
 
-2.8 History read data
+3.8 History read data
 ---------------------
 
 Each row returns a 64-bit word from the upper and from the lower neighbor
 track. The macros read at E4, the wrappers hold the words from E5, the current
 words load at E8 and the four neighbor bits are selected at E9 for the
-detector station at E10.
+detector station at E10. The stages of R11 are:
 
-=============  =======  ====  ============================  ============================  =====  =====  =======  =======
-Stage          Edges    Bits  Source (x, y)                 Destination (x, y)            Dist   Rep/b  Spacing  Slack
-=============  =======  ====  ============================  ============================  =====  =====  =======  =======
-slot 0 macro   E4-E5    320   slot 0 pins (40, 125)         wrappers (45, 125)            5.6    0.00   5.6      405.2
-slot 1 macro   E4-E5    320   slot 1 pins (227, 125)        wrappers (138, 124)           90.3   0.00   90.3     316.6
-slot 0 word    E5-E8    320   wrappers (45, 125)            current words (90, 131)       51.9   0.81   28.7     351.2
-slot 1 word    E5-E8    320   wrappers (138, 125)           current words (94, 131)       50.8   1.63   19.3     302.0
-bit select     E8-E9    128   current words (92, 131)       ``hist_bits`` (92, 68)        63.3   0.99   31.8     340.7
-to detector    E9-E10   4     ``hist_bits`` (92, 68)        detector (100, 40)            36.5   14.75  2.3      20.2
-=============  =======  ====  ============================  ============================  =====  =====  =======  =======
+==================  =======  ====  ============================  ============================  =====  =====  =======  =====  =======
+Stage               Edges    Bits  Source (x, y)                 Sink (x, y)                   Dist   Rep/b  Spacing  PSeg   Slack
+==================  =======  ====  ============================  ============================  =====  =====  =======  =====  =======
+slot 0 (macro)      E4-E5    320   slot 0 pins (40, 125)         wrappers (83, 125)            43.2   0.00   43.2     135.7  283.6
+slot 1 (macro)      E4-E5    320   slot 1 pins (227, 125)        wrappers (181, 125)           46.1   0.00   46.1     91.2   445.5
+slot 0 word         E5-E8    320   wrappers (83, 125)            current words (130, 133)      54.7   0.98   27.6     65.3   194.1
+slot 1 word         E5-E8    320   wrappers (181, 125)           current words (137, 133)      52.2   1.66   19.6     86.2   302.1
+bit select          E8-E9    128   current words (132, 133)      ``hist_bits`` (111, 64)       90.6   0.75   51.8     65.1   196.1
+to detector         E9-E10   4     ``hist_bits`` (111, 64)       detector (100, 37)            38.4   13.75  2.6      19.7   2.7
+==================  =======  ====  ============================  ============================  =====  =====  =======  =====  =======
 
-The wrappers of slot 1 were placed in the middle of the north half and not at
-their macros, so the macro outputs of slot 1 run 90 um unrepeated between
-centroids, and the longest of these nets reaches 163 um. The stage still keeps
-317 ps. The last stage carries only 4 bits but fans out to 291 detector
-registers through about 15 buffers a bit, and at 20 ps it has the least slack
-of every stage in this plan.
+The wrappers of both slots were placed about 45 um inboard of their macros,
+so the macro outputs run unrepeated for up to 136 um (slot 0). Both macro
+stages keep more than 280 ps. The last stage carries only 4 bits but fans out
+to 290 detector registers through about 14 buffers a bit.
 
-2.9 Register tables
+3.9 Register tables
 -------------------
 
 ``rdc_regs`` holds the tables of every zone. At the start of a read the
 detector captures ``MEAN`` and ``PRED``, the phase model captures the 64-bit
 profile of the current zone out of 1,024 bits, and the gain unit captures the
-three gains. The paths run from ``reg_clk`` to ``clk``.
+three gains. The paths run from ``reg_clk`` to ``clk``. The stages of R11
+are:
 
-========  ====  ============================  ============================  =====  =====  =======  =======
-Table     Bits  Source (x, y)                 Destination (x, y)            Dist   Rep/b  Spacing  Slack
-========  ====  ============================  ============================  =====  =====  =======  =======
-MEAN      256   ``rdc_regs`` (73, 64)         detector (75, 63)             2.5    3.30   0.6      504.3
-PRED      192   ``rdc_regs`` (52, 50)         detector (53, 49)             2.7    2.80   0.7      509.7
-profile   1024  ``rdc_regs`` (49, 86)         ``rdc_phase`` (49, 89)        3.3    0.98   1.7      368.2
-gain      24    ``rdc_regs`` (87, 73)         ``rdc_gain`` (94, 78)         10.9   2.58   3.0      513.8
-========  ====  ============================  ============================  =====  =====  =======  =======
+========  ====  ============================  ============================  =====  =====  =======  =====  =======
+Table     Bits  Source (x, y)                 Sink (x, y)                   Dist   Rep/b  Spacing  PSeg   Slack
+========  ====  ============================  ============================  =====  =====  =======  =====  =======
+MEAN      256   ``cfg_mean`` (84, 62)         detector (86, 61)             3.4    0.73   2.0      4.5    444.3
+PRED      192   ``cfg_pred`` (47, 50)         detector (50, 48)             4.7    0.48   3.2      1.4    444.8
+profile   1024  ``cfg_profile`` (39, 77)      ``rdc_phase`` (43, 77)        3.4    0.70   2.0      4.6    267.2
+gain      24    ``cfg_gain`` (73, 67)         ``rdc_gain`` (75, 54)         14.9   0.46   10.2     17.8   448.1
+========  ====  ============================  ============================  =====  =====  =======  =====  =======
 
 The placer pulled each table next to the register that captures it, so none
-of these buses crosses the floorplan.
+of these buses crosses the floorplan. Their hold buffers (844 to 1,253 on
+``MEAN`` and ``PRED``) serve the 28 ps hold uncertainty of the crossing.
 
-2.10 AXI data
+3.10 AXI data
 -------------
 
 The register port sits on the west edge, with 800 ps of input and output
-budget in the 1,778 ps period of ``reg_clk``.
+budget in the 1,778 ps period of ``reg_clk``. The stages of R11 are:
 
-=========  ====  ============================  ============================  =====  =====  =======  =======
-Direction  Bits  Source (x, y)                 Destination (x, y)            Dist   Rep/b  Spacing  Slack
-=========  ====  ============================  ============================  =====  =====  =======  =======
-write      32    pins, west (0, 38)            ``access_data`` (26, 59)      46.5   1.84   16.4     702.0
-read       32    ``s_axi_rdata`` (70, 74)      pins, west (0, 69)            75.4   3.06   18.6     710.5
-=========  ====  ============================  ============================  =====  =====  =======  =======
+=========  ====  ============================  ============================  =====  =====  =======  =====  =======
+Direction  Bits  Source (x, y)                 Sink (x, y)                   Dist   Rep/b  Spacing  PSeg   Slack
+=========  ====  ============================  ============================  =====  =====  =======  =====  =======
+write      32    pins, west (0, 38)            ``access_data`` (3, 31)       10.4   1.00   5.2      1.5    695.1
+read       32    ``s_axi_rdata`` (3, 67)       pins, west (0, 69)            4.9    2.00   1.6      8.6    814.1
+=========  ====  ============================  ============================  =====  =====  =======  =====  =======
 
-3. Layers
+4. Layers
 =========
 
-The layer split of each stage is the last column of the table in section 4,
-read from the routed wires of R10. The register tables, the offsets and the
-delay-buffer write words stay almost entirely on M2 to M4. The long stages
-climb to M5 and M6, which carry 68 % of the history write wires to the slots
-and 59 % of the coefficient write wires, and M6 alone carries 65 % of the
-slot 1 macro outputs. M7 carries at most 7 % of any stage.
+The layer split of each stage is the last column of the wire table in
+section 6, read from the routed wires of R11. The register tables of
+``MEAN``, ``PRED`` and the profile stay almost entirely on M2 to M4, and so
+do the delay-buffer write words and the AXI data. The long stages climb to M5 and
+M6: M6 carries 40% of the history write wires to the slots and 52% to 60% of
+the history macro outputs, and M5 carries 31% of the coefficient write
+wires. M7 carries at most 14% of any stage (the coefficient write word).
 
-4. Measured table
+5. Stages under 20 ps
+=====================
+
+The following causes are read from the full worst path of each stage in R11.
+
+* **Samples to gain (1.2 ps).** The stage holds the gain multiply and
+  saturation, about 600 ps of logic, whose last gate drives 91 um of
+  unrepeated wire to ``gained``. The trailing pair is launched from another
+  branch of the clock tree, 63 ps later than the gain output is clocked.
+* **FIR 0 window (-5.2 ps) and FIR 1 window (9.8 ps).** Each station or
+  sample-line bit drives the partial products of several taps through a
+  chain of three to five buffers, about 300 ps, before the XOR tree of the
+  multiplier. FIR 0's
+  products lie west of the sample line and FIR 1's 47 um east of it.
+* **Coefficient write to copy 0 (-6.6 ps).** The path crosses from
+  ``reg_clk`` to ``clk`` with 45 ps of setup uncertainty and carries ten hold
+  buffers, about 300 ps, which hold repair added for the 28 ps hold
+  uncertainty of the crossing.
+* **Coefficient read-back (-5.4 ps).** The path crosses from ``clk`` to
+  ``reg_clk`` with 45 ps of setup uncertainty. The wrapper registers of
+  copy 1 are clocked 150 ps later than ``s_axi_rdata``, and the path runs
+  275 um of wire to the port registers at the west edge.
+* **Offsets 0 (1.5 ps) and 1 (7.3 ps).** The gated adaptation clock reaches
+  the offset registers 180 to 230 ps later than the datapath clock reaches the
+  coefficient registers, because its leaf buffers hang on long nets (128 to
+  182 ps up to each leaf output). The input slew of the leaf of offset 0 is
+  335 ps, one of the slew misses of R11. The path itself is the carry chain
+  of ``4B + F``, six majority gates.
+* **History bits to the detector (2.7 ps).** Each of the 4 bits fans out to
+  about 70 detector registers through three levels of buffers, about 200 ps,
+  and the branch-metric error adder follows in the same cycle.
+
+6. Measured table
 =================
 
-The table below is the output of the command in section 1.1 on the R10
-database. Every figure in section 2 is taken from it.
+The report below is the output of ``make bus-report`` on the R11 folder. Every
+figure in sections 3 to 5 is taken from it.
 
 ::
 
-    Bus         Stage         Edges    From    To   Slack   Dist   Rep Rep/b Spacing Longest From      To        Layers
-                                       bits  ends      ps     um                  um      um x,y um    x,y um    % of length
-    --------------------------------------------------------------------------------------------------------------------------------
-    samples-in  port          E0         36    36   205.5   22.7   101  2.81     6.0    24.8 68,0      64,19     M2:30 M3:56 M4:9 M5:5
-    samples-in  to-align      E0-E1      36   198   247.0   17.4   109  3.03     4.3    63.4 64,19     66,35     M2:11 M3:24 M4:41 M5:3 M6:21
-    delay0      write         fill       60    60   543.8    5.7   422  7.03     0.7    21.1 53,26     59,26     M2:33 M3:39 M4:25 M5:1 M6:2
-    delay0      macro-read    read       60    60   498.9   24.2     0  0.00    24.2    38.9 59,16     41,22     M2:4 M3:21 M4:71 M5:3 M6:1
-    delay0      to-output     E0-E1      60    85   434.8   16.5    92  1.53     6.5    15.3 41,22     47,32     M2:39 M3:48 M4:14
-    delay1      write         fill       60    60   527.4    6.0   430  7.17     0.7    22.7 81,25     76,26     M2:25 M3:46 M4:24 M5:3 M6:2
-    delay1      macro-read    read       60    60   487.1   25.5     0  0.00    25.5    34.8 76,16     50,16     M2:4 M3:5 M4:22 M5:7 M6:62
-    delay1      to-output     E0-E1      60    84   436.7   11.7    88  1.47     4.7    22.4 51,16     53,25     M2:38 M3:37 M4:20 M5:2 M6:3
-    samples     gain-station  E2-E3      48    55   547.8   29.8    73  1.52    11.8    90.4 108,78    138,78    M2:6 M3:14 M4:15 M5:15 M6:49
-    samples     sample-line   E3-E4      48    45   596.9   27.5    99  2.06     9.0    69.2 142,78    170,78    M2:23 M3:20 M4:13 M5:4 M6:40
-    samples     fir0-window   E5-E6     177   609   140.8   25.7   437  2.47     7.4    78.5 175,84    191,94    M2:35 M3:32 M4:21 M5:1 M6:10
-    samples     fir1-window   E5-E6     177   590   148.2   37.6   437  2.47    10.8    78.5 175,84    210,81    M2:35 M3:32 M4:21 M5:1 M6:10
-    coef0-read  macro-read    E3-E4     192   192   367.1   10.6     0  0.00    10.6    55.0 117,92    127,91    M2:8 M3:28 M4:12 M5:20 M6:27 M7:5
-    coef0-read  to-fir0       E4-E5     192   162   207.3   47.3   211  1.10    22.6    84.8 127,91    173,93    M2:7 M3:25 M4:12 M5:19 M6:36 M7:2
-    coef1-read  macro-read    E3-E4     192   192   332.3    5.7     0  0.00     5.7    28.6 150,92    153,88    M2:16 M3:47 M4:31 M5:6
-    coef1-read  to-fir1       E4-E5     192   162   238.1   42.3   161  0.84    23.0    51.9 153,88    190,83    M2:11 M3:34 M4:21 M5:25 M6:10
-    coef-write  to-copy0      idle       64   192   114.3   49.4   846 13.22     3.5    87.0 104,74    117,111   M2:5 M3:19 M4:10 M5:24 M6:35 M7:7
-    coef-write  to-copy1      idle       64   192   123.5   82.8   846 13.22     5.8    87.0 104,74    150,111   M2:5 M3:19 M4:10 M5:24 M6:35 M7:7
-    coef-back   to-regs       idle      384    64   177.4   63.0   372  0.97    32.0    84.8 140,90    87,80     M2:9 M3:29 M4:16 M5:21 M6:25 M7:1
-    offsets     to-fir0       E17-E18   180   218   282.9   11.3   368  2.04     3.7    43.8 162,93    172,95    M2:43 M3:42 M4:14
-    offsets     to-fir1       E17-E18   180   209   275.3   25.0   327  1.82     8.9    68.4 165,83    190,82    M2:27 M3:26 M4:47
-    fir-out     to-detector   E9-E10     35   216   170.4   49.8    56  1.60    19.2    68.1 98,90     100,42    M2:37 M3:41 M4:21 M5:1
-    hist-write  port          fill       64    64   131.2   72.5   216  3.38    16.6    81.6 135,0     133,71    M2:11 M3:62 M4:4 M5:16 M6:2 M7:4
-    hist-write  word-station  fill       64    70   607.0    8.3    83  1.30     3.6    38.0 133,71    133,79    M2:25 M3:51 M4:9 M5:10 M6:6
-    hist-write  to-slot0      fill       64   320   229.0  159.6   699 10.92    13.4   138.1 134,79    40,145    M2:5 M3:11 M4:9 M5:26 M6:42 M7:7
-    hist-write  to-slot1      fill       64   320   241.9  158.7   699 10.92    13.3   138.1 134,79    227,145   M2:5 M3:11 M4:9 M5:26 M6:42 M7:7
-    hist-read   slot0-macro   E4-E5     320   320   405.2    5.6     0  0.00     5.6    38.9 40,125    45,125    M2:14 M3:15 M4:35 M5:8 M6:26 M7:2
-    hist-read   slot1-macro   E4-E5     320   320   316.6   90.3     0  0.00    90.3   162.9 227,125   138,124   M2:4 M3:6 M4:16 M5:8 M6:65 M7:1
-    hist-read   slot0-select  E5-E8     320   146   351.2   51.9   258  0.81    28.7    87.4 45,125    90,131    M2:9 M3:9 M4:20 M5:8 M6:54
-    hist-read   slot1-select  E5-E8     320   167   302.0   50.8   522  1.63    19.3   131.2 138,125   94,131    M2:8 M3:7 M4:22 M5:6 M6:57
-    hist-read   bit-select    E8-E9     128     4   340.7   63.3   127  0.99    31.8    25.0 92,131    92,68     M2:24 M3:27 M4:20 M5:12 M6:17
-    hist-read   to-detector   E9-E10      4   291    20.2   36.5    59 14.75     2.3    46.7 92,68     100,40    M2:30 M3:43 M4:26 M5:1
-    tables      mean          start     256   256   504.3    2.5   845  3.30     0.6    15.6 73,64     75,63     M2:46 M3:42 M4:12
-    tables      pred          start     192   192   509.7    2.7   537  2.80     0.7    22.2 52,50     53,49     M2:48 M3:41 M4:11
-    tables      profile       start    1024    64   368.2    3.3  1008  0.98     1.7    15.0 49,86     49,89     M2:49 M3:47 M4:3
-    tables      gain          start      24    24   513.8   10.9    62  2.58     3.0    41.9 87,73     94,78     M2:15 M3:50 M4:30 M5:1 M6:5
-    axi-data    write         port       32    32   702.0   46.5    59  1.84    16.4    36.1 0,38      26,59     M2:9 M3:70 M4:4 M5:16
-    axi-data    read          port       32    32   710.5   75.4    98  3.06    18.6    82.9 70,74     0,69      M2:6 M3:8 M4:66 M5:1 M6:18
+    run          /var/cache/allerion-rdc/release11
+    database     /var/cache/allerion-rdc/release11/build/flow/results/asap7/allerion_rdc/base/6_final.odb
+    parasitics   /var/cache/allerion-rdc/release11/build/signoff/allerion_rdc/parasitics/SS.spef
+    constraints  /var/cache/allerion-rdc/release11/constraints/allerion_rdc_func.sdc (func, propagated clocks)
+    libraries    17 SS files: /opt/orfs/flow/platforms/asap7/lib/NLDM
+    design WNS   -9.5 ps (setup, func, SS)
+
+    Stages
+    Bus         Stage         Edges   Source       Sink          Bits  Ends   Slack   Dist From      To
+                                      station      station                       ps     um x,y um    x,y um
+    -----------------------------------------------------------------------------------------------------------
+    samples-in  port          E0      pins         pair_data       36    36   230.6   12.3 68,0      78,3
+    samples-in  to-align      E0-E1   pair_data    align           36   182   290.9   39.9 78,3      62,27
+    samples     to-gain       E1-E2   out_pair     gained          36    48     1.2   77.4 68,38     124,59
+    samples     gain-station  E2-E3   gained       station         48    50   432.9   36.0 125,59    149,70
+    samples     sample-line   E3-E4   station      line            48    45   413.3   21.5 152,70    165,78
+    samples     fir0-window   E5-E6   line         products0      177   615    -5.2   22.0 168,82    153,90
+    samples     fir1-window   E5-E6   line         products1      177   604     9.8   46.7 168,82    210,87
+    delay0      write         fill    write_word   sram            60    60   537.8    5.1 54,26     59,26
+    delay0      macro-read    read    sram         wrapper         60    60   490.8   22.4 59,16     44,23
+    delay0      to-output     E0-E1   wrapper      out_pair        60    92   453.8    5.6 44,23     45,28
+    delay1      write         fill    write_word   sram            60    60   535.3    5.2 80,25     76,26
+    delay1      macro-read    read    sram         wrapper         60    60   488.0   27.6 76,16     48,16
+    delay1      to-output     E0-E1   wrapper      out_pair        60    85   514.7    6.2 48,16     46,20
+    coef0-read  macro-read    E3-E4   sram         wrapper        192   192   404.4    3.4 117,92    114,91
+    coef0-read  to-fir0       E4-E5   wrapper      coefficient0   192   174   146.8   21.1 114,91    135,90
+    coef1-read  macro-read    E3-E4   sram         wrapper        192   192   136.8    7.3 150,92    152,87
+    coef1-read  to-fir1       E4-E5   wrapper      coefficient1   192   163   172.3   37.6 153,87    190,87
+    coef-write  to-copy0      idle    coef_request sram            64   192    -6.6   50.7 103,74    117,111
+    coef-write  to-copy1      idle    coef_request sram            64   192    48.0   84.1 103,74    150,111
+    coef-back   to-regs       idle    wrapper      rdata          384    64    -5.4   97.5 134,89    52,73
+    offsets     to-fir0       E17-E18 offset0      coefficient0   180   217     1.5   12.0 123,89    135,90
+    offsets     to-fir1       E17-E18 offset1      coefficient1   180   210     7.3   20.7 171,86    190,88
+    fir-out     to-detector   E9-E10  z            detector        35   221   145.8   29.8 79,46     100,37
+    hist-write  port          fill    pins         word_data       64    64   140.4    4.0 135,0     137,2
+    hist-write  word-station  fill    word_data    write_data      64    64   589.1   97.3 137,2     139,98
+    hist-write  to-slot0      fill    write_data   sram            64   320   247.3  146.1 139,98    40,145
+    hist-write  to-slot1      fill    write_data   sram            64   320   115.4  134.8 139,98    227,145
+    hist-read   slot0-macro   E4-E5   sram         wrapper        320   320   283.6   43.2 40,125    83,125
+    hist-read   slot1-macro   E4-E5   sram         wrapper        320   320   445.5   46.1 227,125   181,125
+    hist-read   slot0-select  E5-E8   wrapper      current        320   142   194.1   54.7 83,125    130,133
+    hist-read   slot1-select  E5-E8   wrapper      current        320   168   302.1   52.2 181,125   137,133
+    hist-read   bit-select    E8-E9   current      hist_bits      128     4   196.1   90.6 132,133   111,64
+    hist-read   to-detector   E9-E10  hist_bits    detector         4   290     2.7   38.4 111,64    100,37
+    tables      mean          start   cfg_mean     mean           256   256   444.3    3.4 84,62     86,61
+    tables      pred          start   cfg_pred     pred           192   192   444.8    4.7 47,50     50,48
+    tables      profile       start   cfg_profile  profile       1024    64   267.2    3.4 39,77     43,77
+    tables      gain          start   cfg_gain     gain            24    24   448.1   14.9 73,67     75,54
+    axi-data    write         port    pins         access_data     32    32   695.1   10.4 0,38      3,31
+    axi-data    read          port    s_axi_rdata  pins            32    32   814.1    4.9 3,67      0,69
+
+    Wires
+    Bus         Stage           Rep  Hold Rep/b Spacing Longest  PRep PHold  PWire   PSeg  Layers
+                                                     um      um                 um     um  % of length
+    -----------------------------------------------------------------------------------------------------------
+    samples-in  port             36    60  1.00     6.1     6.7     1     2   12.2    4.4  M2:44 M3:19 M4:18 M5:18
+    samples-in  to-align         48    66  1.33    17.1    77.9     3     3  182.8   73.8  M2:6 M3:32 M4:42 M5:8 M6:11
+    samples     to-gain          62    54  1.72    28.4    80.9     1     0  139.1   90.9  M2:23 M3:51 M4:20 M5:6
+    samples     gain-station     79    24  1.65    13.6   110.0     4     0  229.8   85.7  M2:6 M3:37 M4:27 M5:16 M6:12 M7:2
+    samples     sample-line      91    30  1.90     7.4   102.6     3     0  171.3  102.5  M2:16 M3:32 M4:19 M5:13 M6:11 M7:8
+    samples     fir0-window     454   142  2.56     6.2   134.6     7     0  334.4   86.6  M2:23 M3:24 M4:22 M5:12 M6:15 M7:4
+    samples     fir1-window     454   142  2.56    13.1   134.6     3     0  191.3  102.0  M2:23 M3:24 M4:22 M5:12 M6:15 M7:4
+    delay0      write            60   360  1.00     2.5    21.4     1     6   22.5    5.0  M2:29 M3:42 M4:27 M6:2
+    delay0      macro-read        0     0  0.00    22.4    36.3     0     0   19.0   18.2  M2:3 M3:26 M4:64 M5:5 M6:2
+    delay0      to-output        60    31  1.00     2.8    16.2     2     0   96.4   84.7  M2:39 M3:39 M4:22
+    delay1      write            60   362  1.00     2.6    25.6     1     6   35.7    9.2  M2:25 M3:47 M4:25 M5:1 M6:3
+    delay1      macro-read        0     0  0.00    27.6    41.5     0     0   35.2   34.8  M2:1 M3:3 M4:17 M5:7 M6:71
+    delay1      to-output        60    31  1.00     3.1    20.8     1     0   35.1   25.5  M2:38 M3:38 M4:18 M5:2 M6:5
+    coef0-read  macro-read        0     0  0.00     3.4    55.2     3     0  145.6   33.2  M2:12 M3:38 M4:26 M5:13 M6:5 M7:5
+    coef0-read  to-fir0         119   371  0.62    13.0    75.5     3     0  169.3   68.9  M2:9 M3:34 M4:16 M5:25 M6:11 M7:6
+    coef1-read  macro-read        0     0  0.00     7.3    44.2     3     0  157.9   58.6  M2:10 M3:48 M4:26 M5:14 M7:2
+    coef1-read  to-fir1         190    93  0.99    18.9    95.0     0     0   68.6   41.0  M2:6 M3:24 M4:28 M5:23 M6:9 M7:9
+    coef-write  to-copy0        399   723  6.23     7.0   103.2     8    10  361.2   79.9  M2:4 M3:17 M4:14 M5:31 M6:20 M7:14
+    coef-write  to-copy1        399   723  6.23    11.6   103.2     8    10  394.6   79.9  M2:4 M3:17 M4:14 M5:31 M6:20 M7:14
+    coef-back   to-regs         309   464  0.80    54.0    95.0     4     0  274.7   89.0  M2:7 M3:28 M4:24 M5:24 M6:9 M7:8
+    offsets     to-fir0          96    46  0.53     7.8    85.3     1     0  134.5   92.3  M2:23 M3:27 M4:22 M5:17 M6:6 M7:5
+    offsets     to-fir1          99    11  0.55    13.4    64.6     3     0  142.3   39.4  M2:22 M3:28 M4:30 M5:12 M6:7 M7:2
+    fir-out     to-detector      29    19  0.83    16.3    61.0     2     0  110.4   61.8  M2:26 M3:38 M4:24 M5:5 M6:4 M7:2
+    hist-write  port             64   256  1.00     2.0     4.8     1     5   15.0    4.7  M2:46 M3:29 M4:14 M5:12
+    hist-write  word-station      0    25  0.00    97.3    12.4     1     0  122.2  117.7  M2:37 M3:28 M4:34
+    hist-write  to-slot0        457   225  7.14    17.9   153.3     6     3  357.2   63.1  M2:6 M3:11 M4:11 M5:24 M6:40 M7:9
+    hist-write  to-slot1        457   225  7.14    16.6   153.3     6     3  392.3   83.9  M2:6 M3:11 M4:11 M5:24 M6:40 M7:9
+    hist-read   slot0-macro       0     0  0.00    43.2   135.8     0     0  137.1  135.7  M2:7 M3:4 M4:28 M5:7 M6:52 M7:1
+    hist-read   slot1-macro       0     0  0.00    46.1   129.9     0     0   91.9   91.2  M2:6 M3:4 M4:20 M5:9 M6:60 M7:1
+    hist-read   slot0-select    314    91  0.98    27.6   106.5     6     0  309.7   65.3  M2:6 M3:15 M4:12 M5:18 M6:43 M7:6
+    hist-read   slot1-select    532   132  1.66    19.6   112.9     4     0  266.7   86.2  M2:6 M3:15 M4:33 M5:12 M6:28 M7:6
+    hist-read   bit-select       96    88  0.75    51.8    89.4     2     0  163.6   65.1  M2:26 M3:26 M4:6 M5:14 M6:22 M7:5
+    hist-read   to-detector      55     1 13.75     2.6    61.8     4     0   80.3   19.7  M2:27 M3:42 M4:29 M5:1 M6:1
+    tables      mean            188  1253  0.73     2.0    20.2     0     7   18.3    4.5  M2:39 M3:38 M4:22
+    tables      pred             92   844  0.48     3.2    30.5     0     7    8.8    1.4  M2:41 M3:42 M4:15 M5:1 M6:2
+    tables      profile         719   437  0.70     2.0    18.9     0     7   18.5    4.6  M2:47 M3:48 M4:5
+    tables      gain             11    95  0.46    10.2    59.5     1     6   40.3   17.8  M2:11 M3:39 M4:23 M5:17 M6:9
+    axi-data    write            32    64  1.00     5.2     4.4     1     3    4.8    1.5  M2:39 M3:47 M4:14
+    axi-data    read             64     5  2.00     1.6     8.6     2     0   10.5    8.6  M2:43 M3:47 M4:10
+
+    Worst path of each stage
+    samples-in  port            230.6  smp_data[17] -> u_sample_in.pair_data[17]$_SDFFE_PN0P_/D
+    samples-in  to-align        290.9  u_sample_in.pair_data[0]$_SDFFE_PN0P_/QN -> u_align0.out_pair[0]$_SDFFE_PN0P_/D
+    samples     to-gain           1.2  u_sample_in.trailing_pair[4]$_SDFF_PN0_/QN -> u_gain.gained[37]$_SDFF_PN1_/D
+    samples     gain-station    432.9  u_gain.gained[16]$_SDFF_PN1_/QN -> u_fir1.station[16]$_DFF_P_/D
+    samples     sample-line     413.3  u_fir1.station[2]$_DFF_P_/QN -> u_fir0.sample_line[0][34]$_DFF_P_/D
+    samples     fir0-window      -5.2  u_fir0.sample_line[0][45]$_DFF_P_/QN -> u_fir0.product_sum[0][13]$_DFF_P_/D
+    samples     fir1-window       9.8  u_fir1.station[2]$_DFF_P_/QN -> u_fir1.product_sum[0][10]$_DFF_P_/D
+    delay0      write           537.8  u_align0.write_word[21]$_SDFFE_PN0P_/QN -> u_align0.u_buffer.u_sram/wdata_in[21]
+    delay0      macro-read      490.8  u_align0.u_buffer.u_sram/rdata_out[30] -> u_align0.u_buffer.read_data[30]$_DFFE_PP_/D
+    delay0      to-output       453.8  u_align0.u_buffer.read_data[8]$_DFFE_PP_/QN -> u_align0.out_pair[8]$_SDFFE_PN0P_/D
+    delay1      write           535.3  u_align1.write_word[30]$_SDFFE_PN0P_/QN -> u_align1.u_buffer.u_sram/wdata_in[30]
+    delay1      macro-read      488.0  u_align1.u_buffer.u_sram/rdata_out[7] -> u_align1.u_buffer.read_data[7]$_DFFE_PP_/D
+    delay1      to-output       514.7  u_align1.u_buffer.read_data[8]$_DFFE_PP_/QN -> u_align1.out_pair[8]$_SDFFE_PN0P_/D
+    coef0-read  macro-read      404.4  u_coef.u_copy0_reader2.u_sram/rd_out[24] -> u_coef.u_copy0_reader2.read_data[24]$_DFFE_PP_/D
+    coef0-read  to-fir0         146.8  u_coef.u_copy0_reader2.read_data[40]$_DFFE_PP_/QN -> u_fir0.coefficient[2][9]$_DFF_P_/D
+    coef1-read  macro-read      136.8  u_coef.u_copy1_reader0.u_sram/rd_out[61] -> u_coef.u_copy1_reader0.read_data[61]$_DFFE_PP_/D
+    coef1-read  to-fir1         172.3  u_coef.u_copy1_reader1.read_data[16]$_DFFE_PP_/QN -> u_fir1.coefficient[1][42]$_DFF_P_/D
+    coef-write  to-copy0         -6.6  u_regs.coef_request_high[18]$_SDFFE_PN0P_/QN -> u_coef.u_copy0_reader0.u_sram/wd_in[50]
+    coef-write  to-copy1         48.0  u_regs.coef_request_high[18]$_SDFFE_PN0P_/QN -> u_coef.u_copy1_reader0.u_sram/wd_in[50]
+    coef-back   to-regs          -5.4  u_coef.u_copy1_reader0.read_data[21]$_DFFE_PP_/QN -> u_regs.s_axi_rdata[21]$_SDFFE_PN0P_/D
+    offsets     to-fir0           1.5  u_adapt.offset[0][82]$_SDFFCE_PN0P_/QN -> u_fir0.coefficient[1][31]$_DFF_P_/D
+    offsets     to-fir1           7.3  u_adapt.offset[1][174]$_SDFFCE_PN0P_/QN -> u_fir1.coefficient[0][65]$_DFF_P_/D
+    fir-out     to-detector     145.8  u_fir0.z[1]$_DFF_P_/QN -> u_detector.u_branch.error0[15]$_DFF_P_/D
+    hist-write  port            140.4  hist_data[28] -> u_history.word_data[28]$_SDFF_PN0_/D
+    hist-write  word-station    589.1  u_history.word_data[14]$_SDFF_PN0_/QN -> u_history.write_data[14]$_SDFF_PN0_/D
+    hist-write  to-slot0        247.3  u_history.write_data[23]$_SDFF_PN0_/QN -> u_history.u_slot0_macro4.u_sram/wd_in[23]
+    hist-write  to-slot1        115.4  u_history.write_data[23]$_SDFF_PN0_/QN -> u_history.u_slot1_macro4.u_sram/wd_in[23]
+    hist-read   slot0-macro     283.6  u_history.u_slot0_macro0.u_sram/rd_out[19] -> u_history.u_slot0_macro0.read_data[19]$_DFFE_PP_/D
+    hist-read   slot1-macro     445.5  u_history.u_slot1_macro0.u_sram/rd_out[30] -> u_history.u_slot1_macro0.read_data[30]$_DFFE_PP_/D
+    hist-read   slot0-select    194.1  u_history.u_slot0_macro0.read_data[26]$_DFFE_PP_/QN -> u_history.lower_current[26]$_SDFFE_PN0P_/D
+    hist-read   slot1-select    302.1  u_history.u_slot1_macro4.read_data[59]$_DFFE_PP_/QN -> u_history.lower_current[59]$_SDFFE_PN0P_/D
+    hist-read   bit-select      196.1  u_history.lower_current[46]$_SDFFE_PN0P_/QN -> u_history.hist_bits[2]$_SDFF_PN0_/D
+    hist-read   to-detector       2.7  u_history.hist_bits[3]$_SDFF_PN0_/QN -> u_detector.u_branch.error1[11]$_DFF_P_/D
+    tables      mean            444.3  u_regs.cfg_mean[132]$_SDFFE_PN0P_/QN -> u_detector.mean[132]$_SDFFE_PN0P_/D
+    tables      pred            444.8  u_regs.cfg_pred[79]$_SDFFE_PN0P_/QN -> u_detector.pred[79]$_SDFFE_PN0P_/D
+    tables      profile         267.2  u_regs.cfg_profile[70]$_SDFFE_PN0P_/QN -> u_phase.profile[6]$_SDFFE_PN0P_/D
+    tables      gain            448.1  u_regs.cfg_gain[18]$_SDFFE_PN0P_/QN -> u_gain.gain[18]$_SDFFE_PN0P_/D
+    axi-data    write           695.1  s_axi_wdata[31] -> u_regs.access_data[31]$_SDFFE_PN0P_/D
+    axi-data    read            814.1  u_regs.s_axi_rdata[0]$_SDFFE_PN0P_/QN -> s_axi_rdata[0]
