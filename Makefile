@@ -29,7 +29,8 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	DONT_USE_CELLS='$(DONT_USE_CELLS)'
 
 .PHONY: synth floorplan global-place place place-check place-check-selftest clean-flow \
-	cts grt route final views clock-check clock-check-selftest FORCE
+	cts grt route final views abstract-check abstract-check-selftest clock-check \
+	clock-check-selftest FORCE
 
 # ----------------------------------------------------------------------------
 # Input sums
@@ -160,22 +161,98 @@ $(RESULTS)/6_final.odb: $(RESULTS)/5_route.odb $(INPUTS)/final.md5
 $(RESULTS)/6_final.gds: $(RESULTS)/6_final.odb
 	$(ORFS) do-gds
 
-VIEWS        := $(FLOW_DIR)/views
-VIEW_CORNERS := slow fast typical
+# The clock check runs at the flow's corners, and the views carry sign-off's
+# names of the same corners.
+VIEW_CORNERS    := slow fast typical
+SIGNOFF_CORNERS := SS TT FF
+
+VIEWS       := $(FLOW_DIR)/views
+VIEW_WORK   := $(FLOW_DIR)/views-work
+VIEW_LOGS   := $(FLOW_DIR)/logs/asap7/allerion_rdc/base
+VIEW_EXPORT := build/signoff/views
+VIEW_MODES  := func shift
+VIEW_RUN    ?=
+VIEW_FILES  := $(addprefix $(VIEWS)/allerion_rdc, .gds .v .lef \
+	$(SIGNOFF_CORNERS:%=_%.lib) $(SIGNOFF_CORNERS:%=_%.spef) $(VIEW_MODES:%=_%.sdc))
+
+# Every view is written from the database after the ECO. VIEW_RUN names the
+# run in the notes.
+views: $(VIEWS)/README.rst
+
+# Sign-off's own export of that database gives the netlist that its
+# equivalence and gate-level checks judge, and its parasitics at each corner.
+$(VIEWS)/allerion_rdc.v $(SIGNOFF_CORNERS:%=$(VIEWS)/allerion_rdc_%.spef) &: $(RESULTS)/6_final.eco_buffers
+	signoff run $(SIGNOFF_CONFIG) -D flow=$(FLOW_DIR:$(CURDIR)/%=%) -j $(SIGNOFF_JOBS) \
+	    --only parasitics --out $(VIEW_EXPORT)
+	mkdir -p $(VIEWS)
+	for corner in $(SIGNOFF_CORNERS); do \
+	    cp $(VIEW_EXPORT)/parasitics/$$corner.spef $(VIEWS)/allerion_rdc_$$corner.spef || exit 1; \
+	done
+	cp $(VIEW_EXPORT)/layout/final.v $(VIEWS)/allerion_rdc.v
+
+$(VIEWS)/allerion_rdc.gds: $(RESULTS)/6_final.eco_buffers
+	mkdir -p $(VIEWS)
+	cp $(RESULTS)/6_final.gds $@
+
+$(VIEWS)/allerion_rdc.lef: $(RESULTS)/6_final.eco_buffers flow/views_abstract.py
+	mkdir -p $(VIEWS)
+	$(OPENROAD) -python -exit flow/views_abstract.py $(RESULTS)/6_final.odb $@
+
+# The committed SDC sources the sign-off helper, which picks the reference
+# register of each clock on the layout it is read with. The hand-off copy
+# names the register that it picks on the final layout.
+$(VIEWS)/allerion_rdc_%.sdc: constraints/allerion_rdc_%.sdc flow/views_sdc.tcl $(VIEWS)/allerion_rdc.v
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/views_sdc.tcl RUN_LOG_NAME_STEM=views_sdc_$* \
+	    VIEW_MODE=$* VIEW_SDC_SOURCE=$(CURDIR)/$< VIEW_SDC=$@ VIEWS_DIR=$(VIEWS) > /dev/null
+	grep '^views_sdc:' $(VIEW_LOGS)/views_sdc_$*.log
 
 # Each corner is written in a session of its own. With several corners
-# loaded, the fast view takes the slow corner's clock-to-output. The views
-# are written from the database after the ECO, and the netlist from that
-# database too, since the ECO changes cell masters.
-views: $(RESULTS)/6_final.eco_buffers
-	mkdir -p $(VIEWS)
-	sed '/^set_driving_cell/d' $(FUNC_SDC) > $(VIEWS)/view_timing.sdc
-	for corner in $(VIEW_CORNERS); do \
-	    $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=views_$$corner \
-	        VIEW_CORNER=$$corner VIEWS_DIR=$(VIEWS) || exit 1; \
-	done
-	cp $(RESULTS)/6_final.gds $(VIEWS)/allerion_rdc.gds
-	cp constraints/allerion_rdc_func.sdc constraints/allerion_rdc_shift.sdc $(VIEWS)/
+# loaded, the fast view takes the slow corner's clock-to-output.
+$(VIEWS)/allerion_rdc_%.lib: $(VIEWS)/allerion_rdc_func.sdc $(VIEWS)/allerion_rdc_%.spef flow/views.tcl
+	mkdir -p $(VIEW_WORK)
+	sed '/^set_driving_cell/d' $< > $(VIEW_WORK)/timing_$*.sdc
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=views_$* \
+	    VIEW_CORNER=$* VIEW_SDC=$(VIEW_WORK)/timing_$*.sdc VIEW_SPEF=$(VIEWS)/allerion_rdc_$*.spef \
+	    VIEW_LIBERTY=$@ > /dev/null
+	grep '^views:' $(VIEW_LOGS)/views_$*.log
+
+# Each mode's SDC is read with the hand-off netlist and parasitics and the
+# kit's views alone, as chip integration reads them.
+$(VIEW_WORK)/read_%.log: $(VIEWS)/allerion_rdc_%.sdc $(VIEWS)/allerion_rdc.v flow/views_read.tcl
+	mkdir -p $(VIEW_WORK)
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/views_read.tcl RUN_LOG_NAME_STEM=views_read_$* \
+	    VIEW_MODE=$* VIEWS_DIR=$(VIEWS) > /dev/null
+	grep -A3 '^Found\|^views_read:' $(VIEW_LOGS)/views_read_$*.log > $@
+	cat $@
+
+$(VIEWS)/README.rst: $(VIEW_FILES) $(VIEW_MODES:%=$(VIEW_WORK)/read_%.log) flow/views_notes.py
+	python3 flow/views_notes.py $(VIEWS) $(VIEW_RUN)
+
+# ----------------------------------------------------------------------------
+# Abstract check
+# ----------------------------------------------------------------------------
+
+# Both targets read the views as built and never start a build.
+CHECK_ABSTRACT = python3 scripts/check_abstract.py
+
+abstract-check:
+	$(CHECK_ABSTRACT) $(VIEWS)/allerion_rdc.lef flow/pins.txt doc/interface.rst
+
+# The names of two neighbouring sample pins are swapped in a copy of the
+# abstract. The check must reject that copy.
+abstract-check-selftest:
+	mkdir -p $(VIEW_WORK)
+	sed -e 's/^\( *\(PIN\|END\) \)smp_data\[0\]$$/\1SWAP/' \
+	    -e 's/^\( *\(PIN\|END\) \)smp_data\[1\]$$/\1smp_data[0]/' \
+	    -e 's/^\( *\(PIN\|END\) \)SWAP$$/\1smp_data[1]/' \
+	    $(VIEWS)/allerion_rdc.lef > $(VIEW_WORK)/swapped.lef
+	! cmp -s $(VIEWS)/allerion_rdc.lef $(VIEW_WORK)/swapped.lef
+	if $(CHECK_ABSTRACT) $(VIEW_WORK)/swapped.lef flow/pins.txt doc/interface.rst \
+	    > $(VIEW_WORK)/swapped.log 2>&1; then \
+	    echo "abstract-check-selftest: the check passed an abstract with two pins swapped"; exit 1; \
+	fi
+	grep -q 'FAIL  south pin order.*smp_data\[0\]' $(VIEW_WORK)/swapped.log
+	@echo "abstract-check-selftest: the swapped abstract was rejected"
 
 # ----------------------------------------------------------------------------
 # Clock tree check
