@@ -6,7 +6,7 @@
 SIGNOFF_CONFIG := signoff/allerion_rdc.toml
 SIGNOFF_JOBS   ?= $(NUM_CORES)
 
-.PHONY: vectors model-check bench signoff-bench signoff-early ci
+.PHONY: vectors model-check bench bench-selftest signoff-bench signoff-early ci
 
 # ----------------------------------------------------------------------------
 # Model and vectors
@@ -27,6 +27,28 @@ bench:
 
 signoff-bench:
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out build/signoff/bench
+
+# The expected latencies are set one cycle off. The decision latency check
+# must then fail in limits and in the read of both_resets that the resets
+# cut, and the adaptation latency check in workload for single offset
+# updates and for the whole stream.
+BENCH_SELFTEST := build/bench-selftest
+BENCH_BINARY   := $(BENCH_SELFTEST)/obj/allerion_rdc_tb
+
+bench-selftest:
+	mkdir -p $(BENCH_SELFTEST)
+	JOBS=$(NUM_CORES) BUILD=$(BENCH_SELFTEST) tb/run_bench.sh test_mode > $(BENCH_SELFTEST)/build_run.log
+	$(BENCH_BINARY) +test=limits +decision_latency=26 +period_ns=0.889 > $(BENCH_SELFTEST)/limits.log 2>&1 || true
+	$(BENCH_BINARY) +test=both_resets +decision_latency=24 +period_ns=0.889 > $(BENCH_SELFTEST)/both_resets.log 2>&1 || true
+	$(BENCH_BINARY) +test=workload +adaptation_latency=14 +period_ns=0.889 > $(BENCH_SELFTEST)/workload.log 2>&1 || true
+	grep -q '^BENCH FAIL' $(BENCH_SELFTEST)/limits.log
+	grep -q 'ERROR.*limits decision 0 .*latency 25 cycles, expected 26' $(BENCH_SELFTEST)/limits.log
+	grep -q '^BENCH FAIL' $(BENCH_SELFTEST)/both_resets.log
+	grep -q 'ERROR.*frozen with adaptation on decision 0 .*latency 25 cycles, expected 24' $(BENCH_SELFTEST)/both_resets.log
+	grep -q '^BENCH FAIL' $(BENCH_SELFTEST)/workload.log
+	grep -q 'ERROR.*workload offset update of sector .*latency 15 cycles, expected 14' $(BENCH_SELFTEST)/workload.log
+	grep -q 'ERROR.*workload: adaptation latency 15 cycles (L_A 13), expected 14' $(BENCH_SELFTEST)/workload.log
+	@echo "bench-selftest: latencies one cycle off were rejected"
 
 # ----------------------------------------------------------------------------
 # Early sign-off on the placed database

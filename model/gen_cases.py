@@ -20,6 +20,7 @@ from channel import OWN, ChannelParameters, fill_words, make_layout, make_read
 from frontend import align, apply_gain, unpack_samples
 from rdc import FILL_WORDS, OFFSET_LOOP_DELAY, SECTOR_PAIRS, Settings, run_read
 from tables import design_coefficients, fit_mean, fit_pred
+from updates import observable_updates
 
 ROOT = Path(__file__).resolve().parent.parent
 CASE_DIR = ROOT / 'tests' / 'cases'
@@ -231,6 +232,16 @@ def decision_lines(result):
     return ['%d %x %02x' % decision for decision in result.decisions]
 
 
+# Both witnesses of an update, in the order of their decisions
+def update_lines(updates):
+    records = []
+    for update in updates:
+        for side, witness in ((0, update.early), (1, update.late)):
+            records.append((witness.decision, update.source, side, update.effect, witness.value))
+    return ['%x %x %d %x %d %x %02x' % ((source, effect, side, decision) + value)
+            for decision, source, side, effect, value in sorted(records)]
+
+
 def write_case(case, settings, zones, cycles, history, result):
     directory = CASE_DIR / case.name
     directory.mkdir(parents=True, exist_ok=True)
@@ -435,6 +446,17 @@ def generate(prepared):
     write_case(case, settings, zones, cycles, history, result)
 
     failures = []
+    flags = adapt_flags(case)
+    updates = []
+    if any(flags):
+        traced = detect(case, settings, cycles, history, trace=True)
+        updates, total = observable_updates(traced, settings.mean, settings.pred, flags)
+        print('%-9s %d of %d offset updates change a decision when used one pair early and one pair late'
+              % ('', len(updates), total))
+        if not updates:
+            failures.append('%s: no offset update is seen at the decision port' % case.name)
+    write_lines(CASE_DIR / case.name / 'updates.txt', update_lines(updates))
+
     if case.loop_variants:
         for delay in (12, 14):
             variant = detect(case, settings, cycles, history, offset_delay=delay)

@@ -50,6 +50,9 @@ class ReadResult:
     tentative: list = field(default_factory=list)
     error_signs: list = field(default_factory=list)
     offset_trace: list = field(default_factory=list)
+    base_trace: list = field(default_factory=list)
+    window_trace: list = field(default_factory=list)
+    code_trace: list = field(default_factory=list)
 
 
 # ----------------------------------------------------------------------------
@@ -99,15 +102,16 @@ def neighbor_codes(fill):
 
 def run_read(settings, cycles, history_words, adapt_by_sector, late_fills=(), skipped_fills=(),
              offset_delay=OFFSET_LOOP_DELAY, phase_delay=PHASE_LOOP_DELAY, offsets=None,
-             sector_pairs=SECTOR_PAIRS, trace=False, gain_functions=None):
+             sector_pairs=SECTOR_PAIRS, trace=False, gain_functions=None, moved_offsets=None):
     """cycles: (valid, sos, data) per cycle of the sample port from the start of the read.
 
     late_fills and skipped_fills name sectors detected with neighbor bits 0.
     A late fill is still in the history stream, a skipped one is not.
 
-    sector_pairs other than 18,432, the loop delays other than 13 and 16 and
-    gain functions other than apply_gain exist for the self-checks and the
-    checks of the vectors only.
+    sector_pairs other than 18,432, the loop delays other than 13 and 16,
+    gain functions other than apply_gain and moved_offsets (offsets that the
+    equalizer uses instead at the given pairs) exist for the self-checks and
+    the checks of the vectors only.
     """
     taps = settings.taps
 
@@ -187,7 +191,10 @@ def run_read(settings, cycles, history_words, adapt_by_sector, late_fills=(), sk
 
             # equalizer
             phase = phase_index(profile, n, jitter)
-            if active_offsets:
+            if moved_offsets is not None and pair in moved_offsets:
+                z_even = output_sample(sums[pair, 0, phase], moved_offsets[pair][0], window[pair, 0])
+                z_odd = output_sample(sums[pair, 1, phase], moved_offsets[pair][1], window[pair, 1])
+            elif active_offsets:
                 z_even = output_sample(sums[pair, 0, phase], offsets[0], window[pair, 0])
                 z_odd = output_sample(sums[pair, 1, phase], offsets[1], window[pair, 1])
             else:
@@ -198,11 +205,15 @@ def run_read(settings, cycles, history_words, adapt_by_sector, late_fills=(), sk
             result.jitter.append(jitter)
             if trace:
                 result.offset_trace.append(offsets.copy())
+                result.base_trace.append(sums[pair, :, phase].copy())
+                result.window_trace.append(window[pair])
 
             # detector step
             code_even = codes[2 * n]
             code_odd = codes[2 * n + 1]
             code_before = codes[2 * n - 1] if n else 0
+            if trace:
+                result.code_trace.append((code_before, code_even, code_odd))
             detector.step(z_even, z_odd, z_before, code_before, code_even, code_odd)
             z_before = z_odd
 

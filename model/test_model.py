@@ -20,6 +20,7 @@ from equalizer import base_sums, output_sample, phase_index, windows
 from fixed import asr, sat, sgn
 from frontend import align, apply_gain, pack_samples, unpack_samples
 from rdc import Settings, accepted_sectors, collect_fills, run_read
+from updates import SectorReplay, Witness, equalized_with, observable_updates
 
 # ----------------------------------------------------------------------------
 # Arithmetic
@@ -476,6 +477,54 @@ def test_final_offsets_include_the_updates_still_in_the_loop():
     every_update = replay_offsets(settings, result, 0, window_signs)[-1]
     assert np.array_equal(result.final_offsets, every_update)
     assert not np.array_equal(result.offsets, every_update)
+
+
+def witness_mismatches(settings, cycles, history, result, updates):
+    """Each witness against a whole read in which one pair uses its neighbour's offsets."""
+    mismatches = []
+    for update in updates:
+        for moved, used, witness in ((update.effect - 1, update.effect, update.early),
+                                     (update.effect, update.effect - 1, update.late)):
+            offsets = {result.pairs[moved]: result.offset_trace[used]}
+            rerun = run_read(settings, cycles, history, [True, True], sector_pairs=SHORT_SECTOR,
+                             moved_offsets=offsets)
+            changed = [index for index, (a, b) in enumerate(zip(rerun.decisions, result.decisions)) if a != b]
+            if not changed or changed[0] != witness.decision or rerun.decisions[changed[0]] != witness.value:
+                mismatches.append((update.source, moved))
+    return mismatches
+
+
+def test_offset_updates_seen_at_the_decisions():
+    rng = np.random.default_rng(47)
+    settings, cycles, history = short_read(rng)
+    settings.adapt_step = 3
+    result = run_read(settings, cycles, history, [True, True], sector_pairs=SHORT_SECTOR, trace=True)
+    updates, total = observable_updates(result, settings.mean, settings.pred, [True, True], SHORT_SECTOR)
+    assert total == 2 * SHORT_SECTOR
+    assert 10 < len(updates) < total
+    for update in updates:
+        assert update.effect - update.source == 13
+        assert update.effect - 9 <= update.early.decision <= update.effect + 3
+        assert update.effect - 8 <= update.late.decision <= update.effect + 4
+    assert witness_mismatches(settings, cycles, history, result, updates[:12]) == []
+
+    # Moves without a witness change no decision within the window
+    replay = SectorReplay(result, settings.mean, settings.pred, 0, SHORT_SECTOR)
+    silent = []
+    for pair in range(13, SHORT_SECTOR - 13):
+        z = equalized_with(result, pair, result.offset_trace[pair + 1])
+        if z != tuple(result.equalized[pair]) and replay.witness(pair, z) is None:
+            silent.append(pair)
+    assert len(silent) > 10
+    for pair in silent[:10]:
+        rerun = run_read(settings, cycles, history, [True, True], sector_pairs=SHORT_SECTOR,
+                         moved_offsets={result.pairs[pair]: result.offset_trace[pair + 1]})
+        assert rerun.decisions[:pair + 5] == result.decisions[:pair + 5]
+
+    # A witness one decision off is rejected
+    moved = updates[0]
+    moved.early = Witness(moved.early.decision + 1, moved.early.value)
+    assert witness_mismatches(settings, cycles, history, result, [moved]) != []
 
 
 def test_skipped_fill_leaves_the_next_fill_to_the_next_sector():

@@ -14,10 +14,17 @@ module allerion_rdc_tb;
   // Fixed figures
   // ==========================================================================
 
-  localparam int DECISION_LATENCY  = 25;
-  localparam int ADAPTATION_LIMIT  = 15;
-  localparam int CORE_RESET_CYCLES = 8;
-  localparam int REG_RESET_CYCLES  = 8;
+  localparam int DECISION_LATENCY   = 25;
+  localparam int ADAPTATION_LATENCY = 15;
+  localparam int LOOK_AHEAD_PAIRS   = 2;
+  localparam int CORE_RESET_CYCLES  = 8;
+  localparam int REG_RESET_CYCLES   = 8;
+
+  // Both latencies are checked against these. The plusargs
+  // +decision_latency and +adaptation_latency set another value, only to
+  // show that the checks fail.
+  int decision_latency   = DECISION_LATENCY;
+  int adaptation_latency = ADAPTATION_LATENCY;
 
   // ==========================================================================
   // Design under test
@@ -152,7 +159,6 @@ module allerion_rdc_tb;
 
   rdc_case dec_case;
   bit      dec_armed        = 0;
-  bit      dec_ignore       = 0;
   int      dec_exact_pairs  = -1;
   int      dec_index        = 0;
   int      dec_mismatches   = 0;
@@ -165,6 +171,19 @@ module allerion_rdc_tb;
   bit      match_la14       = 0;
   int      line_edge [];
   bit      hist_idle_check  = 0;
+
+  // Outcome of each witness decision of an offset update
+  localparam int WITNESS_EXPECTED = 0;
+  localparam int WITNESS_EARLY    = -1;
+  localparam int WITNESS_LATE     = 1;
+  localparam int WITNESS_NEITHER  = 2;
+  localparam int WITNESS_UNSEEN   = 3;
+
+  int      witness_next      = 0;
+  int      witness_outcome [];
+  int      updates_checked   = 0;
+  int      updates_failed    = 0;
+  int      adapt_latency_max = -1;
 
   initial begin
     forever begin
@@ -206,16 +225,29 @@ module allerion_rdc_tb;
       if (got !== dec_case.decisions_la14[dec_index]) match_la14 = 0;
     end
 
+    // Witnesses of offset updates, where the decision is compared
+    while (witness_next < dec_case.updates.size() && dec_case.updates[witness_next].decision == dec_index) begin
+      if (dec_exact_pairs >= 0 && dec_index >= dec_exact_pairs)
+        witness_outcome[witness_next] = WITNESS_UNSEEN;
+      else if (got === expected)
+        witness_outcome[witness_next] = WITNESS_EXPECTED;
+      else if (got === dec_case.updates[witness_next].value)
+        witness_outcome[witness_next] = dec_case.updates[witness_next].late ? WITNESS_LATE : WITNESS_EARLY;
+      else
+        witness_outcome[witness_next] = WITNESS_NEITHER;
+      witness_next++;
+    end
+
     // Latency from the edge that captured the trailing-reader pair
     line    = dec_case.detected_line[dec_index];
     latency = cycle - line_edge[line];
     if (dec_index == 0 || latency < dec_latency_min) dec_latency_min = latency;
     if (dec_index == 0 || latency > dec_latency_max) dec_latency_max = latency;
-    if (latency != DECISION_LATENCY) begin
+    if (latency != decision_latency) begin
       dec_late++;
       if (dec_late <= 4)
         fail($sformatf("%s decision %0d (sector %0d pair %0d): latency %0d cycles, expected %0d", dec_case.name,
-                       dec_index, sector, pair, latency, DECISION_LATENCY));
+                       dec_index, sector, pair, latency, decision_latency));
       else
         axi.errors++;
     end
@@ -244,8 +276,7 @@ module allerion_rdc_tb;
 
     // Decisions
     if (dec_valid === 1'b1) begin
-      if (dec_ignore) begin
-      end else if (!dec_armed) begin
+      if (!dec_armed) begin
         fail("dec_valid high where no decision is expected");
       end else if (dec_index >= dec_case.detected_line.size()) begin
         fail($sformatf("%s: decision %0d beyond the %0d detected pairs", dec_case.name, dec_index,
@@ -393,11 +424,14 @@ module allerion_rdc_tb;
     expected = 0;
     foreach (dec_case.detected_line[i]) begin
       if (dec_case.detected_line[i] >= smp_index) break;
-      if (line_edge[dec_case.detected_line[i]] + DECISION_LATENCY > cycle) break;
+      if (line_edge[dec_case.detected_line[i]] + decision_latency > cycle) break;
       expected++;
     end
     if (dec_index != expected)
       fail($sformatf("%s: %0d decisions before the reset, expected %0d", what, dec_index, expected));
+    else
+      $display("NOTE %s: %0d decisions before the reset, latency %0d to %0d cycles", what, dec_index, dec_latency_min,
+               dec_latency_max);
   endtask
 
   // ==========================================================================
@@ -457,8 +491,10 @@ module allerion_rdc_tb;
     dec_last_cycle  = -1;
     match_la12      = c.has_la;
     match_la14      = c.has_la;
-    dec_ignore      = 0;
     dec_exact_pairs = -1;
+    witness_next    = 0;
+    witness_outcome = new[c.updates.size()];
+    foreach (witness_outcome[i]) witness_outcome[i] = WITNESS_UNSEEN;
     dec_armed       = 1;
   endtask
 
@@ -504,6 +540,84 @@ module allerion_rdc_tb;
     start_samples(c);
   endtask
 
+  // An update counts as checked where both of its witness decisions were
+  // compared. The port then shows whether it was used from its effect pair,
+  // one pair early or one pair late. Its first multiply happens when the
+  // pair LOOK_AHEAD_PAIRS after the one using it enters the FIR input
+  // register, and every pair takes the same number of cycles from the port
+  // to that register, so the latency is counted between port capture edges.
+  function automatic void check_updates(rdc_case c);
+    int early [int];
+    int late [int];
+    int effect [int];
+    int sectors;
+    int adapting;
+    int checked;
+    int used;
+    int latency;
+    int latency_max;
+    int exact;
+
+    foreach (c.updates[i]) begin
+      if (witness_outcome[i] == WITNESS_UNSEEN) continue;
+      if (c.updates[i].late) late[c.updates[i].source] = witness_outcome[i];
+      else early[c.updates[i].source] = witness_outcome[i];
+      effect[c.updates[i].source] = c.updates[i].effect;
+    end
+
+    checked     = 0;
+    exact       = 0;
+    latency_max = -1;
+    foreach (early[source]) begin
+      if (!late.exists(source)) continue;
+      checked++;
+      if (early[source] == WITNESS_NEITHER || late[source] == WITNESS_NEITHER
+          || (early[source] == WITNESS_EARLY && late[source] == WITNESS_LATE))
+        used = -1;
+      else if (early[source] == WITNESS_EARLY)
+        used = effect[source] - 1;
+      else if (late[source] == WITNESS_LATE)
+        used = effect[source] + 1;
+      else
+        used = effect[source];
+      if (used < 0) begin
+        updates_failed++;
+        if (updates_failed <= 4)
+          fail($sformatf("%s offset update of sector %0d pair %0d: decisions fit neither pair %0d nor one pair off",
+                         c.name, source / SECTOR_PAIRS, source % SECTOR_PAIRS, effect[source] % SECTOR_PAIRS));
+        else
+          axi.errors++;
+        continue;
+      end
+      latency = line_edge[c.detected_line[used + LOOK_AHEAD_PAIRS]] - line_edge[c.detected_line[source]];
+      if (latency > latency_max) latency_max = latency;
+      if (latency == adaptation_latency) exact++;
+      if (latency != adaptation_latency) begin
+        updates_failed++;
+        if (updates_failed <= 4)
+          fail($sformatf("%s offset update of sector %0d pair %0d: used from pair %0d, latency %0d cycles, expected %0d",
+                         c.name, source / SECTOR_PAIRS, source % SECTOR_PAIRS, used % SECTOR_PAIRS, latency,
+                         adaptation_latency));
+        else
+          axi.errors++;
+      end
+    end
+    updates_checked += checked;
+    if (latency_max > adapt_latency_max) adapt_latency_max = latency_max;
+
+    // Every read that adapts in a compared sector must show some update
+    sectors = dec_exact_pairs >= 0 ? dec_exact_pairs / SECTOR_PAIRS : c.sos_line.size();
+    if (sectors > c.sos_line.size()) sectors = c.sos_line.size();
+    adapting = 0;
+    for (int sector = 0; sector < sectors; sector++)
+      if (c.adapts(sector)) adapting += SECTOR_PAIRS;
+    if (adapting > 0) begin
+      $display("NOTE %s: %0d of %0d offset updates checked at the decision port, %0d at %0d cycles, largest latency %0d",
+               c.name, checked, adapting, exact, adaptation_latency, latency_max);
+      if (checked == 0) fail($sformatf("%s: adaptation on, but no offset update was checked", c.name));
+    end
+  endfunction
+
   task automatic finish_stream(rdc_case c);
     int waited;
 
@@ -524,6 +638,7 @@ module allerion_rdc_tb;
     else
       $display("NOTE %s: %0d decisions, %0d mismatches, latency %0d to %0d cycles", c.name, dec_index,
                dec_mismatches, dec_latency_min, dec_latency_max);
+    check_updates(c);
   endtask
 
   // Configure, read, compare and close one case
@@ -588,11 +703,10 @@ module allerion_rdc_tb;
     $display("FIGURE bits_per_cycle %0.6f", bits_per_cycle);
     print_latency_figure();
 
-    // The three expected streams differ only in the offset loop delay L_A
-    // (Read Detector Specification, section 2.8). The adaptation latency
-    // counts from the cycle in which the cursor pair enters the FIR input
-    // register, two cycles of look-ahead before its first multiply
-    // (section 4.2), so the figure is L_A + 2.
+    // The three expected streams differ only in the offset loop delay L_A.
+    // The adaptation latency counts from the cycle in which a pair enters the
+    // FIR input register, two pairs of look-ahead before its first multiply,
+    // so it is L_A + 2.
     matching   = 0;
     loop_delay = 0;
     if (dec_mismatches == 0) begin
@@ -610,10 +724,12 @@ module allerion_rdc_tb;
     if (dec_index != c.decisions.size() || matching != 1) begin
       fail($sformatf("workload: the decisions match %0d of the streams for L_A 12, 13 and 14", matching));
     end else begin
-      $display("NOTE workload: offset loop delay L_A %0d", loop_delay);
-      $display("FIGURE adaptation_latency_cycles %0d", loop_delay + 2);
-      if (loop_delay + 2 > ADAPTATION_LIMIT)
-        fail($sformatf("adaptation latency %0d above %0d", loop_delay + 2, ADAPTATION_LIMIT));
+      $display("NOTE workload: the decisions match the stream for L_A %0d, adaptation latency %0d cycles", loop_delay,
+               loop_delay + LOOK_AHEAD_PAIRS);
+      if (loop_delay + LOOK_AHEAD_PAIRS > adapt_latency_max) adapt_latency_max = loop_delay + LOOK_AHEAD_PAIRS;
+      if (loop_delay + LOOK_AHEAD_PAIRS != adaptation_latency)
+        fail($sformatf("workload: adaptation latency %0d cycles (L_A %0d), expected %0d", loop_delay + LOOK_AHEAD_PAIRS,
+                       loop_delay, adaptation_latency));
     end
   endtask
 
@@ -1200,23 +1316,25 @@ module allerion_rdc_tb;
     axi.read_expect(ID, ID_VALUE, "ID after both resets");
     axi.wait_status(CORE_READY, 1, 8, "power-up");
 
-    // Read A with adaptation on, cut by both resets in its sector
+    // Read A with adaptation on, cut by both resets in its sector. The case
+    // has no stream for adaptation on, so its decisions are only timed.
     axi.configure(c);
     start_read(case_ctrl(c) | 32'h2, "both_resets read A");
+    c.name = "frozen with adaptation on";
     stream_case(c, c.words, FILL_WORDS);
-    dec_armed  = 0;
-    dec_ignore = 1;
+    dec_exact_pairs = 0;
     wait_line(c.sos_line[0] + 2000);
+    check_partial("both_resets read A");
     tick();
     assert_core_reset();
     assert_reg_reset();
     ticks(CORE_RESET_CYCLES);
     rst_n     = 1'b1;
     reg_rst_n = 1'b1;
-    dec_ignore = 0;
     smp_run    = 0;
     hist_run   = 0;
     hist_idle_check = 1;
+    c.name     = "frozen";
 
     // Read B from scratch: offsets must be 0 again
     axi.read_expect(CTRL, 32'h0, "CTRL in the first cycle after both resets");
@@ -1737,6 +1855,11 @@ module allerion_rdc_tb;
   initial begin
     axi = new(reg_bus);
     void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("decision_latency=%d", decision_latency));
+    void'($value$plusargs("adaptation_latency=%d", adaptation_latency));
+    if (decision_latency != DECISION_LATENCY || adaptation_latency != ADAPTATION_LATENCY)
+      $display("NOTE expected latencies set to %0d and %0d cycles instead of %0d and %0d", decision_latency,
+               adaptation_latency, DECISION_LATENCY, ADAPTATION_LATENCY);
     case (test_name)
       "workload":    watchdog_cycles = 100000;
       "delays":      watchdog_cycles = 240000;
@@ -1778,6 +1901,10 @@ module allerion_rdc_tb;
     endcase
 
     tick();
+    if (adapt_latency_max >= 0) begin
+      $display("NOTE %0d offset updates checked in this run", updates_checked);
+      $display("FIGURE adaptation_latency_cycles %0d", adapt_latency_max);
+    end
     $display("FIGURE cycles %0d", cycle);
     if (axi.errors == 0) begin
       $display("BENCH PASS");

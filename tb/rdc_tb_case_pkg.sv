@@ -41,6 +41,16 @@ package rdc_tb_case_pkg;
     logic [31:0] data;
   } write_t;
 
+  // One decision that changes when the update of pair source is used one
+  // pair early (late 0) or one pair late (late 1) instead of from pair effect
+  typedef struct {
+    int        source;
+    int        effect;
+    bit        late;
+    int        decision;
+    decision_t value;
+  } update_t;
+
   // --------------------------------------------------------------------------
   // One case directory
   // --------------------------------------------------------------------------
@@ -57,6 +67,7 @@ package rdc_tb_case_pkg;
     decision_t   decisions [$];
     decision_t   decisions_la12 [$];
     decision_t   decisions_la14 [$];
+    update_t     updates [$];
     bit          has_la;
 
     // Derived by scan_sectors
@@ -203,6 +214,41 @@ package rdc_tb_case_pkg;
         has_la = 1;
       end
 
+      // Offset updates seen at the decision port, in decision order
+      lines.delete();
+      if (!read_lines("updates.txt", lines)) return 0;
+      foreach (lines[i]) begin
+        int          source;
+        int          effect;
+        int          side;
+        int          decision;
+        logic        update_sos;
+        logic [3:0]  update_bits;
+        logic [7:0]  update_rel;
+        update_t     update;
+
+        if ($sscanf(lines[i], "%h %h %h %h %h %h %h", source, effect, side, decision, update_sos, update_bits,
+                    update_rel) != 7 || side > 1) begin
+          problem = $sformatf("updates.txt line %0d unreadable: %s", i, lines[i]);
+          return 0;
+        end
+        if (decision >= decisions.size() || effect + 3 >= decisions.size() || source >= effect
+            || (updates.size() > 0 && decision < updates[$].decision)) begin
+          problem = $sformatf("updates.txt line %0d out of range or order: %s", i, lines[i]);
+          return 0;
+        end
+        update.source   = source;
+        update.effect   = effect;
+        update.late     = side[0];
+        update.decision = decision;
+        update.value    = '{sos: update_sos, bits: update_bits[1:0], rel: update_rel};
+        if (update.value === decisions[decision]) begin
+          problem = $sformatf("updates.txt line %0d equals the expected decision", i);
+          return 0;
+        end
+        updates.push_back(update);
+      end
+
       // Meta counts must agree with the files
       if (meta.exists("pairs") && meta_int("pairs", -1) != samples.size()) begin
         problem = $sformatf("meta pairs %0d but samples.txt has %0d lines", meta_int("pairs", -1), samples.size());
@@ -231,6 +277,15 @@ package rdc_tb_case_pkg;
       value = meta[key];
       if (value.len() > 2 && value.substr(0, 1) == "0x") return value.substr(2, value.len() - 1).atohex();
       return value.atoi();
+    endfunction
+
+    // CTRL.ADAPT_EN as captured at the start of each sector
+    function automatic bit adapts(int sector);
+      int flags [$];
+
+      if (!meta.exists("adapt_sectors")) return (meta_int("ctrl", 0) >> 1) & 1;
+      meta_list("adapt_sectors", flags);
+      return sector < flags.size() && flags[sector] != 0;
     endfunction
 
     // Whole numbers of a key, separated by spaces

@@ -5,7 +5,8 @@
 # ============================================================================
 #
 # Usage: tb/run_bench.sh [test ...]   (default: every run)
-# Environment: JOBS (build threads, default 4), BUILD (default build/bench)
+# Environment: JOBS (build threads, default 4), BUILD (default build/bench),
+#              PLUSARGS (added to every run, for the self-test)
 
 set -u
 
@@ -14,6 +15,7 @@ cd "$root"
 
 jobs="${JOBS:-4}"
 build="${BUILD:-build/bench}"
+plusargs="${PLUSARGS:-}"
 period_ns=0.889
 
 # ----------------------------------------------------------------------------
@@ -74,7 +76,7 @@ for run in "${runs[@]}"; do
   log="$build/${name//[^A-Za-z0-9_=,.-]/_}.log"
   start=$(date +%s.%N)
   # shellcheck disable=SC2086
-  "$build/obj/allerion_rdc_tb" $run "+period_ns=$period_ns" > "$log" 2>&1
+  "$build/obj/allerion_rdc_tb" $run $plusargs "+period_ns=$period_ns" > "$log" 2>&1
   status=$?
   seconds=$(echo "$(date +%s.%N) - $start" | bc)
   # Verilator's own closing lines start with "- "
