@@ -6,7 +6,7 @@
 SIGNOFF_CONFIG := signoff/allerion_rdc.toml
 SIGNOFF_JOBS   ?= $(NUM_CORES)
 
-.PHONY: vectors model-check bench bench-selftest signoff-bench signoff-early ci
+.PHONY: vectors model-check bench bench-selftest signoff-bench signoff-early grid-check grid-check-selftest ci
 
 # ----------------------------------------------------------------------------
 # Model and vectors
@@ -56,6 +56,31 @@ bench-selftest:
 
 signoff-early: $(RESULTS)/3_place.odb
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --early $(RESULTS)/3_place.odb --out build/signoff/early
+
+# The supply check of detailed placement (flow/check_grid.tcl) on its own.
+# CI places without the hook and runs this beside the early sign-off, since
+# the check takes four minutes and changes nothing in the database.
+GRID_CHECK := build/grid-check
+
+grid-check: $(RESULTS)/3_place.odb
+	mkdir -p $(GRID_CHECK)
+	echo 'read_db $(RESULTS)/3_place.odb' > $(GRID_CHECK)/check.tcl
+	echo 'source $(CURDIR)/flow/check_grid.tcl' >> $(GRID_CHECK)/check.tcl
+	$(OPENROAD) -exit -no_splash $(GRID_CHECK)/check.tcl
+
+# The VSS stripes and rails are removed in a copy of the database. The
+# check must fail on it.
+grid-check-selftest: $(RESULTS)/3_place.odb
+	mkdir -p $(GRID_CHECK)
+	echo 'read_db $(RESULTS)/3_place.odb' > $(GRID_CHECK)/open.tcl
+	echo 'foreach wire [[[ord::get_db_block] findNet VSS] getSWires] { odb::dbSWire_destroy $$wire }' \
+	    >> $(GRID_CHECK)/open.tcl
+	echo 'source $(CURDIR)/flow/check_grid.tcl' >> $(GRID_CHECK)/open.tcl
+	if $(OPENROAD) -exit -no_splash $(GRID_CHECK)/open.tcl > $(GRID_CHECK)/open.log 2>&1; then \
+	    echo "grid-check-selftest: a VSS grid without wires passed"; exit 1; \
+	fi
+	grep -q 'PSM-0069.*VSS' $(GRID_CHECK)/open.log
+	@echo "grid-check-selftest: the VSS grid without wires was rejected"
 
 # ----------------------------------------------------------------------------
 # Continuous integration
@@ -118,13 +143,13 @@ four-state-selftest:
 
 # Names first, so that sign-off can read the netlist and extract it. The
 # threshold-voltage swaps for setup and then for hold use sign-off's own
-# parasitics of that database, since a swap moves no wire. Hold buffers come
-# last: they are the only step that adds cells and wires, and they are
-# legalized and routed in place, through the flow so that the platform's
-# fill cells and routing settings apply. The GDS is streamed once at the
-# end. The stamps keep each step to one pass: the earlier stamps take the
-# new GDS's date, since their work is in it, and the last stamp is touched
-# after them.
+# parasitics of that database, since a swap moves no wire. Buffers come
+# last: slew repair on signal and clock nets, setup repair and hold buffers,
+# the only step that adds cells and wires. They are legalized and routed in
+# place, through the flow so that the platform's fill cells and routing
+# settings apply. The GDS is streamed once at the end. The stamps keep each
+# step to one pass: the earlier stamps take the new GDS's date, since their
+# work is in it, and the last stamp is touched after them.
 ECO_PARASITICS := build/signoff/eco-parasitics/parasitics
 
 eco: $(RESULTS)/6_final.eco_buffers
@@ -147,9 +172,9 @@ $(RESULTS)/6_final.eco_hold: $(RESULTS)/6_final.eco_timing flow/eco_hold.tcl flo
 	mv $@.log $@
 
 # The flow runs the script from its own folder, so every path is absolute.
-$(RESULTS)/6_final.eco_buffers: $(RESULTS)/6_final.eco_hold flow/eco_hold_buffers.tcl \
+$(RESULTS)/6_final.eco_buffers: $(RESULTS)/6_final.eco_hold flow/eco_buffers.tcl \
 		flow/eco_endpoints.tcl
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_hold_buffers.tcl RUN_LOG_NAME_STEM=6_eco_hold_buffers \
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_buffers.tcl RUN_LOG_NAME_STEM=6_eco_buffers \
 	    ECO_DATABASE=$(RESULTS)/6_final.odb ECO_SDC=$(CURDIR)/$(FUNC_SDC) \
 	    ECO_SPEF_SLOW=$(CURDIR)/$(ECO_PARASITICS)/SS.spef ECO_SPEF_FAST=$(CURDIR)/$(ECO_PARASITICS)/FF.spef \
 	    > $@.log

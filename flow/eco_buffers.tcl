@@ -1,11 +1,20 @@
 # ============================================================================
-# eco_hold_buffers.tcl
-# Hold buffers and their routing on the routed database
+# eco_buffers.tcl
+# Slew, setup and hold repair on the routed database
 # ============================================================================
 
 set database      $::env(ECO_DATABASE)
-set hold_margin   [expr {[info exists ::env(ECO_HOLD_BUFFER_MARGIN_PS)] ? $::env(ECO_HOLD_BUFFER_MARGIN_PS) : 4.0}]
-set setup_margin  [expr {[info exists ::env(ECO_HOLD_SETUP_MARGIN_PS)] ? $::env(ECO_HOLD_SETUP_MARGIN_PS) : 15.0}]
+
+# Margins in ps. The hold margin covers the estimate of the new and
+# rerouted nets, which extraction moved by up to 6.8 ps in run R11. The
+# setup target covers the 0.5 ps by which this view read the worst path
+# better than sign-off there.
+proc margin {name default} {
+  return [expr {[info exists ::env($name)] ? $::env($name) : $default}]
+}
+set hold_margin   [margin ECO_HOLD_MARGIN_PS 10.0]
+set setup_guard   [margin ECO_HOLD_SETUP_GUARD_PS 15.0]
+set setup_target  [margin ECO_SETUP_TARGET_PS 5.0]
 
 # ----------------------------------------------------------------------------
 # Corners, design and parasitics
@@ -88,11 +97,31 @@ proc report_hold {label margin} {
   return $setup
 }
 
-set setup_before [report_hold "before" $hold_margin]
+# Slew misses at the slow corner, as pin, slew and slack in ps
+proc slew_misses {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators -corner slow
+  set text [sta::redirect_string_end]
+  set misses {}
+  foreach line [split $text "\n"] {
+    if {[regexp {^(\S+)\s+([-0-9.]+)\s+([-0-9.]+)\s+(-[0-9.]+)\s+\(VIOLATED\)} $line -> pin limit slew slack]} {
+      dict set misses $pin [list $slew $slack]
+    }
+  }
+  return $misses
+}
 
-# ----------------------------------------------------------------------------
-# Buffers
-# ----------------------------------------------------------------------------
+proc report_slew {label} {
+  set misses [slew_misses]
+  set worst 0.0
+  dict for {pin entry} $misses {
+    set worst [expr {max($worst, [lindex $entry 0])}]
+  }
+  puts [format "%s: %d slew misses at the slow corner, worst %.1f ps" $label [dict size $misses] $worst]
+}
+
+set setup_before [report_hold "before" $hold_margin]
+report_slew "before"
 
 set masters {}
 foreach inst [$block getInsts] {
@@ -101,12 +130,97 @@ foreach inst [$block getInsts] {
 
 global_route -start_incremental
 
-repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin \
+# ----------------------------------------------------------------------------
+# Slew
+# ----------------------------------------------------------------------------
+
+# The misses of run R11 are long routed wires around the central macro
+# column, whose own resistance sets the far-end slew. On R11's database
+# repair_design inserted 11 buffers and left all 21 misses as they were,
+# since its estimate of a net does not see the detour. Each missing net is
+# mended here instead. A weak driver gets a strong buffer beside it, so that the long
+# wire is driven hard. Behind a driver that is already strong, the far
+# loads (over 80% of the limit) are split off onto a new buffer of the
+# driver's type at their centre, so that the long wire carries one pin
+# instead of the cluster. Clock nets get only the split. The setup and hold
+# repair below see each new delay.
+set strong_buffer    BUFx16f_ASAP7_75t_SL
+set split_threshold  [expr {0.8 * 320.0}]
+set slew_buffers     0
+set mended_nets      {}
+
+proc strong_driver {cell_name} {
+  return [regexp {^(BUF|INV)x(1[2-9]|2[0-9])} $cell_name]
+}
+
+dict for {pin entry} [slew_misses] {
+  set net [get_nets -of_objects [get_pins $pin]]
+  set net_name [get_full_name $net]
+  if {[dict exists $mended_nets $net_name]} {
+    continue
+  }
+  dict set mended_nets $net_name 1
+  set clock [expr {[[sta::sta_to_db_net $net] getSigType] eq "CLOCK"}]
+  set driver [lindex [get_pins -of_objects $net -filter "direction==output"] 0]
+  set driver_cell [get_property [get_lib_cells -of_objects [get_cells -of_objects $driver]] name]
+
+  if {!$clock && ![strong_driver $driver_cell]} {
+    set box [[sta::sta_to_db_pin $driver] getBBox]
+    set x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+    set y [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+    insert_buffer -buffer_cell $strong_buffer -net $net -location [list $x $y] \
+      -buffer_name eco_slew_drive -net_name eco_slew_drive
+    puts [format "net %s: %s driven by a new %s beside %s" $net_name [lindex $entry 0] \
+      $strong_buffer $driver_cell]
+    incr slew_buffers
+    continue
+  }
+
+  set far {}
+  set x 0.0
+  set y 0.0
+  foreach load [get_pins -of_objects $net -filter "direction==input"] {
+    if {[get_property $load slew_max] > $split_threshold} {
+      lappend far $load
+      set box [[sta::sta_to_db_pin $load] getBBox]
+      set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0}]
+      set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0}]
+    }
+  }
+  if {[llength $far] == 0} {
+    puts "net $net_name: no load over the split threshold"
+    continue
+  }
+  set x [ord::dbu_to_microns [expr {round($x / [llength $far])}]]
+  set y [ord::dbu_to_microns [expr {round($y / [llength $far])}]]
+  insert_buffer -buffer_cell $driver_cell -load_pins $far -location [list $x $y] \
+    -buffer_name eco_slew_split -net_name eco_slew_split
+  puts [format "net %s: %d far loads on a new %s at (%.1f, %.1f)" $net_name [llength $far] \
+    $driver_cell $x $y]
+  incr slew_buffers
+}
+report_slew "slew repair"
+
+# ----------------------------------------------------------------------------
+# Setup
+# ----------------------------------------------------------------------------
+
+# With every move allowed, this repair stopped in its first pass with
+# GRT-0703 on a routed net. Buffer removal, pin swaps and cloning, the moves
+# that rewire a net's pins, are left out.
+repair_timing -setup -setup_margin $setup_target -max_buffer_percent 1 \
+  -skip_buffer_removal -skip_pin_swap -skip_gate_cloning -verbose
+
+# ----------------------------------------------------------------------------
+# Hold
+# ----------------------------------------------------------------------------
+
+repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_guard \
   -max_buffer_percent 1 -verbose
 
 # The resizer can leave a few endpoints (RSZ-0064). Each of them gets one
 # delay cell right at its pin a round, where its setup slack can take the
-# cell's delay at the slow corner with the margin to spare.
+# cell's delay at the slow corner with the guard to spare.
 set delay_cell  BUFx2_ASAP7_75t_R
 set delay_ps    40.0
 set padded      0
@@ -123,7 +237,7 @@ for {set round 0} {$round < 3} {incr round} {
   set inserted 0
   foreach endpoint [dict keys $misses] {
     set pin [get_pins $endpoint]
-    if {[get_property $pin slack_max] < $setup_margin + $delay_ps} {
+    if {[get_property $pin slack_max] < $setup_guard + $delay_ps} {
       puts "no setup room before $endpoint"
       continue
     }
@@ -153,7 +267,7 @@ foreach inst [$block getInsts] {
   }
 }
 set buffers [tcl::mathop::+ 0 {*}[dict values $added]]
-puts "buffers added: $buffers ($padded at endpoint pins), cells resized: [expr {[dict size $changed] - $buffers}]"
+puts "buffers added: $buffers ($slew_buffers for slew, $padded at endpoint pins), cells resized: [expr {[dict size $changed] - $buffers}]"
 dict for {master count} $added {
   puts [format "  %-24s %d" $master $count]
 }
@@ -178,7 +292,8 @@ foreach inst $locked {
 check_placement -verbose
 
 set setup_after [report_hold "placed" $hold_margin]
-if {$setup_after < min($setup_before, $setup_margin)} {
+report_slew "placed"
+if {$setup_after < min($setup_before, $setup_target)} {
   puts [format "ERROR: slow setup fell from %.2f ps to %.2f ps" $setup_before $setup_after]
   exit 1
 }
@@ -203,9 +318,9 @@ dict for {name net} $nets {
 }
 puts "nets rerouted: [dict size $nets]"
 
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_hold_buffers.rpt
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_buffers.rpt
 
-detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_hold_buffers_drc.rpt \
+detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_buffers_drc.rpt \
   -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
 
 set violations [detailed_route_num_drvs]
@@ -231,6 +346,9 @@ filler_placement $::env(FILL_CELLS)
 check_placement
 global_connect
 
+# New and rerouted nets are still estimated here. Sign-off's extraction
+# judges them.
 report_hold "after" $hold_margin
+report_slew "after"
 write_db $database
 write_def [file rootname $database].def
