@@ -17,9 +17,10 @@ mkdir -p "$logs"
 # Thread counts: 8 for the flow and the early run, 6 for the testbench
 # while the flow runs, and one for the model. The stage metrics of the
 # flow are skipped, since no check reads them and they take about three
-# minutes a stage.
+# minutes a stage. Detailed placement runs without its supply check, which
+# then runs on the placed database beside the early run.
 flow=(NUM_CORES=8 SKIP_REPORT_METRICS=1)
-steps=(model bench synth floorplan global-place place scan-shift place-check early)
+steps=(model bench synth floorplan global-place place scan-shift place-check grid-check early)
 
 declare -A name_of start_of time_of result_of
 passed=0
@@ -50,11 +51,12 @@ follow() {
             launch global-place make global-place "${flow[@]}"
             ;;
         global-place)
-            launch place make place "${flow[@]}"
+            launch place make place "${flow[@]}" POST_DETAIL_PLACE_TCL=
             launch scan-shift make scan-shift SCAN_DB="$placed_gp" -o "$placed_gp"
             ;;
         place)
             launch place-check make place-check -o "$placed"
+            launch grid-check make grid-check -o "$placed"
             launch early make signoff-early SIGNOFF_JOBS=8 -o "$placed"
             ;;
     esac
