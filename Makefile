@@ -181,7 +181,7 @@ views: $(VIEWS)/README.rst
 
 # Sign-off's own export of that database gives the netlist that its
 # equivalence and gate-level checks judge, and its parasitics at each corner.
-$(VIEWS)/allerion_rdc.v $(SIGNOFF_CORNERS:%=$(VIEWS)/allerion_rdc_%.spef) &: $(RESULTS)/6_final.eco_buffers
+$(VIEWS)/allerion_rdc.v $(SIGNOFF_CORNERS:%=$(VIEWS)/allerion_rdc_%.spef) &: $(RESULTS)/6_final.eco_last
 	signoff run $(SIGNOFF_CONFIG) -D flow=$(FLOW_DIR:$(CURDIR)/%=%) -j $(SIGNOFF_JOBS) \
 	    --only parasitics --out $(VIEW_EXPORT)
 	mkdir -p $(VIEWS)
@@ -190,15 +190,15 @@ $(VIEWS)/allerion_rdc.v $(SIGNOFF_CORNERS:%=$(VIEWS)/allerion_rdc_%.spef) &: $(R
 	done
 	cp $(VIEW_EXPORT)/layout/final.v $(VIEWS)/allerion_rdc.v
 
-$(VIEWS)/allerion_rdc.gds: $(RESULTS)/6_final.eco_buffers
+$(VIEWS)/allerion_rdc.gds: $(RESULTS)/6_final.eco_last
 	mkdir -p $(VIEWS)
 	cp $(RESULTS)/6_final.gds $@
 
-$(VIEWS)/allerion_rdc.lef: $(RESULTS)/6_final.eco_buffers flow/views_abstract.py
+$(VIEWS)/allerion_rdc.lef: $(RESULTS)/6_final.eco_last flow/views_abstract.py
 	mkdir -p $(VIEWS)
 	$(OPENROAD) -python -exit flow/views_abstract.py $(RESULTS)/6_final.odb $@
 
-# The committed SDC sources the sign-off helper, which picks the reference
+# The committed SDC sources the sign-off SDC procedures, which pick the reference
 # register of each clock on the layout it is read with. The hand-off copy
 # names the register that it picks on the final layout.
 $(VIEWS)/allerion_rdc_%.sdc: constraints/allerion_rdc_%.sdc flow/views_sdc.tcl $(VIEWS)/allerion_rdc.v

@@ -169,7 +169,7 @@ dict for {pin entry} [slew_misses] {
     set x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
     set y [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
     insert_buffer -buffer_cell $strong_buffer -net $net -location [list $x $y] \
-      -buffer_name eco_slew_drive -net_name eco_slew_drive
+      -buffer_name eco_slew_buffer -net_name eco_slew_net
     puts [format "net %s: %s driven by a new %s beside %s" $net_name [lindex $entry 0] \
       $strong_buffer $driver_cell]
     incr slew_buffers
@@ -194,7 +194,7 @@ dict for {pin entry} [slew_misses] {
   set x [ord::dbu_to_microns [expr {round($x / [llength $far])}]]
   set y [ord::dbu_to_microns [expr {round($y / [llength $far])}]]
   insert_buffer -buffer_cell $driver_cell -load_pins $far -location [list $x $y] \
-    -buffer_name eco_slew_split -net_name eco_slew_split
+    -buffer_name eco_split_buffer -net_name eco_split_net
   puts [format "net %s: %d far loads on a new %s at (%.1f, %.1f)" $net_name [llength $far] \
     $driver_cell $x $y]
   incr slew_buffers
@@ -245,7 +245,7 @@ for {set round 0} {$round < 3} {incr round} {
     set x [ord::dbu_to_microns [expr {([$location xMin] + [$location xMax]) / 2}]]
     set y [ord::dbu_to_microns [expr {([$location yMin] + [$location yMax]) / 2}]]
     insert_buffer -buffer_cell $delay_cell -load_pins $pin \
-      -location [list $x $y] -buffer_name eco_hold_pad -net_name eco_hold_pad
+      -location [list $x $y] -buffer_name eco_pad_buffer -net_name eco_pad_net
     incr inserted
   }
   puts "round $round: $inserted delay cells at endpoint pins"
@@ -253,6 +253,42 @@ for {set round 0} {$round < 3} {incr round} {
   if {$inserted == 0} {
     break
   }
+}
+
+# Endpoints that only mode shift times, listed by flow/eco_shift_hold.tcl
+# with their slack at the fast corner, get one delay cell each where their
+# func setup slack allows it.
+set shift_padded 0
+if {[info exists ::env(ECO_SHIFT_HOLD)]} {
+  set handle [open $::env(ECO_SHIFT_HOLD)]
+  set lines [split [string trim [read $handle]] "\n"]
+  close $handle
+  foreach line $lines {
+    if {$line eq ""} {
+      continue
+    }
+    if {![regexp {^(\S+) (-?[0-9.]+)$} $line -> endpoint slack]} {
+      puts "ERROR: unreadable line in $::env(ECO_SHIFT_HOLD): $line"
+      exit 1
+    }
+    set pin [get_pins -quiet $endpoint]
+    if {[llength $pin] != 1} {
+      puts "shift hold endpoint $endpoint not found, left as it is"
+      continue
+    }
+    if {[get_property $pin slack_max] < $setup_guard + $delay_ps} {
+      puts "no setup room before $endpoint (shift hold $slack ps)"
+      continue
+    }
+    set location [[sta::sta_to_db_pin $pin] getBBox]
+    set x [ord::dbu_to_microns [expr {([$location xMin] + [$location xMax]) / 2}]]
+    set y [ord::dbu_to_microns [expr {([$location yMin] + [$location yMax]) / 2}]]
+    insert_buffer -buffer_cell $delay_cell -load_pins $pin \
+      -location [list $x $y] -buffer_name eco_pad_buffer -net_name eco_pad_net
+    puts "shift hold $slack ps at $endpoint: one delay cell"
+    incr shift_padded
+  }
+  puts "shift hold endpoints padded: $shift_padded of [llength $lines]"
 }
 
 set added {}
@@ -267,7 +303,7 @@ foreach inst [$block getInsts] {
   }
 }
 set buffers [tcl::mathop::+ 0 {*}[dict values $added]]
-puts "buffers added: $buffers ($slew_buffers for slew, $padded at endpoint pins), cells resized: [expr {[dict size $changed] - $buffers}]"
+puts "buffers added: $buffers ($slew_buffers for slew, $padded at endpoint pins, $shift_padded for mode shift), cells resized: [expr {[dict size $changed] - $buffers}]"
 dict for {master count} $added {
   puts [format "  %-24s %d" $master $count]
 }
@@ -350,5 +386,14 @@ global_connect
 # judges them.
 report_hold "after" $hold_margin
 report_slew "after"
+
+# A netlist cannot hold an instance and a net of one name, and sign-off's
+# extraction then leaves such a net without parasitics.
+foreach inst [$block getInsts] {
+  if {[$block findNet [$inst getName]] ne "NULL"} {
+    puts "ERROR: instance and net share the name [$inst getName]"
+    exit 1
+  }
+}
 write_db $database
 write_def [file rootname $database].def

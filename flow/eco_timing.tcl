@@ -59,7 +59,7 @@ proc swap_to_slvt {inst_name} {
 
 # Setup misses, worst path first
 set swapped 0
-for {set round 0} {$round < 20} {incr round} {
+for {set round 0} {$round < 60} {incr round} {
   set worst [sta::worst_slack_cmd max]
   puts [format "round %d: worst setup slack %.1f ps" $round [expr {$worst * 1e12}]]
   if {$worst * 1e12 >= $margin} {

@@ -143,16 +143,21 @@ four-state-selftest:
 
 # Names first, so that sign-off can read the netlist and extract it. The
 # threshold-voltage swaps for setup and then for hold use sign-off's own
-# parasitics of that database, since a swap moves no wire. Buffers come
-# last: slew repair on signal and clock nets, setup repair and hold buffers,
-# the only step that adds cells and wires. They are legalized and routed in
-# place, through the flow so that the platform's fill cells and routing
-# settings apply. The GDS is streamed once at the end. The stamps keep each
-# step to one pass: the earlier stamps take the new GDS's date, since their
-# work is in it, and the last stamp is touched after them.
+# parasitics of that database, since a swap moves no wire. The buffer step
+# (slew repair on signal and clock nets, setup repair, hold buffers for
+# mode func and for the paths that only mode shift times) is the only step
+# that adds cells and wires. Its cells are legalized and routed in place,
+# through the flow so that the platform's fill cells and routing settings
+# apply. Its new nets are only estimated, so a last round renames, extracts
+# the result again and repeats both swap steps on those exact parasitics.
+# The GDS is streamed once at the end. The stamps keep each step to one
+# pass: the earlier stamps take the new GDS's date, since their work is in
+# it, and the last stamp is touched after them.
 ECO_PARASITICS := build/signoff/eco-parasitics/parasitics
+ECO_LAST       := build/signoff/eco-parasitics-last/parasitics
+ECO_STAMPS     := $(addprefix $(RESULTS)/6_final.eco_,names timing hold buffers)
 
-eco: $(RESULTS)/6_final.eco_buffers
+eco: $(RESULTS)/6_final.eco_last
 
 $(RESULTS)/6_final.eco_names: $(RESULTS)/6_final.gds flow/eco_names.tcl
 	ECO_DATABASE=$(RESULTS)/6_final.odb $(OPENROAD) -exit -no_splash flow/eco_names.tcl > $@
@@ -173,14 +178,29 @@ $(RESULTS)/6_final.eco_hold: $(RESULTS)/6_final.eco_timing flow/eco_hold.tcl flo
 
 # The flow runs the script from its own folder, so every path is absolute.
 $(RESULTS)/6_final.eco_buffers: $(RESULTS)/6_final.eco_hold flow/eco_buffers.tcl \
-		flow/eco_endpoints.tcl
+		flow/eco_shift_hold.tcl flow/eco_endpoints.tcl
+	ECO_DATABASE=$(RESULTS)/6_final.odb ECO_SPEF_FAST=$(ECO_PARASITICS)/FF.spef \
+	    ECO_SHIFT_HOLD=$(RESULTS)/6_final.eco_shift_hold \
+	    $(OPENROAD) -exit -no_splash -threads $(NUM_CORES) flow/eco_shift_hold.tcl > $@.log
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_buffers.tcl RUN_LOG_NAME_STEM=6_eco_buffers \
 	    ECO_DATABASE=$(RESULTS)/6_final.odb ECO_SDC=$(CURDIR)/$(FUNC_SDC) \
 	    ECO_SPEF_SLOW=$(CURDIR)/$(ECO_PARASITICS)/SS.spef ECO_SPEF_FAST=$(CURDIR)/$(ECO_PARASITICS)/FF.spef \
-	    > $@.log
+	    ECO_SHIFT_HOLD=$(RESULTS)/6_final.eco_shift_hold >> $@.log
+	mv $@.log $@
+
+$(RESULTS)/6_final.eco_last: $(RESULTS)/6_final.eco_buffers flow/eco_names.tcl flow/eco_timing.tcl \
+		flow/eco_hold.tcl flow/eco_endpoints.tcl
+	ECO_DATABASE=$(RESULTS)/6_final.odb $(OPENROAD) -exit -no_splash flow/eco_names.tcl > $@.log
+	signoff run $(SIGNOFF_CONFIG) -D flow=$(FLOW_DIR:$(CURDIR)/%=%) -j $(SIGNOFF_JOBS) \
+	    --only parasitics --out build/signoff/eco-parasitics-last
+	ECO_DATABASE=$(RESULTS)/6_final.odb ECO_REPORT=$(RESULTS)/6_final.eco_last_slew \
+	    ECO_SPEF=$(ECO_LAST)/SS.spef \
+	    $(OPENROAD) -exit -no_splash -threads $(NUM_CORES) flow/eco_timing.tcl >> $@.log
+	ECO_DATABASE=$(RESULTS)/6_final.odb \
+	    ECO_SPEF_SLOW=$(ECO_LAST)/SS.spef ECO_SPEF_FAST=$(ECO_LAST)/FF.spef \
+	    $(OPENROAD) -exit -no_splash -threads $(NUM_CORES) flow/eco_hold.tcl >> $@.log
 	$(ORFS) do-gds
-	touch -r $(RESULTS)/6_final.gds $(RESULTS)/6_final.eco_names $(RESULTS)/6_final.eco_timing \
-	    $(RESULTS)/6_final.eco_hold
+	touch -r $(RESULTS)/6_final.gds $(ECO_STAMPS)
 	mv $@.log $@
 	touch $@
 
