@@ -5,13 +5,14 @@ Allerion-RDC Design Review
 1. Scope
 ========
 
-The architecture plan was reviewed against the requirements before design work
-started, by reading only: concrete cases were worked through the plan step by
-step, its budgets were recomputed, and only faults that could be shown with a
-failing case were kept. A second reading of the plan and the requirements
-added the cases of section 3. Each row names the fix now in the specification
-and the testbench run or flow run that covers it. Runs are named as in the
-testbench plan (``+test=NAME``).
+The findings of sections 2 and 3 are faults of the architecture plan against
+the requirements. They were found from the plan alone, before design work
+started, by working concrete cases through it and recomputing its budgets. A
+fault is listed only where a failing case shows it. The cases of section 3
+were added in a second pass over the plan and the requirements. Each row names
+the fix now in the specification and the testbench run or flow run that covers
+it. Runs are named as in the Allerion-RDC Testbench (section 4), in the form
+``+test=NAME``.
 
 2. Findings on the plan
 =======================
@@ -58,11 +59,11 @@ No.  Failing case                                Severity  Fix                  
      1,500.                                                decision pins.                              slacks
 ===  ==========================================  ========  ==========================================  =============================
 
-3. Cases from the second reading
-================================
+3. Cases from the second pass
+=============================
 
-The cases below were found in a second reading of the plan. Each is settled in
-the specification and covered as listed.
+The cases below were found in the second pass over the plan. Each is settled
+in the specification and covered as listed.
 
 ===  ==========================================  ========  ==========================================  =============================
 No.  Failing case                                Severity  Fix                                         Covered by

@@ -384,16 +384,16 @@ ran with both macro cells empty, so neither checked the inside of a macro.
 
 The views are built from the database after the last ECO step by::
 
-    make views
+    make views VIEW_RUN=R12
 
-The target runs the whole flow and the ECO first where they are not up to
-date, then one session for each corner, and writes the views into
-``build/flow/views``. ``make signoff`` does not build them. R11 did not run
-this target, but its three sessions were run on the R11 final database with
-the committed view script, at two threads. They took 4.7 minutes (TT), 4.6
-minutes (SS) and 3.7 minutes (FF) and wrote every file of the table below
-except the GDS and SDC copies. In those models the arc from ``clk`` to
-``dec_valid`` at 5.76 fF is 584 ps at SS, 435 ps at TT and 351 ps at FF.
+The target runs the flow and the ECO first where they are not up to date,
+then sign-off's own export of the final database (its netlist and its
+parasitics at each corner), one timing-model session for each corner, the
+abstract, one SDC for each mode, and a read-back of each SDC with the
+hand-off netlist and parasitics alone. It writes the views and a short
+``README.rst`` with the file list into ``build/flow/views``. ``make
+signoff`` does not build them. ``make abstract-check`` compares the abstract
+with the frozen pin table (section 5).
 
 10.2 View set
 -------------
@@ -406,16 +406,17 @@ File                            Content
 ``allerion_rdc.gds``            layout after the ECO, with the macro cells
                                 ``fakeram_256x64`` and ``fakeregfile_128x64``
                                 empty
-``allerion_rdc.v``              final netlist, written from the database after
-                                the ECO
-``allerion_rdc.lef``            abstract with the signal pins, the M9 supply
-                                pins and the blocked layers
-``allerion_rdc_slow.lib``       timing model at SS (0.63 V, 100 C)
-``allerion_rdc_typical.lib``    timing model at TT (0.70 V, 25 C)
-``allerion_rdc_fast.lib``       timing model at FF (0.77 V, 0 C)
-``allerion_rdc_slow.spef``,     parasitics of the final layout, one file per
-``allerion_rdc_typical.spef``,  corner
-``allerion_rdc_fast.spef``
+``allerion_rdc.v``              final netlist, the one that sign-off's
+                                equivalence and gate-level checks judge
+``allerion_rdc.lef``            abstract with the signal pins in the frozen
+                                order on M4 and M5, the VDD and VSS pins on M8
+                                and M9, and obstructions on M1 to M7
+``allerion_rdc_SS.lib``         timing model at SS (0.63 V, 100 C)
+``allerion_rdc_TT.lib``         timing model at TT (0.70 V, 25 C)
+``allerion_rdc_FF.lib``         timing model at FF (0.77 V, 0 C)
+``allerion_rdc_SS.spef``,       sign-off's parasitics of the final layout, one
+``allerion_rdc_TT.spef``,       file per corner
+``allerion_rdc_FF.spef``
 ``allerion_rdc_func.sdc``       constraints of mode ``func``
 ``allerion_rdc_shift.sdc``      constraints of mode ``shift``
 ==============================  ==============================================
@@ -425,13 +426,21 @@ the kit has no layout for either macro. The integrator must merge the layouts
 of ``fakeram_256x64`` (16.72 x 42.00 um) and ``fakeregfile_128x64`` (8.36 x
 33.60 um) under these cell names before running DRC or LVS on the parent.
 
-The kit has one set of extraction rules, so the three SPEF files hold the same
-parasitics under the names of their corners. The timing models are written
-from the functional constraints without their driving cell, which would
-otherwise enter every arc (``view_timing.sdc`` in the same folder). Both SDC
-files read the helper of the sign-off command (``/opt/signoff/sdc.tcl``) to
-place the port budgets at the mean clock arrival. Where that helper is not
-installed, the ``source`` line and the two ``at_mean_arrival`` lines must be
-removed, and ``{*}$core_outside`` and ``{*}$register_outside`` replaced by
-``-clock clk`` and ``-clock reg_clk``. The budgets then count from the clock
-pins.
+Each timing model is written in a session with only its own corner loaded,
+since with several corners loaded the fast model takes the slow corner's
+clock-to-output. The models are written from the functional constraints
+without their driving cell, which would otherwise enter every arc. The kit
+has one set of extraction rules, so the three SPEF files differ only in
+their corner names.
+
+The committed constraints place the port budgets at the mean clock arrival
+of each clock's registers, which the sign-off command's SDC procedures find
+on the layout they are read with. The hand-off SDC files need no file
+outside the view set: each names, as a fixed reference pin, the register
+whose arrival is nearest to that mean on the final layout, chosen over the
+three corners together. Sign-off picks the register at each corner, so the
+hand-off budgets lie up to 2.6 ps (func) and 9.0 ps (shift) from its own on
+R11's layout. Both files still hold the
+``SIGNOFF_MODE`` and ``clock_tree_built`` switches of the committed
+constraints, which the parent must set as the flow does.
+

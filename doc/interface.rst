@@ -8,7 +8,7 @@ Allerion-RDC Interface
 Allerion-RDC has four functional interfaces: the sample input from the analog
 front end, the history input from the buffer manager, the decision output to
 the LDPC decoder, and an AXI4-Lite register port. The first three are on the
-core clock ``clk``; the register port is on ``reg_clk``. The function behind
+core clock ``clk``, and the register port is on ``reg_clk``. The function behind
 the ports is defined in the Allerion-RDC Read Detector Specification.
 
 2. Ports
@@ -49,10 +49,7 @@ The AXI4-Lite port has a 16-bit byte address and 32-bit data: ``awvalid``,
 ``rready``, ``rdata[31:0]`` and ``rresp[1:0]``, each with the prefix
 ``s_axi_``.
 
-The port budgets in mode ``func`` are given below. In mode ``shift`` every
-input and output has a budget of 4 ns of the 10 ns period against its clock,
-and the scan ports are timed against ``clk`` except chains of the register
-domain, whose ports are timed against ``reg_clk``.
+The port budgets in mode ``func`` are given below.
 
 =================================  ==============  =========================
 Ports                              Clock           Budget
@@ -62,6 +59,10 @@ Ports                              Clock           Budget
 ``dec_*``                          clk             output 400 ps
 ``s_axi_*``                        reg_clk         input and output 800 ps
 =================================  ==============  =========================
+
+In mode ``shift`` each input and output has a budget of 4 ns of the 10 ns
+period against its clock. The scan ports are timed against ``clk``, except
+those of the register domain's chains, which are timed against ``reg_clk``.
 
 3. Transfers at the ports
 =========================
@@ -99,7 +100,7 @@ sector ``dec_valid`` is high in every cycle. Outside detected pairs
 -----------------
 
 The slave handles one access at a time. A write needs both the address and the
-data; ``awready`` and ``wready`` rise together in the cycle after both
+data, and ``awready`` and ``wready`` rise together in the cycle after both
 ``awvalid`` and ``wvalid`` are high. ``arready`` rises in the cycle after
 ``arvalid``. When a write and a read arrive in the same cycle, the write is
 served first. A new access can be taken on the edge that completes the
@@ -119,7 +120,7 @@ is given once the acknowledge arrives, a few core cycles later.
 
 The register map is given below. Offsets are byte addresses. Registers marked
 *idle* can be written only while ``CTRL.ENABLE`` is 0 and the core is not in a
-read (``STATUS.READ_ACTIVE`` is 0); a write at another time completes with
+read (``STATUS.READ_ACTIVE`` is 0). A write at another time completes with
 SLVERR and changes nothing. All registers read back what was written, with
 unused bits 0.
 
@@ -204,8 +205,9 @@ simultaneous AXI write and read           write first, then read
 6. Resets at the ports
 ======================
 
-Each reset's minimum length and its effect alone are given in section 5.2 of
-the specification. At the ports:
+The minimum length of each reset and its effect alone are given in the
+Allerion-RDC Read Detector Specification (section 5.2). The table gives what
+is seen at the ports.
 
 ==================  ===========================================================
 Reset               Seen at the ports

@@ -1,6 +1,6 @@
-=======================================
+========================================
 Allerion-RDC Read Detector Specification
-=======================================
+========================================
 
 1. Design
 =========
@@ -143,11 +143,11 @@ of the predecessor state and ``z[k-1]`` only, so no per-survivor noise history i
 kept. For the first bit of a sector ``e[k-1]`` is 0.
 
 **Add-compare-select.** The branch metric of a step is ``m[2n] + m[2n+1]``.
-Path metrics are 12-bit unsigned values compared modulo 4,096: ``a`` is less
-than ``b`` when ``(a - b) mod 4096 >= 2048``. The spread of the path metrics
-stays below 1,021, so this order is total. Each new state takes the
-predecessor with the least sum; a tie goes to the lower ``q``. At the start of
-each sector all path metrics and survivors are 0.
+Path metrics are 12-bit unsigned values compared modulo 4,096, and ``a`` is
+less than ``b`` when ``(a - b) mod 4096 >= 2048``. This order is total because
+the spread of the path metrics stays below 1,021. Each new state takes the
+predecessor with the least sum, and a tie goes to the lower ``q``. At the
+start of each sector all path metrics and survivors are 0.
 
 **Survivors.** Each state keeps an 18-bit survivor ``S[s]``. After step ``n``,
 bit ``i`` of ``S[s]`` is the path's bit at sector position ``2n + 1 - i``. The
@@ -155,14 +155,14 @@ new survivor is the predecessor's shifted left by two, with ``b[2n]`` in bit 1
 and ``b[2n+1]`` in bit 0.
 
 **Best state.** After each step the best state is the one with the least path
-metric; a tie goes to the lower state number.
+metric. A tie goes to the lower state number.
 
 **Decisions.** After step ``n`` the detector delivers the bits at positions
-``2n - 16`` and ``2n - 15`` (pair ``n - 8``): bits 17 and 16 of the best
-state's survivor. After the last step of a sector (``n = 18431``) the path
+``2n - 16`` and ``2n - 15`` (pair ``n - 8``), which are bits 17 and 16 of the
+best state's survivor. After the last step of a sector (``n = 18431``) the path
 metrics and survivors are frozen in the drain register. During the next eight
 cycles the drain delivers pairs 18,424 to 18,431 as if the trellis had gone on
-shifting with no further add-compare-select: in drain cycle ``m`` (1 to 8) the
+shifting with no further add-compare-select. In drain cycle ``m`` (1 to 8) the
 bits are 17 - 2m and 16 - 2m of the frozen best survivor.
 
 **Reliability.** The reliability of a delivered bit at survivor index ``i`` is
@@ -187,8 +187,8 @@ where ``pat_t`` uses the tentative bits. Only their signs are used.
 ----------------------------------
 
 **Sign-sign LMS.** For every pair ``c`` of a sector in which adaptation is
-enabled (``CTRL.ADAPT_EN`` as captured at that sector's start), every offset
-of output ``o`` is updated with
+enabled (``CTRL.ADAPT_EN`` as captured at the start of that sector), each
+offset of output ``o`` is updated with
 
 ``F[o][r][j] = sat_10(F[o][r][j] - mu * sgn(err_o) * sgn(x_r[2c + o + 3 - j]))``
 
@@ -207,8 +207,8 @@ is a signed 10-bit value, cleared at the start of each read.
 3. Memories
 ===========
 
-Every macro sits behind a wrapper that registers its read data. All 18 macros
-are instantiated at every value of ``TAPS``.
+Each macro sits behind a wrapper that registers its read data. All 18 macros
+are instantiated at any value of ``TAPS``. They are listed below by group.
 
 =====================  ======================  =====  ==========================
 Group                  Macro                   Count  Access
@@ -245,7 +245,7 @@ the register interface collects a 64-bit word from two 32-bit writes.
 The history of a sector is one fill of 1,152 words: 576 words of the upper
 neighbor track, then 576 of the lower one. Bit ``k`` of a neighbor track is bit
 ``k mod 64`` of word ``k >> 6`` of its half. A slot has 1,280 words in five
-macros; word ``a`` of a slot is row ``a mod 256`` of macro ``a >> 8``.
+macros, and word ``a`` of a slot is row ``a mod 256`` of macro ``a >> 8``.
 
 Fills and sectors are numbered from 0 in each read. Fill ``f`` goes to slot
 ``f mod 2`` and serves sector ``f``. A slot is free at the start of a read and
@@ -265,10 +265,10 @@ accepted and dropped. Both set ``STATUS.HIST_ERROR``.
 4. Pipeline and latency
 =======================
 
-The datapath runs every cycle of a read and carries a valid bit, a sector-start
-bit and a sector-end bit with the data. Edge ``E0`` below is the clock edge
-that captures pair ``c`` of the trailing reader at the port. Every entry is
-exact.
+The datapath runs in each cycle of a read and carries a valid bit, a
+sector-start bit and a sector-end bit with the data. The table below gives the
+edge of each event for pair ``c``, where ``E0`` is the clock edge that captures
+pair ``c`` of the trailing reader at the port. The edges are exact.
 
 ======  =====================================================================
 Edge    Event for pair ``c``
@@ -299,6 +299,7 @@ E25     decision of pair ``c`` presented at the port
 The decision latency is counted from the edge that captures a trailing-reader
 sample at the port to the edge at which its decision is presented at the port.
 It is 25 cycles for every pair, drained pairs included, against a limit of 27.
+The stages add up as follows.
 
 ====================================================  ======
 Stage                                                 Cycles
@@ -318,8 +319,8 @@ Total                                                 25
 
 The adaptation latency is counted from the cycle in which a sample enters the
 FIR input register to the first cycle in which a multiplier uses an offset
-that its error changed. It is 15 cycles against a limit of 15, so no station
-can be added on this loop.
+that its error changed. It is 15 cycles against a limit of 15, which leaves no
+room for a further station on this loop. The stages add up as follows.
 
 ====================================================  ======
 Stage                                                 Cycles
@@ -342,7 +343,7 @@ The phase loop is not latency-critical and runs with ``L_P = 16``.
 
 The clocks are synchronous. ``reg_clk`` is divided by two from the core clock
 in the SoC clock controller, and its rising edges coincide with every second
-rising edge of ``clk``.
+rising edge of ``clk``. The periods in each mode are given below.
 
 =========  ===========  ==================  ==================
 Clock      Port         Mode ``func``       Mode ``shift``
@@ -369,8 +370,9 @@ While a domain's synchronized reset is asserted, every functional clock gate of
 that domain is held open, so that gated flops see the clock edges they need.
 
 Each domain exports its synchronized reset through a flop to the other domain.
-Both ends of every request and acknowledge toggle are held in reset while
-either domain is in reset.
+Both ends of each request and acknowledge toggle are held in reset while
+either domain is in reset. The minimum length and the effect of each reset
+alone are given below.
 
 ==============  ========================  ==========================================
 Reset           Minimum length            Effect of this reset alone
@@ -401,24 +403,24 @@ low since the previous read ended or since the core reset ended. At that
 moment the core captures its configuration (zone, gains, delays, the zone's
 curvature profile, ``MEAN``, ``PRED``, ``ADAPT_STEP`` and ``JITTER_SHIFT``),
 clears ``J``, marks both history slots free and numbers fills and sectors from
-0. Configuration registers cannot change during a read (section 4 of the
-interface document).
+0. Configuration registers cannot change during a read (Allerion-RDC
+Interface, section 4).
 
 Within a read ``smp_valid`` must be high from at least 1,204 samples (602
 pairs) before the first ``smp_sos`` until at least 4 samples (2 pairs) after
 the last pair of the last sector, with no gap. The delay lines then hold the
 programmed delay and the full FIR window for every detected bit. An
 ``smp_sos`` is accepted as the first sector of a read only after 602 valid
-pairs have been captured in that read; an earlier one is ignored and sets
+pairs have been captured in that read. An earlier one is ignored and sets
 ``STATUS.SOS_ERROR``. A later sector starts at the first ``smp_sos`` after the
-last pair of the previous sector; an ``smp_sos`` inside a sector is ignored and
+last pair of the previous sector. An ``smp_sos`` inside a sector is ignored and
 sets ``STATUS.SOS_ERROR``. ``CTRL.ADAPT_EN`` is captured at each accepted
 ``smp_sos``.
 
 A read ends when ``CTRL.ENABLE`` is cleared or the register domain is reset.
-The sector in progress is completed, so a sector is never cut off. With no
-sector in progress the read ends at once. After a core reset the core is idle
-and starts no read until it has seen ``CTRL.ENABLE`` low, so the buffer
+A sector in progress is completed before the read ends. With no sector in
+progress the read ends at once. After a core reset the core is idle and
+starts no read until it has seen ``CTRL.ENABLE`` low, so the buffer
 manager restarts its stream at the first sector of the new read.
 
 5.4 Clock gates
@@ -452,8 +454,8 @@ period against its clock. In mode ``func`` ``test_mode`` is held low, and
 ``scan_en`` is held low in sign-off but left free in the flow, so that the
 shift paths get hold repair. The flow times the scan data ports over the whole
 cycles of their clock that fit the 10 ns shift period (11 of ``clk``, 5 of
-``reg_clk``), because they carry data only in mode ``shift``; sign-off times
-them there.
+``reg_clk``), because they carry data only in mode ``shift``. Sign-off times
+them in mode ``shift``.
 
 6. Sizing parameter
 ===================
@@ -464,7 +466,8 @@ at most 192, so it fits three 64-bit words and the macro count stays at 18.
 ``TAPS`` was set at the first synthesis to bring the cell count nearest to
 50,000. The first synthesis of the full RTL gave 98,241 cells at ``TAPS = 8``
 and 87,913 at ``TAPS = 6``, so ``TAPS`` is 6 and the planned size is corrected
-to about 88,000 cells at synthesis (run record *first synthesis and TAPS*).
+to about 88,000 cells at synthesis (Run record: first synthesis and TAPS,
+section 3).
 The design was neither padded nor cut to reach a count.
 
 7. Floorplan and clocking
@@ -472,7 +475,7 @@ The design was neither padded nor cut to reach a count.
 
 The die is a rectangle with an aspect ratio of 1.6 and its long edge to the
 south. The outline is set from the synthesized area at 52% utilization (cells,
-taps and macros over the core). The macros follow the data flow: the six
+taps and macros over the core). The macros follow the data flow. The six
 coefficient macros stand in two columns of three, back to back in the middle,
 copy 0 facing west into FIR 0 and copy 1 facing east into FIR 1. Four history
 macros of each slot stand along the north edge in mirrored pairs and the fifth
@@ -492,8 +495,8 @@ pitches were halved.
 
 The core is 264.8 x 165.8 um (die 267.0 x 167.9 um), from 10,269 um2 of standard
 cells at synthesis, 487 um2 of hold buffers at the 1,336 macro inputs and
-11,798 um2 of macros. The north row of four history macros of each
-slot and the tops of both coefficient columns needs 224.7 um of that width,
+11,798 um2 of macros. The north row of four history macros of each slot and
+the tops of both coefficient columns need 224.7 um of that width,
 including the pin and hold-buffer channels that the floorplan script derives
 from each macro edge's pin count.
 
@@ -501,10 +504,10 @@ from each macro edge's pin count.
 ----------
 
 The RTL is frozen at the state built by run R9. It differs from the RTL of
-runs R5 to R8 only in the enable of the datapath clock gate (design review,
-finding 14). The outline and the south-edge pin order are frozen with it. The
-table gives the frozen outline, as written by the floorplan script for runs R8
-and R9.
+runs R5 to R8 only in the enable of the datapath clock gate (Allerion-RDC
+Design Review, section 4, finding 14). The outline and the south-edge pin
+order are frozen with it. The table gives the frozen outline, as written by
+the floorplan script for runs R8 and R9.
 
 ==============  =====================================  ==============
 Item            Value                                  Area
@@ -517,13 +520,13 @@ South pins      sample, history and decision pins on   n/a
 ==============  =====================================  ==============
 
 A later change of the RTL, the outline or the pin order needs a reason from a
-report, a review finding or a failing test, and is recorded with that reason
-in the design review.
+report, a finding or a failing test. It is recorded with that reason in the
+Allerion-RDC Design Review.
 
 8. Derived sizes
 ================
 
-The main sizes and margins are derived below; the figures come from the plan
+The main sizes and margins are derived below from the figures of the plan
 and the kit's macro views.
 
 =====================================  ========================================

@@ -28,9 +28,9 @@ read_spef $views/allerion_rdc_TT.spef
 # ----------------------------------------------------------------------------
 
 # Nothing outside the hand-off set is defined in this session, so an SDC
-# that still needs the sign-off helper stops here.
+# that still needs the sign-off SDC procedures stops here.
 if {[info commands at_mean_arrival] ne ""} {
-  error "views_read: the sign-off helper is loaded"
+  error "views_read: the sign-off SDC procedures are loaded"
 }
 set ::clock_tree_built 1
 set ::env(SIGNOFF_MODE) $mode
