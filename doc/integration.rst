@@ -14,10 +14,17 @@ ports lie on the south edge on M5, and the register port, clocks, resets and
 scan ports on the west edge on M4. The supplies enter on M9.
 
 Every measured figure below names the run that made it. The current figures
-are those of run R11 (Run record: stitched scan and whole sign-off runs,
-section 5), which ended in SIGNOFF FAIL on setup at SS (-9.5 ps), hold at FF
-(-2.8 ps) and slew (411 ps against 320 ps), so the block is not signed off. A
-later run replaces these figures. Figures taken from the constraints or the
+are those of the deciding run R12 (Run record: stitched scan and whole
+sign-off runs, section 6), whose ``make signoff`` ended in SIGNOFF PASS (28
+checks passed, none failed, and frozen, antenna, rebuilt, levels, faults and
+record not applicable). The project's own checks in that run (scan shift,
+four-state simulation of the RTL and the netlist, clock check and floorplan
+check) passed as well, so the block is signed off at 1.125 GHz. Its worst
+setup slack is +5.5 ps (mode ``func``, SS), its worst hold slack +7.0 ps (FF,
+both modes) and its worst slew 318.6 ps against the limit of 320 ps. R12
+carried the routed layout of R11 through a new ECO, so its floorplan, pins,
+power grid and scan chains were built in R11's stages. The figures below read
+them from R12's final database. Figures taken from the constraints or the
 specification carry no run.
 
 2. Clocks
@@ -29,7 +36,7 @@ coincide with every second rising edge of ``clk``. No clock is asynchronous to
 the other.
 
 =============  ==========  ===============  ===============  ==================
-Port           Pin y, R11  Mode ``func``    Mode ``shift``   Domain
+Port           Pin y, R12  Mode ``func``    Mode ``shift``   Domain
 =============  ==========  ===============  ===============  ==================
 ``clk``        18.348 um   889 ps           10 ns            core, history,
                                                              samples, decisions
@@ -48,14 +55,14 @@ condition on the parent.
 
 Each clock is distributed by the block's own tree. The table gives the mean
 arrival of each clock at the block's registers, counted from the edge at its
-pin (R11, mode ``func``). The port budgets of section 4 count from this
+pin (R12, mode ``func``). The port budgets of section 4 count from this
 arrival.
 
 =============  ==========  ==========  ==========  ==================================
-Clock          SS          TT          FF          Port registers at SS (R11)
+Clock          SS          TT          FF          Port registers at SS (R12)
 =============  ==========  ==========  ==========  ==================================
-``clk``        468.3 ps    360.6 ps    299.8 ps    191, within 37.7 ps of the mean
-``reg_clk``    414.8 ps    309.7 ps    250.8 ps    91, within 3.8 ps of the mean
+``clk``        467.9 ps    360.1 ps    299.4 ps    191, within 37.3 ps of the mean
+``reg_clk``    414.8 ps    309.7 ps    250.8 ps    91, within 3.6 ps of the mean
 =============  ==========  ==========  ==========  ==================================
 
 The Liberty views of section 10 carry these arrivals in their arcs, so a
@@ -116,8 +123,8 @@ output delay is the share that the neighbor needs after it. The block keeps the
 rest of the period, including the clock uncertainty. Every minimum delay is 0,
 so an input must hold until the edge, and an output does not change before it.
 A neighbor clocked without that arrival sees it as a hold requirement at the
-block's inputs. The typical Liberty view written from the R11 database, for
-example, asks ``hist_first`` to hold for 242 ps after the edge at the ``clk``
+block's inputs. The typical Liberty view written from the R12 database, for
+example, asks ``hist_first`` to hold for 243 ps after the edge at the ``clk``
 pin.
 
 The budgets of mode ``func`` are listed below by interface (Allerion-RDC
@@ -172,7 +179,7 @@ The south edge holds, from west to east, the samples, the history port and
 the decisions. The order of every bit is frozen with the outline and is the
 order of the committed pin file. Its placed coordinates are listed bit by bit
 in the Allerion-RDC South-Edge Pin Table, section 2, which is generated from
-a run's database. The table below summarizes it (R11).
+a run's database. The table below summarizes it (R12).
 
 ===========  ====  ================  ================  =========
 Group        Pins  First x (west)    Last x (east)     Pitch
@@ -184,7 +191,7 @@ decisions    12    194.412 um        204.972 um        0.960 um
 
 Each south pin is a 0.024 x 0.084 um rectangle on M5 whose lower edge lies on
 the die's south edge. Every pin is centered on an M5 track, at 0.012 + n x
-0.048 um from the die's lower-left corner (R11). The parent must place the
+0.048 um from the die's lower-left corner (R12). The parent must place the
 block in orientation R0, at an offset that puts the block's M4 and M5 tracks
 on its own, so that the channel wires meet the pins on track.
 
@@ -194,25 +201,25 @@ which the flow writes from the database after the ECO. The script stops with
 an error if the placed order differs from the pin file, if a pin is missing or
 off the edge, or if the DEF is older than the database. For a new run the
 table is made again from the clone in which that run was built
-(``RUN_FOLDER``) with::
+(``RUN_FOLDER``, run ``RUN``) with::
 
-    scripts/pin_table.py --run R12 --output doc/pin_table.rst RUN_FOLDER
+    scripts/pin_table.py --run RUN --output doc/pin_table.rst RUN_FOLDER
 
 The script writes the file only once the table is complete, and without
 ``--output`` it prints the table. The current table came from::
 
-    scripts/pin_table.py --run R11 --output doc/pin_table.rst /var/cache/allerion-rdc/release11
+    scripts/pin_table.py --run R12 --output doc/pin_table.rst R12_FOLDER
 
 5.2 West edge
 -------------
 
 The west edge holds 158 pins on M4 at a pitch of 0.480 um, from ``scan_en`` at
-y = 1.548 um to ``s_axi_rresp[1]`` at y = 76.908 um (R11). They stay below the
+y = 1.548 um to ``s_axi_rresp[1]`` at y = 76.908 um (R12). They stay below the
 fifth history macro of slot 0. The groups are given below from south to
 north.
 
 ============  ====  =================================================  =============
-Group         Pins  Order                                              First y (R11)
+Group         Pins  Order                                              First y (R12)
 ============  ====  =================================================  =============
 scan          34    ``scan_en``, ``test_mode``, then ``scan_in[k]``,    1.548 um
                     ``scan_out[k]`` for k from 0 to 15
@@ -230,7 +237,7 @@ The block has one supply pair, ``VDD`` and ``VSS``. Its pins are the M9
 straps, which run north to south over the whole core height. The parent must
 connect every M9 strap of both nets, since the IR analysis of section 6.2
 feeds the block over all of them. The table gives the top two levels of the
-grid (``flow/pdn.tcl``, R11 placed shapes).
+grid (``flow/pdn.tcl``, R12 placed shapes).
 
 =====  ========  ========  ========  =======  ====================================
 Layer  Net       Straps    Width     Pitch    Centers (um from the die origin)
@@ -251,13 +258,13 @@ to M7 and clock wires M4 to M7.
 ------------------
 
 The specification allows a static drop of 3% on each rail, and the drops of
-the hierarchy levels add. The block uses the share below (R11, sign-off's
+the hierarchy levels add. The block uses the share below (R12, sign-off's
 static analysis at TT, 0.70 V, with the power of section 6.3 and ideal supplies
 on the 25 M9 pin straps of each net). The parent's grid may drop the rest,
 measured from its supply to the block's M9 pins.
 
 =====  ===============  ==============================  ====================
-Rail   Block (R11)      Worst point                     Left for the parent
+Rail   Block (R12)      Worst point                     Left for the parent
 =====  ===============  ==============================  ====================
 VDD    1.24%, 8.69 mV   ``u_align0`` register file,     1.76%, 12.3 mV
                         (63.104, 28.848) um
@@ -272,7 +279,7 @@ Sign-off adds the specification's figures, 3 mW for each 256x64 macro and
 4 mW for each 1R1W register file at full rate, to the internal power that each
 instance's Liberty view gives at the activity of the testbench workload. The
 power and the IR drop of section 6.2 use both, so they err on the high side.
-The table gives the power of each instance (R11, TT).
+The table gives the power of each instance (R12, TT).
 
 ===========================  =========  ========  ==========  ==========
 Macro                        Instances  Liberty   Added       Used
@@ -285,7 +292,7 @@ history
 delay buffers
 ===========================  =========  ========  ==========  ==========
 
-The macros take 112.1 mW of the block's 151.9 mW (R11, TT, mode ``func``,
+The macros take 112.1 mW of the block's 151.9 mW (R12, TT, mode ``func``,
 workload activity).
 
 7. Keep-outs and halos
@@ -294,7 +301,7 @@ workload activity).
 The block needs no halo in the parent. A neighbor can abut the outline, and
 the pins reach its edge. Inside, the core is inset from the die so that no
 cell or row comes near the edge. Around each macro the floorplan keeps the
-space listed below (R11 floorplan).
+space listed below (R12 floorplan).
 
 ============================  ============================================
 Keep-out                      Size
@@ -309,11 +316,14 @@ channel beside each           26.776 um
 coefficient column
 ============================  ============================================
 
-The abstract blocks every layer that the block uses, M1 to M9 and the
-threshold-voltage layers, so the parent routes no wire across the block. The
-abstract written from the R11 database blocks them from the die origin to
-(266.280, 167.555) um. The strips along the east edge (0.696 um) and the north
-edge (0.385 um) hold no shape of the block and are left open.
+The abstract written from the R12 database blocks M1 to M7 over the whole
+outline, so the parent routes no signal across the block below M8. On M4 and
+M5 the blockage stops 0.024 um short of each signal pin, the layer's
+spacing, within a strip of 0.108 um along the west and south edges, so every
+pin can be reached from outside. M8 and M9 are not blocked. They hold the
+block's supply straps, which the abstract gives as pins of ``VDD`` and
+``VSS`` (40 and 41 straps), so a parent wire on those layers must keep clear
+of them.
 
 8. Scan and test controls
 =========================
@@ -337,7 +347,7 @@ Port           Dir   Use
 
 The chains are stitched after global placement by ``flow/scan_stitch.tcl``,
 each within one clock domain, and the stitch writes the chain file
-``scan_chains.txt`` beside the database. The chain lengths of R11 are given
+``scan_chains.txt`` beside the database. The chain lengths of R12 are given
 below.
 
 ==========  =========  =============  =================
@@ -355,7 +365,7 @@ reset are not scan flops. Each link runs from the inverted output of one flop
 to the scan input of the next, so a chain inverts its data once per flop.
 A chain of odd length delivers the complement of what was shifted in, as the
 last column shows. The scan shift check of ``make signoff`` shifted a pattern
-through all 16 chains of the R11 netlist and found each intact.
+through all 16 chains of the R12 netlist and found each intact.
 
 9. Estimates
 ============
@@ -364,16 +374,19 @@ The kit's views of both macros are typical only (TT, 0.70 V, 25 C). The SS
 and FF analyses use them with a derate of 10%, twice that of the cells. The
 following figures rest on them and are therefore estimates:
 
-* every setup and hold slack of a path that starts or ends at a macro,
-  including the R11 setup figure, whose failing endpoints include the
-  coefficient macro ``u_coef.u_copy0_reader0``,
+* every setup and hold slack of a path that starts or ends at a macro, at
+  worst +16.6 ps for setup at SS and +7.4 ps for hold at FF in R12,
 * the stage slacks of the Allerion-RDC Bus Plan that start or end at a macro,
-* the power of section 6.3 and with it the block's 151.9 mW (R11),
+* the power of section 6.3 and with it the block's 151.9 mW (R12),
 * the static IR drop of section 6.2,
 * the area that the floorplan reserves for hold buffers at the macro inputs
   (five buffers per input, for 50 ps of macro hold at FF).
 
-The kit also has no layout for either macro. Sign-off's DRC and LVS of R11
+The worst macro paths of R12 end at the write data of
+``u_coef.u_copy0_reader0`` (setup) and ``u_history.u_slot0_macro1`` (hold).
+The block's worst paths, given in section 1, touch no macro.
+
+The kit also has no layout for either macro. Sign-off's DRC and LVS of R12
 ran with both macro cells empty, so neither checked the inside of a macro.
 
 10. Hand-off views
@@ -398,28 +411,30 @@ with the frozen pin table (section 5).
 10.2 View set
 -------------
 
-The view set is given below.
+The views of R12 were built with ``make views VIEW_RUN=R12`` from the final
+database of that run, the one that signed off. The view set is given below
+with the sizes of the R12 files.
 
-==============================  ==============================================
-File                            Content
-==============================  ==============================================
-``allerion_rdc.gds``            layout after the ECO, with the macro cells
-                                ``fakeram_256x64`` and ``fakeregfile_128x64``
-                                empty
-``allerion_rdc.v``              final netlist, the one that sign-off's
-                                equivalence and gate-level checks judge
-``allerion_rdc.lef``            abstract with the signal pins in the frozen
-                                order on M4 and M5, the VDD and VSS pins on M8
-                                and M9, and obstructions on M1 to M7
-``allerion_rdc_SS.lib``         timing model at SS (0.63 V, 100 C)
-``allerion_rdc_TT.lib``         timing model at TT (0.70 V, 25 C)
-``allerion_rdc_FF.lib``         timing model at FF (0.77 V, 0 C)
-``allerion_rdc_SS.spef``,       sign-off's parasitics of the final layout, one
-``allerion_rdc_TT.spef``,       file per corner
+==============================  ==============  ==============================================
+File                            Size (R12)      Content
+==============================  ==============  ==============================================
+``allerion_rdc.gds``            123.4 MB        layout after the ECO, with the macro cells
+                                                ``fakeram_256x64`` and ``fakeregfile_128x64``
+                                                empty
+``allerion_rdc.v``              10.9 MB         final netlist, the one that sign-off's
+                                                equivalence and gate-level checks judge
+``allerion_rdc.lef``            55.1 kB         abstract with the signal pins in the frozen
+                                                order on M4 and M5, the VDD and VSS pins on M8
+                                                and M9, and obstructions on M1 to M7
+``allerion_rdc_SS.lib``         175.5 kB        timing model at SS (0.63 V, 100 C)
+``allerion_rdc_TT.lib``         175.4 kB        timing model at TT (0.70 V, 25 C)
+``allerion_rdc_FF.lib``         175.3 kB        timing model at FF (0.77 V, 0 C)
+``allerion_rdc_SS.spef``,       142.7 MB each   sign-off's parasitics of the final layout, one
+``allerion_rdc_TT.spef``,                       file per corner
 ``allerion_rdc_FF.spef``
-``allerion_rdc_func.sdc``       constraints of mode ``func``
-``allerion_rdc_shift.sdc``      constraints of mode ``shift``
-==============================  ==============================================
+``allerion_rdc_func.sdc``       7.8 kB          constraints of mode ``func``
+``allerion_rdc_shift.sdc``      4.7 kB          constraints of mode ``shift``
+==============================  ==============  ==============================================
 
 The GDS holds the 18 macro instances as references to empty cells, because
 the kit has no layout for either macro. The integrator must merge the layouts
@@ -439,8 +454,8 @@ on the layout they are read with. The hand-off SDC files need no file
 outside the view set: each names, as a fixed reference pin, the register
 whose arrival is nearest to that mean on the final layout, chosen over the
 three corners together. Sign-off picks the register at each corner, so the
-hand-off budgets lie up to 2.6 ps (func) and 9.0 ps (shift) from its own on
-R11's layout. Both files still hold the
+hand-off budgets lie up to 2.7 ps (func) and 8.8 ps (shift) from its own on
+R12's layout. Both files still hold the
 ``SIGNOFF_MODE`` and ``clock_tree_built`` switches of the committed
 constraints, which the parent must set as the flow does.
 

@@ -342,10 +342,130 @@ buffer at its branch, and give the global-route repair the routed wire's
 length.
 
 
-6. Not checked
+6. Run R12
+==========
+
+R12 is R11's layout carried through a new ECO and the whole sign-off. It ran
+in a clone of the repository whose parent folder holds the locked limits, so
+that ``lock`` was judged. The stages to detailed routing are R11's: the clone
+was copied from R11's, its final stage was run again at 3981e4a and wrote the
+same netlist (equal checksum of ``6_final.v``), and the ECO's first two steps
+gave the same reports as in R11 where their scripts had not changed. A
+second clone made from a clean checkout at c159205 reached the same tree
+stage figures (-0.5 / +6.7 ps) and the same global-route figures (-9.6 /
+-18.2 ps); it was stopped during detailed routing to free the machine for
+the sign-off runs, so it decides nothing here. ``make
+eco`` ran at 3981e4a and ``make signoff`` (the sign-off and the own checks,
+with the ECO up to date) at da10461, all at ``NUM_CORES=8``.
+
+Changes against R11, all in the ECO on the routed database:
+
+* The setup swaps run up to 60 rounds (20 before) and end at +5.6 ps in
+  their own view with 421 cells on SLVT.
+* One buffer step mends slew, setup and hold (``flow/eco_buffers.tcl``).
+  The 21 slew misses were long routed wires around the central macro
+  column, whose resistance sets the far-end slew (driver output 34 ps, far
+  load 339 ps on the clk_adapt branch). The resizer's own repair left them
+  as they were, since its estimate of a net does not see the detour. A weak
+  driver now gets a strong buffer beside it, and behind a strong driver the
+  far loads are split off onto a new buffer at their centre. Setup is then
+  repaired to +5 ps and hold to a margin of 10 ps, above the 6.8 ps estimate
+  error of R11's buffer step.
+* Endpoints that only mode shift times are listed at FF with sign-off's
+  parasitics (``flow/eco_shift_hold.tcl``) and padded where func setup
+  allows. In R11 the reset port ``reg_rst_n`` missed hold into
+  ``u_sample_in.reg_reset_seen_n`` by 0.8 ps in mode shift, a path that
+  mode func does not time for hold.
+* A last round renames, extracts the result again with sign-off and repeats
+  both swap steps on those exact parasitics, since the buffer step's new nets
+  are only estimated. In a trial on R11's database without this round, the
+  buffer step's own view read +5.6 ps where sign-off found -5.0 ps on 18
+  endpoints.
+* The buffer step names its cells and nets apart. In that trial a buffer and
+  a net of one name left five nets without parasitics in sign-off.
+
+The ECO by step, each figure from the step's own report (setup at SS, hold
+at FF, sign-off's parasitics where the step reads them):
+
+=========================  ==============================================  =========
+Step                       Result                                          Time
+=========================  ==============================================  =========
+final stage (again)        same netlist as R11, -60.1 / -17.0 ps           14 min
+names, extraction, setup   0 instances renamed; -60.1 to +5.6 ps, 421      8 min
+swaps                      cells to SLVT
+hold swaps                 974 cells one step slower, worst -8.5 ps        5 min
+mode shift list            18 endpoints under 10 ps at FF, worst -8.5 ps   2 min
+buffer step                10 slew buffers, 16 cells and 2 buffers for     44 min
+                           setup, 1,066 hold buffers, 18 shift pads;
+                           2,217 nets rerouted, 0 router violations;
+                           own view +5.6 / +10.0 ps, no slew miss
+last round                 extraction again, setup +4.0 to +5.3 ps with    9 min
+                           8 swaps, hold +7.0 ps with none
+=========================  ==============================================  =========
+
+The verdict of the whole sign-off (``make signoff`` with ``--record``) was::
+
+    SIGNOFF PASS allerion_rdc: 28 passed; not applicable: frozen, antenna,
+    rebuilt, levels, faults, record
+
+Every own check of ``make signoff`` passed: scan shift (16 chains on the
+final netlist), four-state on RTL and netlist, the clock check in both modes
+at every corner, and the floorplan, pin and SLVT check. The pending list was
+empty for this run. Sign-off's figures against R11:
+
+============================  ======================  ======================
+Figure                        R11                     R12
+============================  ======================  ======================
+setup, func, SS               -9.5 ps, 52 endpoints   +5.5 ps
+hold, worst of modes/corners  -2.8 ps                 +7.0 ps (func and
+                                                      shift, FF)
+slew, worst pin               411 ps, 16 to 21 pins   318.6 ps, 0 pins over
+port skew, clk, SS            37.7 ps (44.5)          37.3 ps
+clock-pin slew, TT            27.6 ps                 27.7 ps
+IR drop, VDD                  1.24%                   1.24%
+power, TT, workload           151.9 mW                151.9 mW
+placed cells                  92,145                  92,847
+cell area                     12,203 um2              12,257 um2
+utilization                   55.0%                   55.2%
+routed wire length            654,525 um              654,138 um
+DRC (92 of 459 windows), LVS  pass                    pass
+mutants, all / control        90% / 95%               90% / 95%
+coverage, lines / branches    99.5% / 99.0%           99.5% / 99.0%
+============================  ======================  ======================
+
+The worst setup paths now lie in the detector's branch unit and the gain
+stage, with the register port's read data (``u_coef.access_copy`` to
+``u_regs.s_axi_rdata``) at +8.7 ps. The ten worst paths as sign-off printed
+them, and the worst in full, are in ``runs/r12-worst-setup.txt``
+(``scripts/worst_paths.py``). The worst slew pin, ``_092299_/B`` at 318.6 ps,
+was not among R11's misses and leaves 1.4 ps.
+
+``make views VIEW_RUN=R12`` then wrote the hand-off views from this database
+(26 min at four threads), and ``make abstract-check`` passed its 16 items on
+the abstract. Each mode's SDC, read back with the hand-off netlist and
+parasitics alone, gave at TT setup 177.0 ps and hold 16.6 ps (func), and
+1,677.7 ps and 22.9 ps (shift).
+
+``signoff run signoff/allerion_rdc.toml --release``, run in the same clone
+at da10461 beside the sign-off, ended in::
+
+    SIGNOFF PASS allerion_rdc: 29 passed; not applicable: frozen, antenna,
+    rebuilt, levels, faults
+
+Its ``record`` check compared all 19 recorded figures with
+``runs/signoff.csv`` as the sign-off run had written it. That clone is not
+a clean checkout of a release commit, so this is not yet release 1.0.
+
+The layout picture ``runs/layout.png`` is that of R12 after the ECO, with
+the colours of section 5.
+
+
+7. Not checked
 ==============
 
 The macro timing rests on typical-only views and is an estimate. Sign-off's
 DRC deck ran on 92 of the die's 459 windows. No functional simulation was
-run on the R11 netlist beyond sign-off's gate-level runs and the project's
-scan shift and four-state checks.
+run on the R12 netlist beyond sign-off's gate-level runs and the project's
+scan shift and four-state checks. The clean clone of c159205 that was to
+repeat R12's stages was stopped in detailed routing, so R12's stages rest on
+R11's build and on the equal figures and checksums named in section 6.
