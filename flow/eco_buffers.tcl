@@ -120,6 +120,13 @@ proc report_slew {label} {
   puts [format "%s: %d slew misses at the slow corner, worst %.1f ps" $label [dict size $misses] $worst]
 }
 
+# Centre of a pin in microns
+proc pin_centre {pin} {
+  set box [[sta::sta_to_db_pin $pin] getBBox]
+  return [list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+               [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+}
+
 set setup_before [report_hold "before" $hold_margin]
 report_slew "before"
 
@@ -138,8 +145,8 @@ global_route -start_incremental
 # column, whose own resistance sets the far-end slew. On R11's database
 # repair_design inserted 11 buffers and left all 21 misses as they were,
 # since its estimate of a net does not see the detour. Each missing net is
-# mended here instead. A weak driver gets a strong buffer beside it, so that the long
-# wire is driven hard. Behind a driver that is already strong, the far
+# mended here instead. A weak driver gets a strong buffer beside it, so that
+# the long wire is driven hard. Behind a driver that is already strong, the far
 # loads (over 80% of the limit) are split off onto a new buffer of the
 # driver's type at their centre, so that the long wire carries one pin
 # instead of the cluster. Clock nets get only the split. The setup and hold
@@ -165,10 +172,7 @@ dict for {pin entry} [slew_misses] {
   set driver_cell [get_property [get_lib_cells -of_objects [get_cells -of_objects $driver]] name]
 
   if {!$clock && ![strong_driver $driver_cell]} {
-    set box [[sta::sta_to_db_pin $driver] getBBox]
-    set x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
-    set y [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
-    insert_buffer -buffer_cell $strong_buffer -net $net -location [list $x $y] \
+    insert_buffer -buffer_cell $strong_buffer -net $net -location [pin_centre $driver] \
       -buffer_name eco_slew_buffer -net_name eco_slew_net
     puts [format "net %s: %s driven by a new %s beside %s" $net_name [lindex $entry 0] \
       $strong_buffer $driver_cell]
@@ -224,6 +228,18 @@ repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_guard \
 set delay_cell  BUFx2_ASAP7_75t_R
 set delay_ps    40.0
 set padded      0
+
+# One delay cell at an endpoint pin, where its setup slack has room
+proc pad_endpoint {pin note} {
+  if {[get_property $pin slack_max] < $::setup_guard + $::delay_ps} {
+    puts "no setup room before [get_full_name $pin]$note"
+    return 0
+  }
+  insert_buffer -buffer_cell $::delay_cell -load_pins $pin -location [pin_centre $pin] \
+    -buffer_name eco_pad_buffer -net_name eco_pad_net
+  return 1
+}
+
 for {set round 0} {$round < 3} {incr round} {
   set misses {}
   foreach corner {fast slow} {
@@ -236,17 +252,7 @@ for {set round 0} {$round < 3} {incr round} {
   }
   set inserted 0
   foreach endpoint [dict keys $misses] {
-    set pin [get_pins $endpoint]
-    if {[get_property $pin slack_max] < $setup_guard + $delay_ps} {
-      puts "no setup room before $endpoint"
-      continue
-    }
-    set location [[sta::sta_to_db_pin $pin] getBBox]
-    set x [ord::dbu_to_microns [expr {([$location xMin] + [$location xMax]) / 2}]]
-    set y [ord::dbu_to_microns [expr {([$location yMin] + [$location yMax]) / 2}]]
-    insert_buffer -buffer_cell $delay_cell -load_pins $pin \
-      -location [list $x $y] -buffer_name eco_pad_buffer -net_name eco_pad_net
-    incr inserted
+    incr inserted [pad_endpoint [get_pins $endpoint] ""]
   }
   puts "round $round: $inserted delay cells at endpoint pins"
   incr padded $inserted
@@ -276,17 +282,10 @@ if {[info exists ::env(ECO_SHIFT_HOLD)]} {
       puts "shift hold endpoint $endpoint not found, left as it is"
       continue
     }
-    if {[get_property $pin slack_max] < $setup_guard + $delay_ps} {
-      puts "no setup room before $endpoint (shift hold $slack ps)"
-      continue
+    if {[pad_endpoint $pin " (shift hold $slack ps)"]} {
+      puts "shift hold $slack ps at $endpoint: one delay cell"
+      incr shift_padded
     }
-    set location [[sta::sta_to_db_pin $pin] getBBox]
-    set x [ord::dbu_to_microns [expr {([$location xMin] + [$location xMax]) / 2}]]
-    set y [ord::dbu_to_microns [expr {([$location yMin] + [$location yMax]) / 2}]]
-    insert_buffer -buffer_cell $delay_cell -load_pins $pin \
-      -location [list $x $y] -buffer_name eco_pad_buffer -net_name eco_pad_net
-    puts "shift hold $slack ps at $endpoint: one delay cell"
-    incr shift_padded
   }
   puts "shift hold endpoints padded: $shift_padded of [llength $lines]"
 }
