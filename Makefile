@@ -14,8 +14,8 @@ FLOW_CONFIG  := $(CURDIR)/flow/config.mk
 RTL_FILES    := $(wildcard rtl/*.sv)
 FUNC_SDC     := constraints/allerion_rdc_func.sdc
 
-# Database that the checks of a built layout read (scan shift, netlist
-# four-state, floorplan): the placed one, or the final one under make signoff.
+# The checks of a built layout (scan shift, netlist four-state, floorplan)
+# read the placed database, or the final one under make signoff.
 SCAN_DB ?= $(RESULTS)/3_place.odb
 
 # The platform overwrites DONT_USE_CELLS in its own config, so the list is
@@ -36,15 +36,14 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 # Input sums
 # ----------------------------------------------------------------------------
 
-# A stage is redone when the content of its committed inputs changes, not
-# their dates. Each stage depends on a sum of its input files, named from
-# the project's root, which is written again only when it differs; make then
-# sees a new date only after a change of content, and a build folder can be
-# carried to another checkout. Stage-to-stage results keep make's own dates.
+# Each stage depends on an MD5 sum of its committed inputs, with paths from
+# the project's root. The sum is written again only when it differs, so a
+# stage is redone on a change of content, not of date, and a build folder
+# can be carried to another checkout.
 INPUTS := $(FLOW_DIR)/inputs
 
-# $(call input_sum,NAME,FILES): the rule for $(INPUTS)/NAME.md5. Each make
-# writes its own temporary sum, since a check can run beside a build.
+# Rule for $(INPUTS)/NAME.md5 from a list of files. Each make writes its own
+# temporary sum, since a check can run beside a build.
 define input_sum
 $(INPUTS)/$(1).md5: FORCE
 	@mkdir -p $(INPUTS)
@@ -198,9 +197,9 @@ $(VIEWS)/allerion_rdc.lef: $(RESULTS)/6_final.eco_last flow/views_abstract.py
 	mkdir -p $(VIEWS)
 	$(OPENROAD) -python -exit flow/views_abstract.py $(RESULTS)/6_final.odb $@
 
-# The committed SDC sources the sign-off SDC procedures, which pick the reference
-# register of each clock on the layout it is read with. The hand-off copy
-# names the register that it picks on the final layout.
+# The committed SDC sources the sign-off SDC procedures, which pick the
+# reference register of each clock on the layout it is read with. The
+# hand-off copy names the register that they pick on the final layout.
 $(VIEWS)/allerion_rdc_%.sdc: constraints/allerion_rdc_%.sdc flow/views_sdc.tcl $(VIEWS)/allerion_rdc.v
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/views_sdc.tcl RUN_LOG_NAME_STEM=views_sdc_$* \
 	    VIEW_MODE=$* VIEW_SDC_SOURCE=$(CURDIR)/$< VIEW_SDC=$@ VIEWS_DIR=$(VIEWS) > /dev/null

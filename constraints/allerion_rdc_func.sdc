@@ -114,14 +114,11 @@ set_input_delay  {*}$register_outside -min 0   $register_scan_inputs
 set_output_delay {*}$register_outside -max 711 $register_scan_outputs
 set_output_delay {*}$register_outside -min 0   $register_scan_outputs
 
-# With scan_en free in the flow, the scan data ports are timed at the
-# functional period, although they carry data only in mode shift, at 10 ns.
-# Chain ends lie anywhere in the core, and the first stitched placement
-# missed these ports by up to 1.3 ns before repair. The flow therefore gives
-# them the whole cycles of each clock that fit the shift period (11 of clk,
-# 5 of reg_clk), counted in the port's clock, with hold kept at the launch
-# edge. Sign-off holds scan_en low in this mode, where these ports time no
-# path, and times them in mode shift.
+# The flow gives the scan data ports every whole cycle of their clock that
+# fits the 10 ns shift period (11 of clk, 5 of reg_clk), with hold kept at
+# the launch edge. They carry data only in mode shift, and at the functional
+# period the chain ends, which lie anywhere in the core, missed them by up
+# to 1.3 ns. Sign-off holds scan_en low and times them in mode shift.
 if {![info exists ::env(SIGNOFF_MODE)]} {
     set_multicycle_path -setup -end   11 -from $core_scan_inputs
     set_multicycle_path -hold  -end   10 -from $core_scan_inputs
@@ -137,11 +134,10 @@ if {![info exists ::env(SIGNOFF_MODE)]} {
 # Asynchronous resets
 # ----------------------------------------------------------------------------
 
-# Both reset inputs are asynchronous in this mode and reach the logic only
-# through their synchronizers. Each keeps a zero input delay against its own
-# clock so that it is constrained, its wire is bounded by that clock's
-# period, and its hold check is removed because the synchronizer, not the
-# port, sets the time of release.
+# Both resets are asynchronous in this mode and reach the logic only through
+# their synchronizers. Each is bounded by its own clock's period, and its
+# hold check is removed because the synchronizer, not the port, sets the
+# time of release.
 set_input_delay {*}$core_outside     0 [get_ports rst_n]
 set_input_delay {*}$register_outside 0 [get_ports reg_rst_n]
 set_max_delay -ignore_clock_latency 889  -from [get_ports rst_n]

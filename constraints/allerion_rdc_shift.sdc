@@ -43,7 +43,7 @@ set_timing_derate -late  -cell_delay 1.10 [get_lib_cells */fakeregfile_128x64]
 # Test ports
 # ----------------------------------------------------------------------------
 
-# Shift mode: every scan flop takes SI, the clock gates are held open by
+# In shift mode every scan flop takes SI, the clock gates are held open by
 # their test enable, and the reset synchronizers are bypassed.
 set_case_analysis 1 [get_ports scan_en]
 set_case_analysis 1 [get_ports test_mode]

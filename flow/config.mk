@@ -66,10 +66,7 @@ export PLACE_DENSITY          = 0.55
 
 export POST_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/check_grid.tcl
 
-# The port registers are set beside their pins and held there through global
-# placement. Once it has put every flop near its final place, they are
-# released, the scan chains are stitched by location and scan_en gets a
-# buffer tree. The chain list goes to the results.
+# Port registers, scan chains and scan enable tree
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_ROOT)/flow/place_port_registers.tcl
 export POST_GLOBAL_PLACE_TCL        = $(PROJECT_ROOT)/flow/global_place.tcl
 

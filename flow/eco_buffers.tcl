@@ -141,16 +141,12 @@ global_route -start_incremental
 # Slew
 # ----------------------------------------------------------------------------
 
-# The misses of run R11 are long routed wires around the central macro
-# column, whose own resistance sets the far-end slew. On R11's database
-# repair_design inserted 11 buffers and left all 21 misses as they were,
-# since its estimate of a net does not see the detour. Each missing net is
-# mended here instead. A weak driver gets a strong buffer beside it, so that
-# the long wire is driven hard. Behind a driver that is already strong, the far
-# loads (over 80% of the limit) are split off onto a new buffer of the
-# driver's type at their centre, so that the long wire carries one pin
-# instead of the cluster. Clock nets get only the split. The setup and hold
-# repair below see each new delay.
+# Each slew miss is mended here, because repair_design left all 21 misses
+# of run R11 in place. They are long wires around the central macro column,
+# and its estimate of a net does not see the detour. A weak driver gets a
+# strong buffer beside it. Behind a strong driver, or on a clock net, the far
+# loads (over 80% of the limit) move to a new buffer of the driver's type at
+# their centre.
 set strong_buffer    BUFx16f_ASAP7_75t_SL
 set split_threshold  [expr {0.8 * 320.0}]
 set slew_buffers     0
@@ -222,9 +218,8 @@ repair_timing -setup -setup_margin $setup_target -max_buffer_percent 1 \
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_guard \
   -max_buffer_percent 1 -verbose
 
-# The resizer can leave a few endpoints (RSZ-0064). Each of them gets one
-# delay cell right at its pin a round, where its setup slack can take the
-# cell's delay at the slow corner with the guard to spare.
+# The resizer can leave a few endpoints (RSZ-0064), so each of them gets one
+# delay cell at its pin per round.
 set delay_cell  BUFx2_ASAP7_75t_R
 set delay_ps    40.0
 set padded      0

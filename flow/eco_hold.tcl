@@ -4,12 +4,7 @@
 # ============================================================================
 #
 # Cells on a failing hold path are swapped one step towards RVT (SLVT to
-# LVT, LVT to RVT), which slows them without moving a wire. A cell is taken
-# only while the setup slack through it at the slow corner keeps
-# ECO_HOLD_SETUP_MARGIN_PS. Both corners are loaded with sign-off's own
-# parasitics, and the constraints are read as the flow reads them, with
-# scan_en free, so that the shift paths into SI are judged beside the
-# functional ones.
+# LVT, LVT to RVT), which slows them without moving a wire.
 
 set database      $::env(ECO_DATABASE)
 set hold_margin   [expr {[info exists ::env(ECO_HOLD_MARGIN_PS)] ? $::env(ECO_HOLD_MARGIN_PS) : 2.0}]
@@ -34,7 +29,8 @@ foreach {corner kit_corner} {slow SS fast FF} {
 }
 
 # The parasitics go in ahead of the constraints, whose port budgets take
-# the clock arrival at the time they are read.
+# the clock arrival at the time they are read. The constraints leave scan_en
+# free, as in the flow, so that the shift paths into SI are judged too.
 read_db $database
 read_spef -corner slow $::env(ECO_SPEF_SLOW)
 read_spef -corner fast $::env(ECO_SPEF_FAST)

@@ -4,8 +4,8 @@
 # ============================================================================
 #
 # A Verilog netlist cannot hold an instance and a net of one name, so the
-# final netlist of such a database does not read back. Only names change;
-# placement and wiring stay as routed.
+# final netlist of such a database does not read back. Only names change,
+# and placement and wiring stay as routed.
 
 set database $::env(ECO_DATABASE)
 read_db $database

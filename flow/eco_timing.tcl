@@ -4,10 +4,7 @@
 # ============================================================================
 #
 # Cells on the failing paths are swapped for their SLVT twins. A twin has
-# the same footprint and pins, so the routed wiring stays as it is and only
-# the GDS is streamed again. The parasitics are sign-off's own slow-corner
-# extraction of the routed database, since the flow's extraction read 70 ps
-# more slack on the worst path.
+# the same footprint and pins, so the routed wiring stays as it is.
 
 set database $::env(ECO_DATABASE)
 set margin   [expr {[info exists ::env(ECO_MARGIN_PS)] ? $::env(ECO_MARGIN_PS) : 5.0}]
@@ -31,7 +28,8 @@ set ::env(SIGNOFF_MODE) func
 set ::clock_tree_built 1
 read_sdc constraints/allerion_rdc_func.sdc
 
-# Parasitics as sign-off extracts them, from its last run on this database
+# Sign-off's own extraction is read, since the flow's extraction read 70 ps
+# more slack on the worst path.
 read_spef $::env(ECO_SPEF)
 
 proc slvt_twin {master_name} {
@@ -82,7 +80,7 @@ for {set round 0} {$round < 60} {incr round} {
   incr swapped $changed
 }
 
-# Slew misses: swap the driving cell
+# Driver swaps for slew misses
 report_check_types -max_slew -violators > $::env(ECO_REPORT)
 set handle [open $::env(ECO_REPORT)]
 set text [read $handle]

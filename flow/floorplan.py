@@ -214,7 +214,6 @@ if row_needed > core_width:
 # which keeps the columns in the middle of the core.
 coef_channel = (core_width - row_macros - 4 * pair_channel) / 2
 
-
 # ----------------------------------------------------------------------------
 # Macro slots
 # ----------------------------------------------------------------------------

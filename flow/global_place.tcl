@@ -1,11 +1,11 @@
 # ============================================================================
 # global_place.tcl
-# Port registers, scan chains and scan enable after global placement
+# Port registers, scan chains and scan_en after global placement
 # ============================================================================
 
 set flow_dir [file dirname [info script]]
 
-# Port registers, held in the floorplan, are released for legalization
+# Port registers, held through global placement, released for legalization
 source [file join $flow_dir port_registers.tcl]
 set released 0
 foreach {interface names} [port_register_groups] {

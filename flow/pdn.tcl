@@ -25,11 +25,10 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4 -offset 0.300
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 
-# M6 and M8 both run east to west, so M7 straps join them. At a pitch of
-# 21.6 um for M7 to M9, the drop reached 3.03% at the register file of
-# u_align0 and 12 mV in the logic around it, against 3 mV on average (run
-# R7): the current spread along M6 over half a pitch. At 10.8 um the M7
-# straps take about a seventh of the M7 tracks.
+# M6 and M8 both run east to west, so M7 straps join them. The pitch of M7
+# to M9 is 10.8 um because at 21.6 um the current spread along M6 over half
+# a pitch, and the drop reached 3.03% at the register file of u_align0 (run
+# R7). The M7 straps take about a seventh of the M7 tracks.
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.48 -pitch 10.8 -offset 2.0
 add_pdn_stripe -grid core -layer M8 -width 1.6   -spacing 1.6  -pitch 10.8 -offset 2.0
 add_pdn_stripe -grid core -layer M9 -width 1.6   -spacing 1.6  -pitch 10.8 -offset 2.0

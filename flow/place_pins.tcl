@@ -1,6 +1,6 @@
 # ============================================================================
 # place_pins.tcl
-# Place the ports in the order of the pin file
+# Ports placed in the order of the pin file
 # ============================================================================
 
 source $::env(FLOORPLAN_DATA_DIR)/floorplan.tcl

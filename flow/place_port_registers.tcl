@@ -3,13 +3,11 @@
 # Port registers of each interface placed beside their pins
 # ============================================================================
 
-# Sourced ahead of global placement, once the pins are placed. Each interface's port
-# registers are set out in a compact block of slots along the core edge in
-# front of its pins, in the order of the pins that they meet, so that the
-# clock tree can give each group leaves of its own. They stay fixed through
-# global placement, which then draws their logic towards them, and are
-# released afterwards for legalization. Moved only after global placement,
-# they left their logic behind: -126.6 ps between two history registers.
+# Each interface's port registers are fixed in a block of slots in front of
+# its pins through global placement, so that their logic is drawn towards
+# them and the clock tree can give each group leaves of its own. Moved only
+# after global placement, they left their logic behind (-126.6 ps between
+# two history registers).
 source [file join [file dirname [info script]] port_registers.tcl]
 
 set block [ord::get_db_block]
@@ -41,7 +39,7 @@ proc pin_place {bterm} {
 
 set placed {}
 foreach {interface registers} [port_register_groups] {
-  # Position of each register along the edge: the mean of its port pins
+  # Mean position of each register's port pins
   set edge ""
   set low  1e12
   set high -1e12

@@ -4,11 +4,11 @@
 # ============================================================================
 
 # ----------------------------------------------------------------------------
-# SRAM clock pins
+# Register leaf nets
 # ----------------------------------------------------------------------------
 
-# Leaf nets of the tree below a root net: nets that clock at least one flop.
-# Only buffers are followed, so an inverted branch is never offered.
+# Nets below a root that clock at least one flop. Only buffers are followed,
+# so an inverted branch is never offered.
 proc clock_leaf_nets {root} {
   set leaves {}
   set pending [list $root]
@@ -42,12 +42,10 @@ proc clock_leaf_nets {root} {
 # Clock gates beside their drivers
 # ----------------------------------------------------------------------------
 
-# The builder treats a clock gate as a sink of the clock above it, so the
-# gate keeps its placed location, and in run R10 the datapath gate stood
-# 37 um from the buffer that drives it, across the coefficient macros:
-# 98.5 ps at its clock pin at the typical corner. Each gate moves beside
-# the driver of its clock pin, and the root buffer of the tree below it
-# moves with it, since the gate itself drives weakly.
+# Each clock gate moves beside the driver of its clock pin, with the root
+# buffer below it because the gate drives weakly. The builder treats a gate
+# as a sink and leaves it where it was placed, and in run R10 the datapath
+# gate stood 37 um from its driver with 98.5 ps at its clock pin (TT).
 proc move_clock_gates {} {
   set block [ord::get_db_block]
   foreach gate [$block getInsts] {
@@ -82,15 +80,12 @@ move_clock_gates
 # Leaf buffers beside their sinks
 # ----------------------------------------------------------------------------
 
-# Where a tree point falls on a macro, the builder legalizes its buffer to
-# the macro's edge. In run R6 the column of SRAMs in the middle of the core
-# held the tree points of the clk_hist branch, and its leaf buffers stood on
-# the column's west edge while their registers lay up to 60 um east of it:
-# 87.4 ps of clock-pin slew at the typical corner. Each buffer that drives
-# register clock pins only is moved to the centre of its sinks, once that
-# lies more than leaf_move_um from it; detailed placement then legalizes it.
-# The builder's dummy loads (clkload*) on such a net go with the buffer, or
-# the wire back to them would stay.
+# A leaf buffer that drives registers only is moved to the centre of its
+# sinks when it stands more than leaf_move_um away. The builder legalizes a
+# tree point on a macro to the macro's edge, and in run R6 the clk_hist
+# leaves stood up to 60 um from their registers with 87.4 ps of clock-pin
+# slew (TT). The dummy loads (clkload*) move too, or the wire back to them
+# would stay.
 set leaf_move_um 15.0
 
 proc relocate_clock_leaves {limit_um} {
@@ -362,13 +357,11 @@ for {set round 0} {$round < 4} {incr round} {
 # Port registers on leaves of their own
 # ----------------------------------------------------------------------------
 
-# The port budgets count from the mean clock arrival at the port registers,
-# and sign-off holds each of them to 5% of the period around that mean. In
-# run R10 the history port registers shared the clk_hist leaves, which the
-# leaf moves had lengthened, and arrived up to 52 ps after the mean. Each
-# interface's registers on one gated branch are taken off the tree and
-# given leaves of their own, fed by one group buffer, which a chain of
-# buffers from the branch sets to the mean register latency of the clock.
+# Each interface's registers on one gated branch get leaves of their own
+# behind one group buffer, whose chain sets them to the clock's mean register
+# latency. Sign-off holds each port register to 5% of the period around that
+# mean, and in run R10 the history registers on shared leaves arrived up to
+# 52 ps after it.
 source [file join [file dirname [info script]] port_registers.tcl]
 source [file join [file dirname [info script]] cluster.tcl]
 
@@ -492,9 +485,9 @@ proc build_port_leaves {} {
     set clock [get_property [lindex [get_property [get_pins "[[lindex $instances 0] getName]/CLK"] clocks] 0] name]
     set target [dict get $::clock_targets $clock]
 
-    # Tap: the deepest net above the registers that arrives at least three
-    # buffer stages before the target. A tap buffer beside the tap's driver
-    # keeps the long wire to the group off the tap net.
+    # Tap at the deepest net that arrives at least three buffer stages before
+    # the target. A tap buffer beside its driver keeps the long wire to the
+    # group off that net.
     set tap "NULL"
     foreach net [clock_ancestors $clock_pin] {
       set tap $net
@@ -615,7 +608,7 @@ proc balance_port_leaves {rounds} {
   }
 }
 
-# Targets: the mean latency of every register of each clock
+# Mean register latency of each clock as target
 set ::clock_stage_ps 20.0
 set ::clock_targets [dict create clk [mean_latency clk] reg_clk [mean_latency reg_clk]]
 build_port_leaves

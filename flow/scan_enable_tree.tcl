@@ -3,12 +3,9 @@
 # Buffered distribution of scan_en from its west pin
 # ============================================================================
 
-# Sourced after the scan stitch. Left to repair, the scan_en net of some
-# 9,400 loads was buffered by the wire length that placement estimates, and
-# after detailed routing its last stages drove up to 81 SE pins at 375 ps
-# against the 320 ps limit. The loads are cut here into compact clusters,
-# each with a buffer at its centre, and those buffers are grouped again
-# level by level up to one root, which a buffer beside the pin drives.
+# The scan_en tree is built here by location, because repair buffered its
+# 9,400 loads by estimated wire length and after detailed routing its last
+# stages drove up to 81 SE pins at 375 ps against the 320 ps limit.
 
 set block [ord::get_db_block]
 set db    [ord::get_db]

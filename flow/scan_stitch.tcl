@@ -3,9 +3,9 @@
 # Stitch scan chains by placed location
 # ============================================================================
 
-# Sourced after global placement. Each clock domain gets its own chains, cut
-# from one serpentine through its flops, so that chain lengths differ by at
-# most one and each link runs to a near neighbour.
+# Each clock domain gets its own chains, cut from one serpentine through its
+# flops, so that chain lengths differ by at most one and each link runs to a
+# near neighbour.
 
 set block [ord::get_db_block]
 set db    [ord::get_db]

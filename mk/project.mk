@@ -98,7 +98,7 @@ SCAN_DIR := $(CURDIR)/build/scan
 .PHONY: scan-shift scan-shift-selftest four-state four-state-netlist four-state-selftest
 
 # The chains are stitched in global placement, so any later database has
-# them; make signoff runs the shift on the final one.
+# them. make signoff runs the shift on the final one.
 scan-shift: $(SCAN_DB)
 	python3 scripts/scan_shift.py $(SCAN_DB) $(RESULTS)/scan_chains.txt \
 	    --build $(SCAN_DIR)/shift
@@ -141,18 +141,13 @@ four-state-selftest:
 
 .PHONY: eco signoff
 
-# Names first, so that sign-off can read the netlist and extract it. The
-# threshold-voltage swaps for setup and then for hold use sign-off's own
-# parasitics of that database, since a swap moves no wire. The buffer step
-# (slew repair on signal and clock nets, setup repair, hold buffers for
-# mode func and for the paths that only mode shift times) is the only step
-# that adds cells and wires. Its cells are legalized and routed in place,
-# through the flow so that the platform's fill cells and routing settings
-# apply. Its new nets are only estimated, so a last round renames, extracts
-# the result again and repeats both swap steps on those exact parasitics.
-# The GDS is streamed once at the end. The stamps keep each step to one
-# pass: the earlier stamps take the new GDS's date, since their work is in
-# it, and the last stamp is touched after them.
+# Names are mended first, so that sign-off can read the netlist and extract
+# it. The threshold-voltage swaps use sign-off's own parasitics, since a swap
+# moves no wire. The buffer step runs through the flow, for the platform's
+# fill cells and routing settings, and its new nets are only estimated, so a
+# last round extracts again and repeats both swaps. The earlier stamps take
+# the date of the new GDS, which holds their work, to keep each step to one
+# run.
 ECO_PARASITICS := build/signoff/eco-parasitics/parasitics
 ECO_LAST       := build/signoff/eco-parasitics-last/parasitics
 ECO_STAMPS     := $(addprefix $(RESULTS)/6_final.eco_,names timing hold buffers)
@@ -204,11 +199,8 @@ $(RESULTS)/6_final.eco_last: $(RESULTS)/6_final.eco_buffers flow/eco_names.tcl f
 	mv $@.log $@
 	touch $@
 
-# The whole sign-off of the final database, then the project's own checks:
-# scan shift and four-state reset on the final netlist, the clock tree at
-# every mode and corner, and the floorplan, pin order and SLVT share. Every
-# check runs; the target fails at the end if any did. SIGNOFF_FLAGS takes
-# --record, which writes runs/signoff.csv from this run.
+# Every check runs, and the target fails at the end if any did.
+# SIGNOFF_FLAGS takes --record, which writes runs/signoff.csv from this run.
 SIGNOFF_FLAGS ?=
 SIGNOFF_OUT   := build/signoff/allerion_rdc
 FINAL_CHECKS  := scan-shift four-state four-state-netlist clock-check place-check

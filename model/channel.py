@@ -11,9 +11,9 @@ from equalizer import PHASES, segment
 from frontend import pack_samples
 
 SECTOR_BITS = 36864
-UPPER = 0
-OWN = 1
-LOWER = 2
+UPPER       = 0
+OWN         = 1
+LOWER       = 2
 
 
 @dataclass(frozen=True)

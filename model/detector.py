@@ -7,11 +7,11 @@ import numpy as np
 
 from fixed import sat, sat_array
 
-STATES = 8
-SURVIVOR_BITS = 18
-SURVIVOR_MASK = (1 << SURVIVOR_BITS) - 1
-METRIC_MASK = 4095
-DEPTH = 8
+STATES          = 8
+SURVIVOR_BITS   = 18
+SURVIVOR_MASK   = (1 << SURVIVOR_BITS) - 1
+METRIC_MASK     = 4095
+DEPTH           = 8
 RELIABILITY_MAX = 15
 
 
@@ -54,12 +54,12 @@ class Detector:
     # ------------------------------------------------------------------------
 
     def step(self, z_even, z_odd, z_before, code_before, code_even, code_odd):
-        """One radix-4 step; codes are 2u + l at positions 2n - 1, 2n and 2n + 1."""
+        """One radix-4 step, with codes 2u + l at positions 2n - 1, 2n and 2n + 1."""
         error = self.error_table
         metric = self.metric_table
 
-        # errors offset by 128: bit 2n - 1 by predecessor state, bit 2n by
-        # v = {b[2n], b[2n-1], b[2n-2]}, bit 2n + 1 by new state
+        # errors offset by 128, for bit 2n - 1 by predecessor state, bit 2n
+        # by v = {b[2n], b[2n-1], b[2n-2]} and bit 2n + 1 by new state
         if self.steps == 0:
             error_before = [128] * STATES
         else:
@@ -67,7 +67,7 @@ class Detector:
         error_even = [error[4 * v + code_even][z_even + 128] for v in range(8)]
         error_odd = [error[4 * state + code_odd][z_odd + 128] for state in range(STATES)]
 
-        # bit metrics: even by (s'[1:0], q), odd by (s', q[1])
+        # bit metrics, even by (s'[1:0], q) and odd by (s', q[1])
         metric_even = []
         for low in range(4):
             row = []

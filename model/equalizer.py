@@ -7,8 +7,8 @@ import numpy as np
 
 from fixed import sat
 
-CURSOR = 3
-PHASES = 16
+CURSOR        = 3
+PHASES        = 16
 SEGMENT_SHIFT = 10
 
 

@@ -13,13 +13,13 @@ from equalizer import base_sums, output_sample, phase_index, windows
 from fixed import sat, sgn, sgn_array
 from frontend import align, apply_gain, unpack_samples
 
-SECTOR_PAIRS = 18432
-LEAD_IN_PAIRS = 602
-TRAIL_PAIRS = 2
-FILL_WORDS = 1152
-HALF_WORDS = FILL_WORDS // 2
+SECTOR_PAIRS      = 18432
+LEAD_IN_PAIRS     = 602
+TRAIL_PAIRS       = 2
+FILL_WORDS        = 1152
+HALF_WORDS        = FILL_WORDS // 2
 OFFSET_LOOP_DELAY = 13
-PHASE_LOOP_DELAY = 16
+PHASE_LOOP_DELAY  = 16
 
 
 @dataclass
@@ -177,7 +177,7 @@ def run_read(settings, cycles, history_words, adapt_by_sector, late_fills=(), sk
         for n in range(sector_pairs):
             pair = start + n
 
-            # loop delays: offsets after pair - L_A, J after pair - L_P
+            # loop delays, offsets after pair - L_A and J after pair - L_P
             while offset_updates and offset_updates[0][0] <= pair - offset_delay:
                 _, signs = offset_updates.popleft()
                 for output in range(2):

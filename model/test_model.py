@@ -27,32 +27,32 @@ from updates import SectorReplay, Witness, equalized_with, observable_updates
 # ----------------------------------------------------------------------------
 
 ARITHMETIC_CASES = [
-    ('sat_8(128)',                lambda: sat(128, 8),                  127),
-    ('sat_8(-129)',               lambda: sat(-129, 8),                 -128),
-    ('sat_8(-128)',               lambda: sat(-128, 8),                 -128),
-    ('sat_10(600)',               lambda: sat(600, 10),                 511),
-    ('sat_10(-513)',              lambda: sat(-513, 10),                -512),
-    ('-1 >>> 7',                  lambda: asr(-1, 7),                   -1),
-    ('-128 >>> 7',                lambda: asr(-128, 7),                 -1),
-    ('-129 >>> 7',                lambda: asr(-129, 7),                 -2),
-    ('255 >>> 7',                 lambda: asr(255, 7),                  1),
-    ('-65 >>> 6',                 lambda: asr(-65, 6),                  -2),
-    ('sgn(0)',                    lambda: sgn(0),                       1),
-    ('sgn(-1)',                   lambda: sgn(-1),                      -1),
-    ('gain -1 x 8',               lambda: int(apply_gain(-1, 8)),       -1),
-    ('gain 1 x 8',                lambda: int(apply_gain(1, 8)),        0),
-    ('gain 31 x 255',             lambda: int(apply_gain(31, 255)),     127),
-    ('gain -32 x 255',            lambda: int(apply_gain(-32, 255)),    -128),
-    ('gain -5 x 16',              lambda: int(apply_gain(-5, 16)),      -5),
-    ('metric e 10 p 16 e1 -6',    lambda: bit_metric(10, 16, -6),       10),
-    ('metric e 100 p 0',          lambda: bit_metric(100, 0, 0),        255),
-    ('metric e -128 p -32 e1 127', lambda: bit_metric(-128, -32, 127),  0),
-    ('metric e -100 p 31 e1 -128', lambda: bit_metric(-100, 31, -128),  36),
-    ('4095 less than 1',          lambda: metric_less(4095, 1),         True),
-    ('1 less than 4095',          lambda: metric_less(1, 4095),         False),
-    ('phase 6 + (-65 >>> 6)',     lambda: phase_index(list(range(3, 19)), 3 * 1024, -65), 4),
-    ('phase 1 + (-128 >>> 6)',    lambda: phase_index(list(range(1, 17)), 16 * 1024, -128), 15),
-    ('phase outside a sector',    lambda: phase_index(list(range(5, 21)), None, 64), 6),
+    ('sat_8(128)',                 lambda: sat(128, 8),                127),
+    ('sat_8(-129)',                lambda: sat(-129, 8),               -128),
+    ('sat_8(-128)',                lambda: sat(-128, 8),               -128),
+    ('sat_10(600)',                lambda: sat(600, 10),               511),
+    ('sat_10(-513)',               lambda: sat(-513, 10),              -512),
+    ('-1 >>> 7',                   lambda: asr(-1, 7),                 -1),
+    ('-128 >>> 7',                 lambda: asr(-128, 7),               -1),
+    ('-129 >>> 7',                 lambda: asr(-129, 7),               -2),
+    ('255 >>> 7',                  lambda: asr(255, 7),                1),
+    ('-65 >>> 6',                  lambda: asr(-65, 6),                -2),
+    ('sgn(0)',                     lambda: sgn(0),                     1),
+    ('sgn(-1)',                    lambda: sgn(-1),                    -1),
+    ('gain -1 x 8',                lambda: int(apply_gain(-1, 8)),     -1),
+    ('gain 1 x 8',                 lambda: int(apply_gain(1, 8)),      0),
+    ('gain 31 x 255',              lambda: int(apply_gain(31, 255)),   127),
+    ('gain -32 x 255',             lambda: int(apply_gain(-32, 255)),  -128),
+    ('gain -5 x 16',               lambda: int(apply_gain(-5, 16)),    -5),
+    ('metric e 10 p 16 e1 -6',     lambda: bit_metric(10, 16, -6),     10),
+    ('metric e 100 p 0',           lambda: bit_metric(100, 0, 0),      255),
+    ('metric e -128 p -32 e1 127', lambda: bit_metric(-128, -32, 127), 0),
+    ('metric e -100 p 31 e1 -128', lambda: bit_metric(-100, 31, -128), 36),
+    ('4095 less than 1',           lambda: metric_less(4095, 1),       True),
+    ('1 less than 4095',           lambda: metric_less(1, 4095),       False),
+    ('phase 6 + (-65 >>> 6)',      lambda: phase_index(list(range(3, 19)), 3 * 1024, -65), 4),
+    ('phase 1 + (-128 >>> 6)',     lambda: phase_index(list(range(1, 17)), 16 * 1024, -128), 15),
+    ('phase outside a sector',     lambda: phase_index(list(range(5, 21)), None, 64), 6),
 ]
 
 
@@ -172,7 +172,7 @@ def test_reliability_hand_cases():
     detector = Detector([0] * 32, [0] * 32)
 
     # State 0 is least across the wrap at 4,096. States 1 and 2 disagree on
-    # bit 17 at distances 11 and 106, so rel = 11 >> 3 = 1; bit 16 agrees.
+    # bit 17 at distances 11 and 106, so rel = 11 >> 3 = 1. Bit 16 agrees.
     detector.metrics = [4090, 5, 100, 4095, 4092, 200, 150, 4093]
     detector.survivors = [1 << 17, 0, 0, 1 << 17, 1 << 17, 1 << 17, 1 << 17, 1 << 17]
     detector.best = 0

@@ -259,7 +259,7 @@ if {$listed eq "" || [dict size $unannotated] != $listed} {
 }
 
 # ----------------------------------------------------------------------------
-# Object helpers
+# Netlist and geometry procedures
 # ----------------------------------------------------------------------------
 
 proc box_center {box} {

@@ -58,7 +58,7 @@ with open(pin_path) as pin_file:
         if fields:
             pin_order.append(tuple(fields))
 
-# The floorplan data is Tcl; only its slot lines are read here.
+# The floorplan data is Tcl, and only its slot lines are read here.
 slots = {}
 groups = []
 with open(os.path.join(floorplan_dir, "floorplan.tcl")) as data:

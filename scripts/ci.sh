@@ -14,11 +14,9 @@ logs=build/ci
 rm -rf "$logs"
 mkdir -p "$logs"
 
-# Thread counts: 8 for the flow and the early run, 6 for the testbench
-# while the flow runs, and one for the model. The stage metrics of the
-# flow are skipped, since no check reads them and they take about three
-# minutes a stage. Detailed placement runs without its supply check, which
-# then runs on the placed database beside the early run.
+# The flow and the early run take 8 threads, the testbench 6 while the flow
+# runs, and the model one. The flow's stage metrics are skipped because no
+# check reads them and they take about three minutes a stage.
 flow=(NUM_CORES=8 SKIP_REPORT_METRICS=1)
 steps=(model bench synth floorplan global-place place scan-shift place-check grid-check early)
 
@@ -51,10 +49,16 @@ follow() {
             launch global-place make global-place "${flow[@]}"
             ;;
         global-place)
+            # Detailed placement runs without its supply check, which runs
+            # on the placed database beside the early run. The chains are
+            # stitched in global placement, so the scan shift reads that
+            # database.
             launch place make place "${flow[@]}" POST_DETAIL_PLACE_TCL=
             launch scan-shift make scan-shift SCAN_DB="$placed_gp" -o "$placed_gp"
             ;;
         place)
+            # The floorplan check needs legal placement for its keep-outs,
+            # and the early run for its tap rule.
             launch place-check make place-check -o "$placed"
             launch grid-check make grid-check -o "$placed"
             launch early make signoff-early SIGNOFF_JOBS=8 -o "$placed"
@@ -73,10 +77,7 @@ trap stop INT TERM
 # ----------------------------------------------------------------------------
 
 # A sign-off run exits 0 on PASS, OPEN (every failure on the pending list)
-# and PARTIAL; FAIL and ERROR exit non-zero. The chains are stitched in
-# global placement, so the scan shift reads that database. The floorplan
-# check needs legal placement for its keep-outs, and the early run for its
-# tap rule, so both read the detailed placement.
+# and PARTIAL, and non-zero on FAIL and ERROR.
 launch model env OPENBLAS_NUM_THREADS=1 make model-check
 launch bench make signoff-bench SIGNOFF_JOBS=6
 launch synth make synth "${flow[@]}"

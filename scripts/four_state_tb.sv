@@ -12,17 +12,21 @@ module four_state_tb;
   localparam int IDLE_CYCLES    = 64;
   localparam int ACCESS_TIMEOUT = 64;
 
-  logic        clk = 1'b0;
-  logic        reg_clk = 1'b0;
-  logic        rst_n = 1'b0;
-  logic        reg_rst_n = 1'b0;
+  // ---------------------------------------------------------------------------
+  // Design under test
+  // ---------------------------------------------------------------------------
 
-  logic        smp_valid = 1'bx;
-  logic        smp_sos = 1'bx;
-  logic [35:0] smp_data = 'x;
-  logic        hist_valid = 1'bx;
-  logic        hist_first = 1'bx;
-  logic [63:0] hist_data = 'x;
+  logic        clk           = 1'b0;
+  logic        reg_clk       = 1'b0;
+  logic        rst_n         = 1'b0;
+  logic        reg_rst_n     = 1'b0;
+
+  logic        smp_valid     = 1'bx;
+  logic        smp_sos       = 1'bx;
+  logic [35:0] smp_data      = 'x;
+  logic        hist_valid    = 1'bx;
+  logic        hist_first    = 1'bx;
+  logic [63:0] hist_data     = 'x;
   logic        hist_ready;
   logic        dec_valid;
   logic        dec_sos;
@@ -31,32 +35,32 @@ module four_state_tb;
 
   logic        s_axi_awvalid = 1'bx;
   logic        s_axi_awready;
-  logic [15:0] s_axi_awaddr = 'x;
-  logic [2:0]  s_axi_awprot = 'x;
-  logic        s_axi_wvalid = 1'bx;
+  logic [15:0] s_axi_awaddr  = 'x;
+  logic [2:0]  s_axi_awprot  = 'x;
+  logic        s_axi_wvalid  = 1'bx;
   logic        s_axi_wready;
-  logic [31:0] s_axi_wdata = 'x;
-  logic [3:0]  s_axi_wstrb = 'x;
+  logic [31:0] s_axi_wdata   = 'x;
+  logic [3:0]  s_axi_wstrb   = 'x;
   logic        s_axi_bvalid;
-  logic        s_axi_bready = 1'bx;
+  logic        s_axi_bready  = 1'bx;
   logic [1:0]  s_axi_bresp;
   logic        s_axi_arvalid = 1'bx;
   logic        s_axi_arready;
-  logic [15:0] s_axi_araddr = 'x;
-  logic [2:0]  s_axi_arprot = 'x;
+  logic [15:0] s_axi_araddr  = 'x;
+  logic [2:0]  s_axi_arprot  = 'x;
   logic        s_axi_rvalid;
-  logic        s_axi_rready = 1'bx;
+  logic        s_axi_rready  = 1'bx;
   logic [31:0] s_axi_rdata;
   logic [1:0]  s_axi_rresp;
 
-  logic        scan_en = 1'b0;
-  logic        test_mode = 1'b0;
-  logic [15:0] scan_in = 'x;
+  logic        scan_en       = 1'b0;
+  logic        test_mode     = 1'b0;
+  logic [15:0] scan_in       = 'x;
   logic [15:0] scan_out;
 
-  int          errors = 0;
-  int          cycle = 0;
-  bit          checking = 1'b0;
+  int          errors        = 0;
+  int          cycle         = 0;
+  bit          checking      = 1'b0;
 
   allerion_rdc dut (.*);
 
@@ -112,6 +116,7 @@ module four_state_tb;
 
   task automatic axi_write(input logic [15:0] address, input logic [31:0] data);
     int waited;
+
     s_axi_awvalid <= 1'b1;
     s_axi_awaddr  <= address;
     s_axi_awprot  <= 3'b000;
@@ -139,6 +144,7 @@ module four_state_tb;
 
   task automatic axi_read(input logic [15:0] address, output logic [31:0] data);
     int waited;
+
     s_axi_arvalid <= 1'b1;
     s_axi_araddr  <= address;
     s_axi_arprot  <= 3'b000;

@@ -11,9 +11,9 @@ import subprocess
 import sys
 import textwrap
 
-RESULTS = os.path.join("build", "flow", "results", "asap7", "allerion_rdc", "base")
+RESULTS  = os.path.join("build", "flow", "results", "asap7", "allerion_rdc", "base")
 PIN_FILE = os.path.join("flow", "pins.txt")
-TITLE = "Allerion-RDC South-Edge Pin Table"
+TITLE    = "Allerion-RDC South-Edge Pin Table"
 
 
 def fail(message):

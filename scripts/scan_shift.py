@@ -12,10 +12,10 @@ import re
 import subprocess
 import sys
 
-ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+ROOT     = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 PLATFORM = os.environ.get("PLATFORM_DIR", "/opt/orfs/flow/platforms/asap7")
-CHAINS = 16
-MARGIN = 96
+CHAINS   = 16
+MARGIN   = 96
 
 
 def fail(message):

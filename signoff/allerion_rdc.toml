@@ -7,7 +7,7 @@ include = "signoff/allerion_rdc.limits.toml"
 design  = "design.json"
 patience = 4
 
-# The flow's work folder; a run of another folder is judged with -D flow=PATH
+# Flow work folder, set with -D flow=PATH to judge another run
 [vars]
 flow = "build/flow"
 
@@ -36,8 +36,8 @@ sdc  = ["constraints/allerion_rdc_shift.sdc"]
 # Port budgets of the shift mode, drivers and loads
 # ----------------------------------------------------------------------------
 
-# Scan shift at 100 MHz: every port has 4 ns of the 10 ns period against its
-# clock (specification section 5.5, interface section 2).
+# In scan shift at 100 MHz every port has 4 ns of the 10 ns period against
+# its clock (Specification, section 5.5, and Interface, section 2).
 [[timing.port]]
 name      = ["*"]
 modes     = ["shift"]
@@ -46,7 +46,7 @@ output_ns = [0.0, 4.0]
 
 # Scan data ports in mode func carry no data, since scan_en is held low,
 # but the SDC keeps them timed at 40% of their clock's period, the share
-# they have in mode shift (specification section 5.5). The register-domain
+# they have in mode shift (Specification, section 5.5). The register-domain
 # chains have 711 ps of reg_clk, which covers this bound too.
 [[timing.port]]
 name      = ["scan_in*", "scan_out*"]

@@ -14,7 +14,7 @@ module fakeram_256x64 (
 
   logic [63:0] memory [256];
 
-  // Write overwrites the word
+  // Unmasked write
   always_ff @(posedge clk) begin
     if (ce_in && we_in) begin
       memory[addr_in] <= wd_in;

@@ -10,9 +10,9 @@ module allerion_rdc_tb;
   import rdc_tb_case_pkg::*;
   import rdc_tb_axi_pkg::*;
 
-  // ==========================================================================
+  // --------------------------------------------------------------------------
   // Fixed figures
-  // ==========================================================================
+  // --------------------------------------------------------------------------
 
   localparam int DECISION_LATENCY   = 25;
   localparam int ADAPTATION_LATENCY = 15;
@@ -26,9 +26,9 @@ module allerion_rdc_tb;
   int decision_latency   = DECISION_LATENCY;
   int adaptation_latency = ADAPTATION_LATENCY;
 
-  // ==========================================================================
+  // --------------------------------------------------------------------------
   // Design under test
-  // ==========================================================================
+  // --------------------------------------------------------------------------
 
   logic        clk           = 1'b0;
   logic        reg_clk       = 1'b0;
@@ -100,9 +100,9 @@ module allerion_rdc_tb;
     .scan_out      (scan_out)
   );
 
-  // ==========================================================================
+  // --------------------------------------------------------------------------
   // Clocks, cycle count and watchdog
-  // ==========================================================================
+  // --------------------------------------------------------------------------
 
   // Every input changes DRIVE_DELAY after a falling edge of clk, and the
   // monitors read the outputs at that falling edge, so that neither side
@@ -153,9 +153,9 @@ module allerion_rdc_tb;
     repeat (count) tick();
   endtask
 
-  // ==========================================================================
+  // --------------------------------------------------------------------------
   // Port monitor and decision checker
-  // ==========================================================================
+  // --------------------------------------------------------------------------
 
   rdc_case dec_case;
   bit      dec_armed        = 0;
@@ -292,9 +292,9 @@ module allerion_rdc_tb;
     end
   endfunction
 
-  // ==========================================================================
+  // --------------------------------------------------------------------------
   // Sample driver
-  // ==========================================================================
+  // --------------------------------------------------------------------------
 
   rdc_case smp_case;
   bit      smp_run   = 0;
@@ -319,9 +319,9 @@ module allerion_rdc_tb;
     end
   end
 
-  // ==========================================================================
+  // --------------------------------------------------------------------------
   // History driver (buffer manager)
-  // ==========================================================================
+  // --------------------------------------------------------------------------
 
   // A presented word stays on the port until it is transferred. A new stream
   // is therefore queued behind the word that is still waiting.
@@ -385,9 +385,9 @@ module allerion_rdc_tb;
     end
   end
 
-  // ==========================================================================
+  // --------------------------------------------------------------------------
   // Resets
-  // ==========================================================================
+  // --------------------------------------------------------------------------
 
   task automatic assert_core_reset();
     rst_n     = 1'b0;
@@ -434,9 +434,9 @@ module allerion_rdc_tb;
                dec_latency_max);
   endtask
 
-  // ==========================================================================
+  // --------------------------------------------------------------------------
   // Reads and streams
-  // ==========================================================================
+  // --------------------------------------------------------------------------
 
   function automatic rdc_case load_case(string name, bit need_la);
     rdc_case loaded;
@@ -541,11 +541,11 @@ module allerion_rdc_tb;
   endtask
 
   // An update counts as checked where both of its witness decisions were
-  // compared. The port then shows whether it was used from its effect pair,
-  // one pair early or one pair late. Its first multiply happens when the
-  // pair LOOK_AHEAD_PAIRS after the one using it enters the FIR input
-  // register, and every pair takes the same number of cycles from the port
-  // to that register, so the latency is counted between port capture edges.
+  // compared, which shows whether it was used from its effect pair, one pair
+  // early or one pair late. Its first multiply happens when the pair
+  // LOOK_AHEAD_PAIRS after the one using it enters the FIR input register,
+  // and every pair takes the same number of cycles from the port to that
+  // register, so the latency is counted between port capture edges.
   function automatic void check_updates(rdc_case c);
     int early [int];
     int late [int];
@@ -681,9 +681,9 @@ module allerion_rdc_tb;
     if (dec_index > 0) $display("FIGURE decision_latency_cycles %0d", dec_latency_max);
   endfunction
 
-  // ==========================================================================
+  // --------------------------------------------------------------------------
   // Test: sustained workload
-  // ==========================================================================
+  // --------------------------------------------------------------------------
 
   task automatic test_workload();
     rdc_case c;
@@ -733,9 +733,9 @@ module allerion_rdc_tb;
     end
   endtask
 
-  // ==========================================================================
+  // --------------------------------------------------------------------------
   // Test: reader delays
-  // ==========================================================================
+  // --------------------------------------------------------------------------
 
   task automatic test_delays();
     string   names [6] = '{"delays_a", "delays_b", "delays_c", "delays_d", "delays_e", "delays_f"};
@@ -766,9 +766,9 @@ module allerion_rdc_tb;
     $display("FIGURE decision_latency_cycles %0d", latency_max);
   endtask
 
-  // ==========================================================================
+  // --------------------------------------------------------------------------
   // Test: limits of the stream
-  // ==========================================================================
+  // --------------------------------------------------------------------------
 
   task automatic test_limits();
     rdc_case c;
@@ -780,9 +780,9 @@ module allerion_rdc_tb;
     print_latency_figure();
   endtask
 
-  // ==========================================================================
+  // --------------------------------------------------------------------------
   // Test: late history fill
-  // ==========================================================================
+  // --------------------------------------------------------------------------
 
   task automatic test_histlate();
     rdc_case c;
@@ -814,8 +814,8 @@ module allerion_rdc_tb;
     end_read("histlate end");
     print_latency_figure();
 
-    // Skipped fill: the next hist_first after the sector ends starts the
-    // next sector's fill.
+    // Skipped fill. The next hist_first after the sector ends starts the
+    // fill of the next sector.
     c = load_case("histskip", 0);
     if (c == null) return;
     test_histskip(c);
@@ -874,10 +874,11 @@ module allerion_rdc_tb;
     print_latency_figure();
   endtask
 
-  // Fill 2 goes to slot 0 after sector 0 has released it, and is held until
-  // sector 2 has started. Sector 2 must then find its fill incomplete, although
-  // slot 0 still holds the complete fill 0. Its decisions have no expected
-  // stream with neighbor bits 0, so they are only counted and timed.
+  // Fill 2 goes to slot 0 after sector 0 has released it and is held until
+  // sector 2 has started, so sector 2 must find its fill incomplete although
+  // slot 0 still holds the complete fill 0. There is no expected stream with
+  // neighbor bits 0, so the decisions from sector 2 on are only counted and
+  // timed.
   localparam int REFILL_HOLD_PAIRS = 100;
 
   task automatic test_late_refill(rdc_case c);
@@ -918,9 +919,9 @@ module allerion_rdc_tb;
     print_latency_figure();
   endtask
 
-  // ==========================================================================
+  // --------------------------------------------------------------------------
   // Test: register map
-  // ==========================================================================
+  // --------------------------------------------------------------------------
 
   task automatic test_regs();
     logic [15:0] address [$];
@@ -928,7 +929,7 @@ module allerion_rdc_tb;
     logic [31:0] value;
     axi_result_t result;
     logic [15:0] unmapped [12] = '{16'h0020, 16'h001C, 16'h00FC, 16'h0140, 16'h01FC, 16'h0280, 16'h0FFC,
-                                 16'h100C, 16'h1018, 16'h2000, 16'h8000, 16'hFFFC};
+                                   16'h100C, 16'h1018, 16'h2000, 16'h8000, 16'hFFFC};
     logic [63:0] word;
 
     power_up();
@@ -967,7 +968,7 @@ module allerion_rdc_tb;
       fail($sformatf("read: arready at %0d, %s %h; expected 1, OKAY 5", result.read_address_at,
                      axi.response_name(result.read_response), result.read_data));
 
-    // Address ahead of the data: no ready until both are valid
+    // No ready until address and data are both valid
     axi.transfer(1, CONFIG, 32'h0000_0006, 4'hF, 3, 0, 16'h0, result);
     if (result.address_at != 4 || result.data_at != 4 || result.write_response != RESP_OKAY)
       fail($sformatf("write with late data: awready at %0d, wready at %0d, %s; expected 4, 4, OKAY",
@@ -1027,7 +1028,7 @@ module allerion_rdc_tb;
       axi.read_refused(unmapped[i], "unmapped address");
     end
 
-    // Write and read presented together: the write is served first
+    // Write served ahead of a simultaneous read
     axi.transfer(1, CONFIG, 32'h0000_0219, 4'hF, 0, 1, CONFIG, result);
     if (result.write_response != RESP_OKAY || result.read_response != RESP_OKAY || result.read_data !== 32'h219)
       fail($sformatf("simultaneous write and read of CONFIG: %s, %s %h; expected OKAY, OKAY 219",
@@ -1090,9 +1091,9 @@ module allerion_rdc_tb;
     axi.read_expect(CONFIG, 32'h0000_0001, "CONFIG after the read");
   endtask
 
-  // ==========================================================================
+  // --------------------------------------------------------------------------
   // Test: core reset alone
-  // ==========================================================================
+  // --------------------------------------------------------------------------
 
   task automatic test_core_reset();
     rdc_case     c;
@@ -1160,10 +1161,10 @@ module allerion_rdc_tb;
     end
     if (hist_valid !== 1'b1 || hist_first !== 1'b0) fail("core_reset: the held history word is missing");
 
-    // Read 2: the held word is stray, then fills 0 and 1 and a later fill waiting
+    // Read 2 with the held word stray, fills 0 and 1 and a later fill waiting
     axi.write_ok(CTRL, 32'h0, "CTRL low after the core reset");
     axi.coef_expect(probe, axi.coef_model[probe], "coefficient word after the core reset");
-    extra = '{first: 1'b1, data: pattern64(77)};
+    extra  = '{first: 1'b1, data: pattern64(77)};
     stream = c.words;
     stream.push_back(extra);
     arm_decisions(c);
@@ -1196,9 +1197,9 @@ module allerion_rdc_tb;
     print_latency_figure();
   endtask
 
-  // ==========================================================================
+  // --------------------------------------------------------------------------
   // Test: register reset alone
-  // ==========================================================================
+  // --------------------------------------------------------------------------
 
   task automatic test_reg_reset();
     rdc_case     c;
@@ -1236,7 +1237,7 @@ module allerion_rdc_tb;
     reg_bus.araddr  = CTRL;
     reg_bus.rready  = 1'b1;
     ticks(REG_RESET_CYCLES);
-    reg_rst_n     = 1'b1;
+    reg_rst_n       = 1'b1;
     reg_bus.awvalid = 1'b0;
     reg_bus.wvalid  = 1'b0;
 
@@ -1280,9 +1281,9 @@ module allerion_rdc_tb;
     print_latency_figure();
   endtask
 
-  // ==========================================================================
+  // --------------------------------------------------------------------------
   // Test: both resets together
-  // ==========================================================================
+  // --------------------------------------------------------------------------
 
   task automatic test_both_resets();
     rdc_case c;
@@ -1293,8 +1294,8 @@ module allerion_rdc_tb;
     // Power-up at the minimum length, with transfers offered throughout
     hist_new.delete();
     hist_new.push_back('{first: 1'b1, data: pattern64(5)});
-    hist_swap     = 1;
-    hist_run      = 1;
+    hist_swap       = 1;
+    hist_run        = 1;
     reg_bus.arvalid = 1'b1;
     reg_bus.araddr  = ID;
     reg_bus.awvalid = 1'b1;
@@ -1310,7 +1311,7 @@ module allerion_rdc_tb;
     rst_n     = 1'b1;
     reg_rst_n = 1'b1;
     axi.idle();
-    hist_run  = 0;
+    hist_run        = 0;
     hist_idle_check = 1;
     if (hist_index != 0) fail("history word accepted during both resets");
     axi.read_expect(ID, ID_VALUE, "ID after both resets");
@@ -1329,23 +1330,23 @@ module allerion_rdc_tb;
     assert_core_reset();
     assert_reg_reset();
     ticks(CORE_RESET_CYCLES);
-    rst_n     = 1'b1;
-    reg_rst_n = 1'b1;
-    smp_run    = 0;
-    hist_run   = 0;
+    rst_n           = 1'b1;
+    reg_rst_n       = 1'b1;
+    smp_run         = 0;
+    hist_run        = 0;
     hist_idle_check = 1;
-    c.name     = "frozen";
+    c.name          = "frozen";
 
-    // Read B from scratch: offsets must be 0 again
+    // Read B from scratch with offsets 0 again
     axi.read_expect(CTRL, 32'h0, "CTRL in the first cycle after both resets");
     axi.read_expect(GAIN, GAIN_RESET, "GAIN after both resets");
     run_case(c, 0, 0);
     print_latency_figure();
   endtask
 
-  // ==========================================================================
+  // --------------------------------------------------------------------------
   // Test: resets during coefficient transfers
-  // ==========================================================================
+  // --------------------------------------------------------------------------
 
   task automatic test_handshake();
     axi_result_t result;
@@ -1396,9 +1397,9 @@ module allerion_rdc_tb;
           write  = operation == 1;
           what   = $sformatf("%s reset at cycle %0d of a coefficient %s", domain == 0 ? "core" : "register",
                              offset, write ? "write" : "read");
-          target = touched[1 + (iteration % (touched.size() - 1))];
-          other  = touched[1 + ((iteration + 37) % (touched.size() - 1))];
-          data   = pattern64(5000 + iteration);
+          target      = touched[1 + (iteration % (touched.size() - 1))];
+          other       = touched[1 + ((iteration + 37) % (touched.size() - 1))];
+          data        = pattern64(5000 + iteration);
           word_before = axi.coef_model[target];
           axi.write_ok(COEF_ADDR, {16'h0, target}, what);
           if (write) axi.write_ok(COEF_WDATA_LO, data[31:0], what);
@@ -1466,17 +1467,17 @@ module allerion_rdc_tb;
     if (outcome[1][1] != 0) fail("handshake: a register reset produced SLVERR");
   endtask
 
-  // ==========================================================================
+  // --------------------------------------------------------------------------
   // Test: port protocol errors
-  // ==========================================================================
+  // --------------------------------------------------------------------------
 
   task automatic test_protocol();
-    rdc_case c;
-    word_t   stream [$];
-    int      early_line;
-    int      inside_line;
-    int      sector_line;
-    int      valid_seen;
+    rdc_case     c;
+    word_t       stream [$];
+    int          early_line;
+    int          inside_line;
+    int          sector_line;
+    int          valid_seen;
     logic [31:0] status;
 
     c = load_case("frozen", 0);
@@ -1562,9 +1563,9 @@ module allerion_rdc_tb;
     print_latency_figure();
   endtask
 
-  // ==========================================================================
+  // --------------------------------------------------------------------------
   // Test: stray history words at the end of a read
-  // ==========================================================================
+  // --------------------------------------------------------------------------
 
   // In an empty read every slot is free, so hist_ready stays high until the
   // read ends and its last high edge is the last edge of the read. A probe
@@ -1652,9 +1653,9 @@ module allerion_rdc_tb;
     if (on_last_edge == 0) fail("protocol: no stray word was accepted on the last hist_ready edge of a read");
   endtask
 
-  // ==========================================================================
+  // --------------------------------------------------------------------------
   // Test: gain saturation and adaptation switched between sectors
-  // ==========================================================================
+  // --------------------------------------------------------------------------
 
   task automatic test_gain_adapt();
     rdc_case     c;
@@ -1730,9 +1731,9 @@ module allerion_rdc_tb;
     print_latency_figure();
   endtask
 
-  // ==========================================================================
+  // --------------------------------------------------------------------------
   // Test: reset synchronizer bypass
-  // ==========================================================================
+  // --------------------------------------------------------------------------
 
   // Register reset released with a read of ID waiting on the port. Returns
   // the reg_clk cycle after the release in which arready is seen.
@@ -1805,8 +1806,8 @@ module allerion_rdc_tb;
       reg_reset_release(reg_ready[mode]);
     end
 
-    // With the synchronizer bypassed the port answers like any read: arready
-    // in the cycle after arvalid, which was presented with the release.
+    // With the synchronizer bypassed, arready comes in the cycle after
+    // arvalid as for any read, because arvalid was presented with the release.
     if (reg_ready[1] != 1)
       fail($sformatf("test_mode 1: arready %0d reg_clk cycles after reg_rst_n rose, expected 1", reg_ready[1]));
     if (reg_ready[0] <= reg_ready[1])
@@ -1826,7 +1827,7 @@ module allerion_rdc_tb;
       if (core_ready[mode] < 0) fail($sformatf("test_mode %0d: CORE_READY stayed 0 after the core reset", mode));
     end
 
-    // The documents give no exact count here, so only the order is checked
+    // No exact count is specified here, so only the order is checked
     if (core_ready[1] < 0 || core_ready[0] <= core_ready[1])
       fail($sformatf("core reset release: CORE_READY from delay %0d with the synchronizer and %0d bypassed",
                      core_ready[0], core_ready[1]));
@@ -1848,9 +1849,9 @@ module allerion_rdc_tb;
     test_mode = 1'b0;
   endtask
 
-  // ==========================================================================
+  // --------------------------------------------------------------------------
   // Run selection
-  // ==========================================================================
+  // --------------------------------------------------------------------------
 
   initial begin
     axi = new(reg_bus);

@@ -215,30 +215,30 @@ package rdc_tb_axi_pkg;
         end
 
         if (aw_seen) begin
-          bus.awvalid      = 1'b0;
-          aw_done            = 1;
-          result.address_at  = step;
+          bus.awvalid       = 1'b0;
+          aw_done           = 1;
+          result.address_at = step;
         end
         if (w_seen) begin
-          bus.wvalid   = 1'b0;
+          bus.wvalid     = 1'b0;
           w_done         = 1;
           result.data_at = step;
         end
         if (b_seen) begin
           if (!aw_done || !w_done) fail($sformatf("write response of %h before the write was accepted", write_address));
-          bus.bready          = 1'b0;
+          bus.bready            = 1'b0;
           b_done                = 1;
           result.write_response = int'(b_code);
           result.response_at    = step;
         end
         if (ar_seen) begin
-          bus.arvalid          = 1'b0;
+          bus.arvalid            = 1'b0;
           ar_done                = 1;
           result.read_address_at = step;
         end
         if (r_seen) begin
           if (!ar_done) fail($sformatf("read data of %h before the address was accepted", read_address));
-          bus.rready         = 1'b0;
+          bus.rready           = 1'b0;
           r_done               = 1;
           result.read_response = int'(r_code);
           result.read_data     = r_word;
@@ -262,12 +262,12 @@ package rdc_tb_axi_pkg;
       busy = 0;
     endtask
 
-    // --------------------------------------------------------------------------
+    // ------------------------------------------------------------------------
     // Register access
-    // --------------------------------------------------------------------------
+    // ------------------------------------------------------------------------
 
     task reg_write_strobe(input logic [15:0] address, input logic [31:0] data, input logic [3:0] strobe,
-                                    output int response);
+                          output int response);
       axi_result_t result;
 
       transfer(1, address, data, strobe, 0, 0, 16'h0000, result);
@@ -295,7 +295,7 @@ package rdc_tb_axi_pkg;
     endtask
 
     task write_refused(input logic [15:0] address, input logic [31:0] data, input logic [3:0] strobe,
-                                 input string what);
+                       input string what);
       int response;
 
       reg_write_strobe(address, data, strobe, response);
@@ -350,9 +350,9 @@ package rdc_tb_axi_pkg;
                        data[HIST_LATE], data[SOS_ERROR], data[HIST_ERROR], late, sos_error, hist_error));
     endtask
 
-    // --------------------------------------------------------------------------
+    // ------------------------------------------------------------------------
     // Coefficient words
-    // --------------------------------------------------------------------------
+    // ------------------------------------------------------------------------
 
     task coef_write(input logic [15:0] address, input logic [63:0] data, output int response);
       write_ok(COEF_ADDR, {16'h0, address}, "COEF_ADDR");

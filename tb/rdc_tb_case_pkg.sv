@@ -90,7 +90,7 @@ package rdc_tb_case_pkg;
       string path;
 
       path = {directory, "/", file_name};
-      fd = $fopen(path, "r");
+      fd   = $fopen(path, "r");
       if (fd == 0) begin
         problem = {"cannot open ", path};
         return 0;
@@ -124,11 +124,11 @@ package rdc_tb_case_pkg;
     endfunction
 
     function automatic bit load_decisions(string file_name, ref decision_t target [$]);
-      string lines [$];
-      logic  sos;
-      logic  [3:0] bits;
-      logic  [7:0] rel;
-      decision_t record;
+      string       lines [$];
+      logic        sos;
+      logic [3:0]  bits;
+      logic [7:0]  rel;
+      decision_t   record;
 
       if (!read_lines(file_name, lines)) return 0;
       foreach (lines[i]) begin
@@ -144,19 +144,19 @@ package rdc_tb_case_pkg;
       return 1;
     endfunction
 
-    // Reads every file of the case; problem names the first failure
+    // Load every file of the case
     function automatic bit load(bit need_la);
-      string lines [$];
-      string key;
-      string value;
-      int    split;
-      logic  [15:0] address;
-      logic  [31:0] data32;
-      logic  valid;
-      logic  sos;
-      logic  first;
-      logic  [35:0] data36;
-      logic  [63:0] data64;
+      string       lines [$];
+      string       key;
+      string       value;
+      int          split;
+      logic [15:0] address;
+      logic [31:0] data32;
+      logic        valid;
+      logic        sos;
+      logic        first;
+      logic [35:0] data36;
+      logic [63:0] data64;
 
       // Metadata
       if (!read_lines("meta.txt", lines)) return 0;
@@ -308,9 +308,10 @@ package rdc_tb_case_pkg;
       end
     endfunction
 
-    // Sector framing of section 5.3 applied to the sample stream. A line
-    // counts as detected when it is one of the 18,432 pairs that follow an
-    // accepted smp_sos. No sector starts after max_sectors.
+    // Sector framing of the Allerion-RDC Read Detector Specification,
+    // section 5.3. A line counts as detected when it is one of the 18,432
+    // pairs that follow an accepted smp_sos, and no sector starts after
+    // max_sectors.
     function automatic void scan_sectors(int max_sectors);
       int valid_pairs;
       int remaining;

@@ -1,12 +1,10 @@
 #!/usr/bin/env bash
 # ============================================================================
 # run_bench.sh
-# Builds and runs the testbench runs in Verilator
+# Verilator build and runs of the testbench
 # ============================================================================
 #
-# Usage: tb/run_bench.sh [test ...]   (default: every run)
-# Environment: JOBS (build threads, default 4), BUILD (default build/bench),
-#              PLUSARGS (added to every run, for the self-test)
+# Run as: tb/run_bench.sh [TEST ...]
 
 set -u
 
