@@ -5,8 +5,12 @@
 #
 # Run as: python3 scripts/check_abstract.py ABSTRACT_LEF PIN_FILE INTERFACE_RST
 
+import os
 import re
 import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import pin_file
 
 DESIGN          = "allerion_rdc"
 PIN_LAYERS      = {"M4", "M5"}
@@ -48,16 +52,12 @@ def read_lines(path):
 # Frozen pin order
 # ----------------------------------------------------------------------------
 
-pin_order = []
-for number, line in enumerate(read_lines(pin_path), 1):
-    fields = line.split("#")[0].split()
-    if not fields:
-        continue
-    if len(fields) != 4 or fields[0] not in ("south", "west") or not re.fullmatch(r"M\d", fields[1]):
-        stop("pin file", f"{pin_path}:{number} cannot be read: {line.strip()}")
-    pin_order.append(tuple(fields))
-if not pin_order:
-    stop("pin file", f"{pin_path} lists no pin")
+try:
+    pin_order = pin_file.read_pins(pin_path)
+except OSError as error:
+    stop("inputs", f"{pin_path}: {error.strerror}")
+except pin_file.PinFileError as error:
+    stop("pin file", str(error))
 
 # ----------------------------------------------------------------------------
 # Port table of the interface
@@ -186,15 +186,8 @@ report(not misplaced and not unlisted, "pin sides and layers",
 layers = sorted({layer for name in signal_pins for layer, _ in pins[name]["shapes"]})
 report(set(layers) <= PIN_LAYERS, "pin layers", f"{', '.join(layers)} (allowed {', '.join(sorted(PIN_LAYERS))})")
 
-for edge, direction in (("south", "west to east"), ("west", "south to north")):
-    expected = [port for pin_edge, _, _, port in pin_order if pin_edge == edge]
-    placed = [port for _, port in sorted(along[edge])]
-    mismatches = [(index, want, got) for index, (want, got) in enumerate(zip(expected, placed)) if want != got]
-    detail = f"{len(placed)} pins {direction}"
-    if mismatches:
-        index, want, got = mismatches[0]
-        detail += f", {len(mismatches)} out of order, first at position {index}: file {want}, abstract {got}"
-    report(not mismatches and len(placed) == len(expected), f"{edge} pin order", detail)
+for ok, item, detail in pin_file.edge_order(pin_order, along, "abstract"):
+    report(ok, item, detail)
 
 written = [name for name in pin_sequence if name in listed]
 frozen = [port for _, _, _, port in pin_order]

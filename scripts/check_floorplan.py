@@ -11,6 +11,9 @@ import sys
 
 import odb
 
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import pin_file
+
 TARGET_UTILIZATION = 0.52
 UTILIZATION_RANGE  = (0.48, 0.60)   # placement adds repair buffers, not yet the tree
 ASPECT_RATIO       = 1.6
@@ -51,12 +54,12 @@ with open(config_path) as config:
         if found:
             settings[found.group(1)] = found.group(2)
 
-pin_order = []
-with open(pin_path) as pin_file:
-    for line in pin_file:
-        fields = line.split("#")[0].split()
-        if fields:
-            pin_order.append(tuple(fields))
+try:
+    pin_order = pin_file.read_pins(pin_path)
+except (OSError, pin_file.PinFileError) as error:
+    report(False, "pin file", str(error))
+    print(f"FAILED: {len(failures)} failed checks")
+    sys.exit(1)
 
 # The floorplan data is Tcl, and only its slot lines are read here.
 slots = {}
@@ -204,7 +207,7 @@ for edge, layer, group, port in pin_order:
     bounds = box(shape)
     shape_layer = shape.getTechLayer().getName()
     on_edge = {"south": abs(bounds[1] - die[1]) < 1e-6, "west": abs(bounds[0] - die[0]) < 1e-6}
-    if edge not in on_edge or not on_edge[edge] or shape_layer != layer:
+    if not on_edge[edge] or shape_layer != layer:
         wrong_side.append(f"{port} on {shape_layer} at ({bounds[0]:.3f}, {bounds[1]:.3f})")
         continue
     along = (bounds[0] + bounds[2]) / 2 if edge == "south" else (bounds[1] + bounds[3]) / 2
@@ -215,15 +218,8 @@ missing = sorted(ports - listed)
 report(not wrong_side and not missing, "pin sides and layers",
        f"{len(listed)} listed, {len(wrong_side)} misplaced {wrong_side[:3]}, {len(missing)} unlisted {missing[:3]}")
 
-for edge, direction in (("south", "west to east"), ("west", "south to north")):
-    expected = [port for pin_edge, _, _, port in pin_order if pin_edge == edge]
-    placed = [port for _, port in sorted(edges[edge])]
-    mismatches = [(index, want, got) for index, (want, got) in enumerate(zip(expected, placed)) if want != got]
-    detail = f"{len(placed)} pins {direction}"
-    if mismatches:
-        index, want, got = mismatches[0]
-        detail += f", {len(mismatches)} out of order, first at position {index}: file {want}, placed {got}"
-    report(not mismatches and len(placed) == len(expected), f"{edge} pin order", detail)
+for ok, item, detail in pin_file.edge_order(pin_order, edges, "placed"):
+    report(ok, item, detail)
 
 # ----------------------------------------------------------------------------
 # Scan flops

@@ -11,6 +11,9 @@ import subprocess
 import sys
 import textwrap
 
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import pin_file
+
 RESULTS  = os.path.join("build", "flow", "results", "asap7", "allerion_rdc", "base")
 PIN_FILE = os.path.join("flow", "pins.txt")
 TITLE    = "Allerion-RDC South-Edge Pin Table"
@@ -26,17 +29,11 @@ def fail(message):
 # ----------------------------------------------------------------------------
 
 def read_pin_file(path):
-    south = []
-    with open(path) as pin_file:
-        for number, line in enumerate(pin_file, 1):
-            fields = line.split("#")[0].split()
-            if not fields:
-                continue
-            if len(fields) != 4:
-                fail(f"{path}:{number}: expected edge, layer, group and port")
-            edge, layer, group, port = fields
-            if edge == "south":
-                south.append((port, layer, group))
+    try:
+        rows = pin_file.read_pins(path)
+    except (OSError, pin_file.PinFileError) as error:
+        fail(str(error))
+    south = [(port, layer, group) for edge, layer, group, port in rows if edge == "south"]
     if not south:
         fail(f"{path} lists no south pin")
     return south
