@@ -32,6 +32,10 @@ sign-off times. Every table and paragraph that carries an R12 figure says so.
 A later run replaces them with the command of section 1.1 on the folder of
 that run.
 
+Run R13, the clean-checkout build of release 1.0, repeated R12's final
+database exactly, and ``make bus-report`` on its folder printed the report
+of section 6 line for line, so every R12 figure here is also R13's.
+
 Seven stages keep less than 20 ps in R12, the least of them 9.4 ps, and none
 fails. Section 5 gives the cause of each. Sign-off's setup check of R12
 passes.

@@ -24,8 +24,12 @@ setup slack is +5.5 ps (mode ``func``, SS), its worst hold slack +7.0 ps (FF,
 both modes) and its worst slew 318.6 ps against the limit of 320 ps. R12
 carried the routed layout of R11 through a new ECO, so its floorplan, pins,
 power grid and scan chains were built in R11's stages. The figures below read
-them from R12's final database. Figures taken from the constraints or the
-specification carry no run.
+them from R12's final database. Run R13, the clean-checkout build of
+release 1.0 at 39341e0 (same run record, section 7), repeated R12 exactly:
+its DEF, netlist, parasitics and hand-off views other than the GDS are
+byte-identical to R12's, and its GDS differs only in date fields. Every R12
+figure below is therefore also R13's. Figures taken from the constraints or
+the specification carry no run.
 
 2. Clocks
 =========
@@ -208,7 +212,7 @@ table is made again from the clone in which that run was built
 The script writes the file only once the table is complete, and without
 ``--output`` it prints the table. The current table came from::
 
-    scripts/pin_table.py --run R12 --output doc/pin_table.rst R12_FOLDER
+    scripts/pin_table.py --run R13 --output doc/pin_table.rst R13_FOLDER
 
 5.2 West edge
 -------------
@@ -412,8 +416,9 @@ with the frozen pin table (section 5).
 -------------
 
 The views of R12 were built with ``make views VIEW_RUN=R12`` from the final
-database of that run, the one that signed off. The view set is given below
-with the sizes of the R12 files.
+database of that run, the one that signed off, and those of release 1.0 with
+``make views VIEW_RUN=R13`` from R13's, with equal contents. The view set is
+given below with the sizes of the R12 files.
 
 ==============================  ==============  ==============================================
 File                            Size (R12)      Content

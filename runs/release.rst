@@ -5,12 +5,12 @@ Run record: stitched scan and whole sign-off runs
 1. Purpose
 ==========
 
-Runs R8 to R11 carry the design from a clean checkout through ``make
+Runs R8 to R13 carry the design from a clean checkout through ``make
 signoff``: synthesis, floorplan, placement with the scan chains stitched in
 global placement, clock tree, routing, GDS, the ECO stage, the whole
 ``signoff run`` and the project's own checks. Each fixed what the run before
-it showed. All four were run at ``NUM_CORES=8``, in a clone of the
-repository under ``/var/cache`` with an empty ``HOME``.
+it showed. All were run at ``NUM_CORES=8``, in a clone of the repository
+under ``/var/cache``, R8 to R11 with an empty ``HOME``.
 
 ===  ==========================================  ====================================================
 Run  Source                                      Role
@@ -26,6 +26,11 @@ R10  R9's build folder up to placement,          clock leaf move with the builde
 R11  clone with the locked limits beside it,     port registers at their pins, scan_en tree, gates
      4106cf5 to placement, 4157573 to final,     beside their drivers, port-register leaves, hold
      e93520d for the ECO and sign-off            buffer ECO; whole ``make signoff``
+R12  copy of R11's clone, final stage and ECO    ECO with slew buffers, setup repair, hold margin
+     at 3981e4a, sign-off at da10461             10 ps and a last round on exact parasitics; first
+                                                 SIGNOFF PASS
+R13  clean clone of 39341e0 with the locked      build of release 1.0; whole ``make signoff``,
+     limits beside it                            ``make views`` and ``--release``
 ===  ==========================================  ====================================================
 
 R10 reused R9's synthesis, floorplan and placement. Their input sums (the MD5
@@ -436,8 +441,8 @@ coverage, lines / branches    99.5% / 99.0%           99.5% / 99.0%
 The worst setup paths now lie in the detector's branch unit and the gain
 stage, with the register port's read data (``u_coef.access_copy`` to
 ``u_regs.s_axi_rdata``) at +8.7 ps. The ten worst paths as sign-off printed
-them, and the worst in full, are in ``runs/r12-worst-setup.txt``
-(``scripts/worst_paths.py``). The worst slew pin, ``_092299_/B`` at 318.6 ps,
+them, and the worst in full, are those of R13 in ``runs/r13-worst-setup.txt``
+(``scripts/worst_paths.py``), which R12's report matched line for line. The worst slew pin, ``_092299_/B`` at 318.6 ps,
 was not among R11's misses and leaves 1.4 ps.
 
 ``make views VIEW_RUN=R12`` then wrote the hand-off views from this database
@@ -460,12 +465,90 @@ The layout picture ``runs/layout.png`` is that of R12 after the ECO, with
 the colours of section 5.
 
 
-7. Not checked
+7. Run R13, the build of release 1.0
+====================================
+
+R13 is the first build of the signed-off design from a clean checkout. A
+fresh clone of 39341e0 was made beside the locked limits, so that ``lock``
+was judged, and one command built and judged it, from synthesis to the
+whole sign-off and the own checks, in 5 h 7 min::
+
+    make signoff NUM_CORES=8 SIGNOFF_JOBS=10 SIGNOFF_FLAGS=--record
+
+39341e0 differs from the commits that built R12 only in the ECO buffer
+step's procedures (one ``pad_endpoint`` and one ``pin_centre`` in place of
+copied blocks) and in documents.
+
+R13 repeated R12 exactly. Every stage database up to detailed routing has
+the checksum that R11 printed, except the global-route database, whose bytes
+differ while its figures are equal. The final stage wrote the same netlist
+(equal MD5 of ``6_final.v``), and each ECO step wrote the same report as in
+R12 apart from run times. After the ECO the DEF, sign-off's exported netlist
+and its parasitics at SS are equal to R12's, the SPEF but for its date line.
+The flow's own figures by stage, with R13's times, are given below (setup at
+SS, hold at either corner, the flow's extraction at the final stage and
+sign-off's parasitics in the ECO).
+
+==============  =========  =========  ==========  ==========  ========
+Stage           Setup WNS  Hold WNS   Overflow    Router DRC  Time
+==============  =========  =========  ==========  ==========  ========
+synthesis       n/a        n/a        n/a         n/a         6 min
+floorplan       n/a        n/a        n/a         n/a         2 min
+placement       +18.7 ps   n/a        n/a         n/a         22 min
+clock tree      -0.5 ps    +6.7 ps    n/a         n/a         13 min
+global route    -9.6 ps    -18.2 ps   0           n/a         109 min
+detailed route  n/a        n/a        n/a         0           53 min
+final           -60.1 ps   -17.0 ps   n/a         n/a         13 min
+ECO             +5.5 ps    +7.0 ps    n/a         0           48 min
+sign-off        +5.5 ps    +7.0 ps    n/a         n/a         41 min
+==============  =========  =========  ==========  ==========  ========
+
+The ECO made the same changes as R12's: 421 SLVT swaps, 974 hold swaps,
+10 slew buffers, 1,066 hold buffers and 18 shift pads, with 0 router
+violations. The verdict of the whole sign-off was::
+
+    SIGNOFF PASS allerion_rdc: 28 passed; not applicable: frozen, antenna,
+    rebuilt, levels, faults, record
+
+Every own check of ``make signoff`` passed (scan shift, four-state on RTL
+and netlist, the clock check in both modes at every corner, and the
+floorplan, pin and SLVT check), and the pending list was empty. Sign-off's
+figures are R12's in every digit (section 6): setup +5.5 ps at SS, hold
++7.0 ps at FF, worst slew 318.6 ps, port skew 37.3 ps, IR drop 1.24%,
+151.9 mW, DRC and LVS pass, mutants 90% and 95%, coverage 99.5% and 99.0%.
+``--record`` wrote ``runs/signoff.csv`` with the same 17 figures as R12's.
+The layout picture written from R13's database is byte-identical to
+``runs/layout.png``, and the ten worst setup paths are in
+``runs/r13-worst-setup.txt``.
+
+``make views VIEW_RUN=R13`` ran once the ECO had ended, beside the sign-off
+run, at four threads (30 min). Its LEF, Liberty at the three corners, SDCs
+and netlist are byte-identical to R12's, and the GDS differs only in the
+date fields of its library and cell records. ``make abstract-check``
+passed its 16 items on the abstract. ``make bus-report`` on R13 printed the
+report of the bus plan line for line, and ``scripts/pin_table.py`` wrote the
+pin table with equal rows.
+
+``signoff run signoff/allerion_rdc.toml --release`` was started at 09:03
+UTC, after the sign-off run and the views had ended, in the same clone at
+39341e0 with ``-j 14``, and ended after 34 min in::
+
+    SIGNOFF PASS allerion_rdc: 29 passed; not applicable: frozen, antenna,
+    rebuilt, levels, faults
+
+Its ``record`` check found all 19 recorded figures equal to
+``runs/signoff.csv`` as R13's sign-off run had written it. An earlier
+release run, started at 08:39 beside the sign-off run, was stopped after 24
+minutes so that the release run would follow the sign-off, and it decides
+nothing. This completes release 1.0 at 39341e0.
+
+8. Not checked
 ==============
 
 The macro timing rests on typical-only views and is an estimate. Sign-off's
 DRC deck ran on 92 of the die's 459 windows. No functional simulation was
-run on the R12 netlist beyond sign-off's gate-level runs and the project's
-scan shift and four-state checks. The clean clone of c159205 that was to
-repeat R12's stages was stopped in detailed routing, so R12's stages rest on
-R11's build and on the equal figures and checksums named in section 6.
+run on the R13 netlist beyond sign-off's gate-level runs and the project's
+scan shift and four-state checks. R13 was run at eight threads only. Its
+equality with R12 rests on the equal DEF, netlists, parasitics, views and
+reports named in section 7; the final ``.odb`` files were not compared. The commits
+after 39341e0 were not carried through the flow (README, section 5).
