@@ -26,7 +26,7 @@ carried the routed layout of R11 through a new ECO, so its floorplan, pins,
 power grid and scan chains were built in R11's stages. The figures below read
 them from R12's final database. Run R13, the clean-checkout build of
 release 1.0 at 39341e0 (same run record, section 7), repeated R12 exactly:
-its DEF, netlist, parasitics and hand-off views other than the GDS are
+its DEF, netlist, parasitics, abstract, Liberty and SDC views are
 byte-identical to R12's, and its GDS differs only in date fields. Every R12
 figure below is therefore also R13's. Figures taken from the constraints or
 the specification carry no run.

@@ -33,8 +33,9 @@ Cell areas are given in the records. R5 is the placement of the RTL at commit
 placement carried to GDS and judged by the whole ``signoff run``; its timing
 columns are sign-off's (SS setup, FF hold in mode ``func``), as are R7's. The
 DRC column is the router's count for R6 to R13; sign-off's own DRC deck
-passed on R6, R7, R9, R10, R11, R12 and R13. R8 to R13 are sign-off's figures (SS
-setup, worst hold of all modes and corners) after the ECO; R11's utilization
-is the flow's final report and R12's sign-off's. R12 is R11's layout with a
-new ECO, and the first run that ended in SIGNOFF PASS. R13 is the build of
-release 1.0 from a clean checkout of 39341e0, and it repeated R12 exactly.
+passed on R6, R7, R9, R10, R11, R12 and R13. R8 to R13 are sign-off's
+figures (SS setup, worst hold of all modes and corners) after the ECO; R11's
+utilization is the flow's final report, R12's and R13's sign-off's. R12 is
+R11's layout with a new ECO, and the first run that ended in SIGNOFF PASS.
+R13 is the build of release 1.0 from a clean checkout of 39341e0, and it
+repeated R12 exactly.

@@ -441,9 +441,10 @@ coverage, lines / branches    99.5% / 99.0%           99.5% / 99.0%
 The worst setup paths now lie in the detector's branch unit and the gain
 stage, with the register port's read data (``u_coef.access_copy`` to
 ``u_regs.s_axi_rdata``) at +8.7 ps. The ten worst paths as sign-off printed
-them, and the worst in full, are those of R13 in ``runs/r13-worst-setup.txt``
-(``scripts/worst_paths.py``), which R12's report matched line for line. The worst slew pin, ``_092299_/B`` at 318.6 ps,
-was not among R11's misses and leaves 1.4 ps.
+them, and the worst in full, are those of R13 in
+``runs/r13-worst-setup.txt`` (``scripts/worst_paths.py``), which R12's
+report matched line for line. The worst slew pin, ``_092299_/B`` at
+318.6 ps, was not among R11's misses and leaves 1.4 ps.
 
 ``make views VIEW_RUN=R12`` then wrote the hand-off views from this database
 (26 min at four threads), and ``make abstract-check`` passed its 16 items on
@@ -477,7 +478,8 @@ whole sign-off and the own checks, in 5 h 7 min::
 
 39341e0 differs from the commits that built R12 only in the ECO buffer
 step's procedures (one ``pad_endpoint`` and one ``pin_centre`` in place of
-copied blocks) and in documents.
+copied blocks), in documents and run records, and in the worst-path script
+``scripts/worst_paths.py``, which no stage reads.
 
 R13 repeated R12 exactly. Every stage database up to detailed routing has
 the checksum that R11 printed, except the global-route database, whose bytes
@@ -550,5 +552,5 @@ DRC deck ran on 92 of the die's 459 windows. No functional simulation was
 run on the R13 netlist beyond sign-off's gate-level runs and the project's
 scan shift and four-state checks. R13 was run at eight threads only. Its
 equality with R12 rests on the equal DEF, netlists, parasitics, views and
-reports named in section 7; the final ``.odb`` files were not compared. The commits
-after 39341e0 were not carried through the flow (README, section 5).
+reports named in section 7; the final ``.odb`` files were not compared. The
+commits after 39341e0 were not carried through the flow (README, section 5).
