@@ -313,3 +313,4 @@ clean-flow:
 
 include mk/project.mk
 include mk/bus.mk
+include mk/paths.mk

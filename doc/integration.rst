@@ -450,8 +450,8 @@ Each timing model is written in a session with only its own corner loaded,
 since with several corners loaded the fast model takes the slow corner's
 clock-to-output. The models are written from the functional constraints
 without their driving cell, which would otherwise enter every arc. The kit
-has one set of extraction rules, so the three SPEF files differ only in
-their corner names.
+has one set of extraction rules, so the three SPEF files are
+byte-identical.
 
 The committed constraints place the port budgets at the mean clock arrival
 of each clock's registers, which the sign-off command's SDC procedures find

@@ -72,6 +72,25 @@ name  = "fakeregfile_128x64"
 model = ["sim/fakeregfile_128x64.sv"]
 
 # ----------------------------------------------------------------------------
+# Internal checks
+# ----------------------------------------------------------------------------
+
+# Checks of the datapath clock gate and the delay buffer read timing reach
+# inside dut, which the main bench must not do, so they run here on two of
+# its tests. This bench counts for coverage and mutants only.
+[[extra_bench]]
+top       = "allerion_rdc_internal_tb"
+files     = [
+  "tb/rdc_reg_bus_if.sv",
+  "tb/rdc_tb_case_pkg.sv",
+  "tb/rdc_tb_axi_pkg.sv",
+  "tb/allerion_rdc_tb.sv",
+  "tb/allerion_rdc_internal_tb.sv",
+]
+timescale = "1ns/1ps"
+plusargs  = ["+test=limits", "+test=protocol"]
+
+# ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------
 
