@@ -171,16 +171,18 @@ VIEW_LOGS   := $(FLOW_DIR)/logs/asap7/allerion_rdc/base
 VIEW_EXPORT := build/signoff/views
 VIEW_MODES  := func shift
 VIEW_RUN    ?=
+VIEW_STAMP  ?= $(RESULTS)/6_final.eco_last
 VIEW_FILES  := $(addprefix $(VIEWS)/allerion_rdc, .gds .v .lef \
 	$(SIGNOFF_CORNERS:%=_%.lib) $(SIGNOFF_CORNERS:%=_%.spef) $(VIEW_MODES:%=_%.sdc))
 
 # Every view is written from the database after the ECO. VIEW_RUN names the
-# run in the notes.
+# run in the notes, and VIEW_STAMP the stage that ends the database (release
+# 1.1 writes its views from its own folder).
 views: $(VIEWS)/README.rst
 
 # Sign-off's own export of that database gives the netlist that its
 # equivalence and gate-level checks judge, and its parasitics at each corner.
-$(VIEWS)/allerion_rdc.v $(SIGNOFF_CORNERS:%=$(VIEWS)/allerion_rdc_%.spef) &: $(RESULTS)/6_final.eco_last
+$(VIEWS)/allerion_rdc.v $(SIGNOFF_CORNERS:%=$(VIEWS)/allerion_rdc_%.spef) &: $(VIEW_STAMP)
 	signoff run $(SIGNOFF_CONFIG) -D flow=$(FLOW_DIR:$(CURDIR)/%=%) -j $(SIGNOFF_JOBS) \
 	    --only parasitics --out $(VIEW_EXPORT)
 	mkdir -p $(VIEWS)
@@ -189,11 +191,11 @@ $(VIEWS)/allerion_rdc.v $(SIGNOFF_CORNERS:%=$(VIEWS)/allerion_rdc_%.spef) &: $(R
 	done
 	cp $(VIEW_EXPORT)/layout/final.v $(VIEWS)/allerion_rdc.v
 
-$(VIEWS)/allerion_rdc.gds: $(RESULTS)/6_final.eco_last
+$(VIEWS)/allerion_rdc.gds: $(VIEW_STAMP)
 	mkdir -p $(VIEWS)
 	cp $(RESULTS)/6_final.gds $@
 
-$(VIEWS)/allerion_rdc.lef: $(RESULTS)/6_final.eco_last flow/views_abstract.py
+$(VIEWS)/allerion_rdc.lef: $(VIEW_STAMP) flow/views_abstract.py
 	mkdir -p $(VIEWS)
 	$(OPENROAD) -python -exit flow/views_abstract.py $(RESULTS)/6_final.odb $@
 
@@ -314,3 +316,4 @@ clean-flow:
 include mk/project.mk
 include mk/bus.mk
 include mk/paths.mk
+include eco/release_1_1.mk

@@ -110,3 +110,40 @@ No.  Failing case                                Severity  Fix                  
      datapath clock, whose gate has closed
      by the next edge.
 ===  ==========================================  ========  ==========================================  =============================
+
+5. Review of release 1.1
+========================
+
+The plan of release 1.1 (specification, section 9) was reviewed in the same
+way against the requirements, the plan and the released block. The findings
+below are settled as listed.
+
+===  ==========================================  ========  ==========================================  =============================
+No.  Failing case                                Severity  Fix                                         Covered by
+===  ==========================================  ========  ==========================================  =============================
+R1   The history-late cases cannot show the      high      A case of four back-to-back sectors with    ``histlate``: case
+     hold. ``histlate`` runs with adaptation               ``ADAPT_EN`` 1, ``ADAPT_STEP`` 3 and fill   ``latehold`` on the release
+     off, and the workload's late sector is                2 late, every sector compared, the late     1.1 RTL and ECO netlist
+     the last of its read, whose decisions                 one included. The model's figures come      (bench and gate-level runs),
+     are counted but not compared, so a                    from it.                                    and the release 1.1 bench
+     design that keeps adapting passes.                                                                failing on release 1.0's RTL
+R2   Holding ``J`` in a late sector is not       medium    Only the offsets hold. ``J`` keeps its      Model figure of ``J``'s error
+     justified. Its error term takes the                   rule, and its error across the late         across the late sector in
+     neighbor bits with either sign, so it                 sector is recorded as a model figure.       case ``latehold``
+     averages to zero, while masking it needs
+     a per-pair bit carried from E2 to E15.
+R3   Flops copied from the patched synthesis     medium    The change adds no flop, since the late     Scan shift, floorplan and
+     are plain flops and spare scan flops have             decision is already registered where it     scan check, clock check and
+     a tied scan enable, so the floorplan and              meets the tag. A new flop would be a scan   four-state netlist run on the
+     scan check fails on the release 1.1                   flop on the nearest ``scan_en`` leaf,       release 1.1 database
+     database.                                             stitched into a chain. Spare flops are
+                                                           named in the floorplan check with their
+                                                           reason. The own checks run on the release
+                                                           1.1 database.
+R4   At +5.5 ps setup and +7.0 ps hold, a        medium    The ``ID`` change is made by hand at the    Sign-off of release 1.1:
+     resynthesized read-data mux loses the                 two data flops. ECO cells and nets carry    slack, parasitics and
+     swaps that closed it, copied cells reuse              the prefix ``eco1_``. The ECO ends with     ``frozen``, with the
+     Yosys names of the start database, and                release 1.0's last round of swaps on        before-and-after table of
+     an incremental route moves neighbouring               sign-off's parasitics.                      its run record
+     wires enough to reopen paths.
+===  ==========================================  ========  ==========================================  =============================

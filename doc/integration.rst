@@ -464,3 +464,79 @@ R12's layout. Both files still hold the
 ``SIGNOFF_MODE`` and ``clock_tree_built`` switches of the committed
 constraints, which the parent must set as the flow does.
 
+Read with the kit's Liberty in OpenSTA, the shift SDC leaves untimed the
+registers behind the clock gates. The SDC holds ``test_mode`` high, which
+holds each gate's SE pin at 1, and OpenSTA passes no rising edge through an
+ICG cell whose SE or ENA is held at 1. In a session on R13's views at FF,
+mode ``shift`` timed 4,950 hold endpoints (2,156 scan inputs), against 20,121
+(9,364 scan inputs) in mode ``func``. Sign-off reads its own copies of the
+kit's sequential Liberty, without those conditions on the gate cells. A parent that times the shift mode with OpenSTA must give the
+gate cells a Liberty view without the condition on SE, or time the gated
+registers from the gate outputs.
+
+
+11. Release 1.1
+===============
+
+Release 1.1 is an ECO on release 1.0's final database (specification,
+section 9). Its ports, pins, pin order, outline and the place of every
+release 1.0 cell are unchanged, which its sign-off checks (``frozen``). The
+views are built and named as in section 10, from the ECO's own folder, by::
+
+    make views-eco1 VIEW_RUN=R15
+
+11.1 What changes at the boundary
+---------------------------------
+
+The abstract keeps every pin shape of release 1.0. The timing models and
+the SDC files are written again from the ECO's database, and their figures
+move by the amounts of the ECO's run record. Parent timing must be read again
+with the release 1.1 views. The ``ID`` register reads 0x52444302.
+
+11.2 Spare cells
+----------------
+
+The ECO places spare cells for a later metal-only change. Their number is
+about 1% of the logic cells of release 1.0 (92,713), in clusters that cover
+the logic. The clusters are chosen over 10 um bins, each new one at the bin
+that brings the most uncovered logic cells within 25 um. Each then moves to
+the bin of that one and its eight neighbours with the most free row area,
+because clusters packed into the densest logic made the router rip up and
+lose a neighbouring pin. On release 1.0's placement this gives 43 clusters,
+and every logic cell lies within 34 um of a spare cell (section 11.3). Each
+cluster holds the 23 cells below, so the set is 989 cells (1.07%). The mix
+follows the usual repairs of a metal change: inverters and buffers for
+polarity and drive, NAND2 and NOR2 for any two-input function with the
+inverters, AOI and OAI cells for a mux or an added term, XOR2 for a
+compare, and scan flops for a state bit or a pipeline stage.
+
+=======================  =====  ===========================================
+Cell                     Count  Use
+=======================  =====  ===========================================
+``INVx2_ASAP7_75t_R``    4      polarity, small drive
+``BUFx2_ASAP7_75t_R``    3      drive, delay for a hold repair
+``NAND2x1_ASAP7_75t_R``  3      two-input functions
+``NOR2x1_ASAP7_75t_R``   3      two-input functions
+``AOI21x1_ASAP7_75t_R``  2      mux, added term
+``OAI21x1_ASAP7_75t_R``  2      mux, added term
+``AOI22x1_ASAP7_75t_R``  1      2:1 mux
+``OAI22x1_ASAP7_75t_R``  1      2:1 mux
+``XOR2x1_ASAP7_75t_R``   2      compare, parity
+``SDFHx1_ASAP7_75t_L``   2      state bit, pipeline stage
+=======================  =====  ===========================================
+
+The cells of a cluster start on a grid around its centre (six columns 2.7 um
+apart, rows 0.81 um apart), and detailed placement moves them, with every
+release 1.0 cell locked, to the nearest free sites.
+
+Every input of a spare cell is tied low by a ``TIELOx1_ASAP7_75t_R`` of its
+cluster, one for each 8 input pins, and every output is open. The spare
+cells and their tie cells are named ``eco1_spare_*`` and are marked
+dont_touch. The spare flops take part in no scan chain: their clock, data,
+scan input and scan enable are tied low, and the floorplan and scan check
+names them as unstitched with that reason. A metal change that uses a spare
+flop must connect its clock to a clock leaf and either stitch it into a
+chain or add it to that list.
+
+The cell that the ECO releases (the NOR2 that drove the changed register
+before) keeps its place with its inputs tied low, as a further spare.

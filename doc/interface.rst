@@ -224,3 +224,25 @@ first cycle after   every port accepts transfers; the core starts no read
 first cycle after   the AXI port accepts an access in the cycle after
 ``reg_rst_n`` ends  ``reg_rst_n`` is seen high by the synchronizer
 ==================  ===========================================================
+
+7. Release 1.1
+==============
+
+Release 1.1 changes what is seen at the ports in two points. Every port, the
+pin order, every other register and both latencies are as in release 1.0.
+
+==========================  ================================  ================================
+Item                        Release 1.0                       Release 1.1
+==========================  ================================  ================================
+``ID`` (0x000C)             0x52444301                        0x52444302
+Offset updates of a sector  every pair of a sector read with  as release 1.0, except that no
+with HIST_LATE              ``ADAPT_EN`` 1                    pair of that sector updates an
+                                                              offset
+==========================  ================================  ================================
+
+The decisions of a late sector itself are equal in both releases for its first
+13 pairs, since an update takes effect 13 pairs after its own pair. Later
+decisions of that sector, and the decisions of later sectors of the same or a
+later read, can differ, because the offsets are kept across sectors and reads.
+``J``, the status bits and the order and timing of every transfer are equal in
+both releases.

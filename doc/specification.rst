@@ -542,3 +542,32 @@ Path metric spread                     2 steps x 2 x 255 = 1,020 < 2,048
 Macro area                             16 x 16.72 x 42.0 + 2 x 8.36 x 33.6
                                        = 11,800 um2
 =====================================  ========================================
+
+9. Release 1.1
+==============
+
+Release 1.1 is release 1.0 with two changes of function, made as an ECO on
+release 1.0's routed database. Everything else stays as in release 1.0: the
+ports and the south-edge pin order, the register map and the other status
+bits, 2 bits per cycle, the decision latency of 25 cycles and the adaptation
+latency of exactly 15 cycles.
+
+**Offsets in a late sector.** In a sector whose fill is not complete at its
+``smp_sos`` (section 3.3, the sector that sets ``STATUS.HIST_LATE``), no pair
+updates an offset, whatever ``CTRL.ADAPT_EN`` says. The rule of section 2.8
+holds for every pair of every other sector, including the pairs of the
+previous sector that are still in the pipeline when the late sector begins.
+In a late sector the error of each pair is taken against ``MEAN`` entries whose
+neighbor bits are wrong. Readers 0 and 1 see the neighbor tracks, so the error
+sign correlates with their sample signs, and sign-sign LMS would move the
+offsets towards cancelling neighbor-track interference. The offsets outlive
+the sector, so the sectors after it would pay for the error. ``J`` keeps the
+rule of section 2.8, since its error ``sgn(err_0) * (b[2c-1] - b[2c+1])`` takes
+the neighbor-bit term with either sign for rising and falling transitions.
+
+Each pair carries the adaptation bit of its sector down the pipeline. The
+history read pipeline decides at E2 whether a pair is served, and a pair of a
+late sector is not. At E3 the pair's adaptation bit is cleared when the pair is
+not served, so the change adds no register and no cycle to either latency.
+
+**ID.** The ``ID`` register reads 0x52444302.

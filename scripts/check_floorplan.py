@@ -4,6 +4,7 @@
 # ============================================================================
 #
 # Run as: openroad -python -exit scripts/check_floorplan.py PLACED_ODB PIN_FILE CONFIG_MK FLOORPLAN_DIR
+#         [UNSTITCHED_FLOPS]
 
 import os
 import re
@@ -34,11 +35,15 @@ def report(ok, item, detail):
         failures.append(item)
 
 
-if len(sys.argv) != 5:
-    print("usage: check_floorplan.py PLACED_ODB PIN_FILE CONFIG_MK FLOORPLAN_DIR")
+if len(sys.argv) not in (5, 6):
+    print("usage: check_floorplan.py PLACED_ODB PIN_FILE CONFIG_MK FLOORPLAN_DIR [UNSTITCHED_FLOPS]")
     sys.exit(2)
 odb_path, pin_path, config_path, floorplan_dir = sys.argv[1:5]
-for path in (odb_path, pin_path, config_path, os.path.join(floorplan_dir, "floorplan.tcl")):
+unstitched_path = sys.argv[5] if len(sys.argv) == 6 else None
+inputs = [odb_path, pin_path, config_path, os.path.join(floorplan_dir, "floorplan.tcl")]
+if unstitched_path:
+    inputs.append(unstitched_path)
+for path in inputs:
     if not os.path.isfile(path):
         print(f"FAIL  inputs                       {path} is missing")
         sys.exit(1)
@@ -53,6 +58,19 @@ with open(config_path) as config:
         found = re.match(r"^\s*export\s+(\w+)\s*[:?]?=\s*(.*?)\s*$", line)
         if found:
             settings[found.group(1)] = found.group(2)
+
+# Flops that stay out of every chain, as name patterns with their reason
+unstitched = []
+if unstitched_path:
+    with open(unstitched_path) as handle:
+        for number, line in enumerate(handle, 1):
+            if not line.strip() or line.startswith("#"):
+                continue
+            fields = line.split(None, 1)
+            if len(fields) != 2:
+                print(f"FAIL  inputs                       {unstitched_path}:{number}: pattern without a reason")
+                sys.exit(1)
+            unstitched.append((re.compile(fields[0].replace("*", ".*") + "$"), fields[1].strip()))
 
 try:
     pin_order = pin_file.read_pins(pin_path)
@@ -246,12 +264,16 @@ def reaches_port(net, port, depth=0):
 plain = []
 synchronizers = []
 unhooked = []
+named = {reason: 0 for pattern, reason in unstitched}
 scan_count = 0
 for inst in block.getInsts():
     master = inst.getMaster().getName()
     if not SEQUENTIAL.match(master):
         continue
-    if SYNCHRONIZER_FLOP.match(master):
+    reasons = [reason for pattern, reason in unstitched if pattern.match(inst.getName())]
+    if reasons:
+        named[reasons[0]] += 1
+    elif SYNCHRONIZER_FLOP.match(master):
         synchronizers.append(inst.getName())
     elif SCAN_FLOP.match(master):
         scan_count += 1
@@ -261,6 +283,8 @@ for inst in block.getInsts():
         plain.append(f"{inst.getName()} ({master})")
 report(not plain, "scan flops", f"{scan_count} scan flops, {len(plain)} plain flops {plain[:3]}")
 report(not unhooked, "scan pins", f"{len(unhooked)} scan flops with SE not on scan_en or SI open {unhooked[:3]}")
+for reason, count in named.items():
+    report(count > 0, "unstitched flops", f"{count} named: {reason}")
 report(len(synchronizers) <= 4 and all("reset" in name for name in synchronizers), "reset synchronizers",
        f"{len(synchronizers)} asynchronous flops, all in reset synchronizers: {synchronizers}")
 

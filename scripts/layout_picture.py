@@ -3,7 +3,10 @@
 # PNG of placed cells coloured by unit
 # ============================================================================
 #
-# Run as: openroad -python -exit scripts/layout_picture.py DB.odb OUT.png [WIDTH]
+# Run as: openroad -python -exit scripts/layout_picture.py DB.odb OUT.png [WIDTH] [ECO_PREFIX]
+#
+# With ECO_PREFIX, the cells of that prefix are drawn over the rest as
+# squares: spare and tie cells in black, the others in red.
 
 import struct
 import sys
@@ -25,6 +28,8 @@ UNIT_COLOURS = [
     ("u_sample_in", (240, 110, 170)),
 ]
 OTHER      = (190, 190, 190)
+SPARE      = (0, 0, 0)
+CHANGED    = (230, 0, 0)
 MACRO      = (60, 60, 60)
 BACKGROUND = (255, 255, 255)
 
@@ -79,6 +84,27 @@ for inst in instances:
         start = (y * width + max(0, x0)) * 3
         stop = (y * width + min(width, x1)) * 3
         pixels[start:stop] = bytes(colour) * ((stop - start) // 3)
+
+def square(x, y, size, colour):
+    for row in range(max(0, y - size // 2), min(height, y + size // 2 + 1)):
+        for column in range(max(0, x - size // 2), min(width, x + size // 2 + 1)):
+            pixels[(row * width + column) * 3:(row * width + column) * 3 + 3] = bytes(colour)
+
+
+# ECO cells on top of everything, the changed ones last
+if len(sys.argv) > 4:
+    prefix = sys.argv[4]
+    marked = [inst for inst in block.getInsts() if inst.getName().startswith(prefix)]
+    if not marked:
+        print(f"layout_picture: no cell named {prefix}*")
+        sys.exit(1)
+    marked.sort(key=lambda inst: not inst.getName().startswith((prefix + "spare", prefix + "released")))
+    for inst in marked:
+        box = inst.getBBox()
+        x = int(((box.xMin() + box.xMax()) / 2 - die.xMin()) * scale)
+        y = int((die.yMax() - (box.yMin() + box.yMax()) / 2) * scale)
+        spare = inst.getName().startswith((prefix + "spare", prefix + "released"))
+        square(x, y, 3 if spare else 7, SPARE if spare else CHANGED)
 
 write_png(sys.argv[2], width, height, pixels)
 print(f"wrote {sys.argv[2]} ({width} x {height})")
