@@ -455,9 +455,6 @@ foreach name $released_cells {
   }
 }
 
-foreach name [concat $spare_cells $released_cells] {
-  [$block findInst $name] setDoNotTouch 1
-}
 
 # ----------------------------------------------------------------------------
 # Placement
@@ -578,6 +575,12 @@ check_antennas
 filler_placement $::env(FILL_CELLS)
 check_placement
 global_connect
+
+# Spare cells are marked dont_touch only now, since global_connect skips
+# such cells and would leave their supply pins open.
+foreach name [concat $spare_cells $released_cells] {
+  [$block findInst $name] setDoNotTouch 1
+}
 
 set added {}
 foreach inst [$block getInsts] {
