@@ -144,3 +144,26 @@ from   = ["reg_rst_n"]
 to     = ["u_reg_reset_sync.stage_first", "u_reg_reset_sync.stage_second"]
 modes  = ["func"]
 reason = "register reset, asserted asynchronously and released through a two-flop synchronizer"
+
+# ----------------------------------------------------------------------------
+# Targets of the ECO
+# ----------------------------------------------------------------------------
+
+# The stage adds 10 cells for the change and 1,291 spare and tie cells on
+# release 1.0's database, and no repair step adds a cell, so 2% covers any
+# difference in the tie count.
+[[goal]]
+figure = "cells_added"
+max = 1330
+
+# The stage reroutes 334 nets. In its trial at four threads the router also
+# moved the wires of 201 more (535 in all), so half as much again is allowed.
+[[goal]]
+figure = "nets_rerouted"
+max = 800
+
+# The hold swaps aim at 3 ps. A rebuild of release 1.0 on another machine
+# read hold 1.55 ps below R13's, and this keeps twice that in hand.
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.003
