@@ -52,6 +52,12 @@ signoff-bench-eco1: $(ECO1_SRC)/design.json
 	signoff run $(ECO1_CONFIG) $(ECO1_VARS) -j $(SIGNOFF_JOBS) --only lock,design,bench \
 	    --out build/signoff/bench-eco1
 
+# The views are written by a make run on the ECO's folder (views-eco1), in
+# which release 1.0's rules would name the ECO's own files. That run sets
+# ECO1_VIEWS and sees none of the ECO's stage rules, so it only reads the
+# finished database.
+ifeq ($(ECO1_VIEWS),)
+
 # ----------------------------------------------------------------------------
 # Synthesis of the patched RTL and the copied cones
 # ----------------------------------------------------------------------------
@@ -101,6 +107,8 @@ $(ECO1_RESULTS)/6_final.eco1_last: $(ECO1_RESULTS)/6_final.eco1_change
 	    $(OPENROAD) -exit -no_splash -threads $(NUM_CORES) flow/eco_hold.tcl >> $@.log
 	$(ECO1_ORFS) do-gds
 	mv $@.log $@
+
+endif
 
 # ----------------------------------------------------------------------------
 # Sign-off of release 1.1
@@ -165,6 +173,6 @@ clock-check-eco1:
 # ----------------------------------------------------------------------------
 
 views-eco1: eco1
-	$(MAKE) --no-print-directory views FLOW_DIR=$(ECO1_FLOW) ECO1_BASE=$(ECO1_BASE) \
+	$(MAKE) --no-print-directory views FLOW_DIR=$(ECO1_FLOW) ECO1_BASE=$(ECO1_BASE) ECO1_VIEWS=1 \
 	    VIEW_STAMP=$(ECO1_RESULTS)/6_final.eco1_last SIGNOFF_CONFIG=$(ECO1_CONFIG) \
 	    VIEW_EXPORT=build/signoff/views-eco1
