@@ -540,3 +540,29 @@ chain or add it to that list.
 
 The cell that the ECO releases (the NOR2 that drove the changed register
 before) keeps its place with its inputs tied low, as a further spare.
+
+11.3 Reach of the spare cells
+-----------------------------
+
+The distance from the farthest logic cell of each unit to the nearest spare
+cluster is given below, as the ECO stage of run R15 printed it (a cluster's
+position is the mean of its cells' places).
+
+=====================  ========
+Unit                   Farthest
+=====================  ========
+``u_adapt``            32.1 um
+``u_align0``           27.1 um
+``u_align1``           24.8 um
+``u_coef``             26.3 um
+``u_detector``         33.3 um
+``u_fir0``             31.8 um
+``u_fir1``             32.7 um
+``u_gain``             24.7 um
+``u_history``          33.2 um
+``u_phase``            17.5 um
+``u_regs``             30.1 um
+``u_sample_in``        24.5 um
+gates, synchronizers   26.4 um
+other cells            33.9 um
+=====================  ========

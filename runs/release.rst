@@ -5,7 +5,7 @@ Run record: stitched scan and whole sign-off runs
 1. Purpose
 ==========
 
-Runs R8 to R13 carry the design from a clean checkout through ``make
+Runs R8 to R14 carry the design from a clean checkout through ``make
 signoff``: synthesis, floorplan, placement with the scan chains stitched in
 global placement, clock tree, routing, GDS, the ECO stage, the whole
 ``signoff run`` and the project's own checks. Each fixed what the run before
@@ -31,6 +31,8 @@ R12  copy of R11's clone, final stage and ECO    ECO with slew buffers, setup re
                                                  SIGNOFF PASS
 R13  clean clone of 39341e0 with the locked      build of release 1.0; whole ``make signoff``,
      limits beside it                            ``make views`` and ``--release``
+R14  clean clone of ca60cc3 with the locked      rebuild of release 1.0 on R13's machine; whole
+     limits beside it, ``build`` linked          ``make signoff``
 ===  ==========================================  ====================================================
 
 R10 reused R9's synthesis, floorplan and placement. Their input sums (the MD5
@@ -544,7 +546,39 @@ release run, started at 08:39 beside the sign-off run, was stopped after 24
 minutes so that the release run would follow the sign-off, and it decides
 nothing. This completes release 1.0 at 39341e0.
 
-8. Not checked
+8. Run R14, release 1.0 rebuilt at ca60cc3
+==========================================
+
+R14 ran ``make signoff NUM_CORES=8 SIGNOFF_JOBS=10 SIGNOFF_FLAGS=--record``
+from a clean clone of ca60cc3 on R13's machine, beside the locked limits,
+with ``build`` linked to an empty folder under ``/var/cache``. It took 5 h
+7 min (12:50 to 17:57 UTC) while the release 1.1 work ran beside it, and
+ended as R13 did:
+
+.. code-block:: text
+
+   SIGNOFF PASS allerion_rdc: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   signoff: scan-shift passed
+   signoff: four-state passed
+   signoff: four-state-netlist passed
+   signoff: clock-check passed
+   signoff: place-check passed
+
+R14's files were compared with R13's by SHA-256 (``sha256sum``). Every stage
+database was equal except the global-route database, whose bytes differ
+while its figures and the routed database after it are equal, as between R11
+and R13. The final database ``6_final.odb`` after the ECO is byte-equal to
+R13's, and so are ``6_final.v``, ``6_final.def``, the scan chain list,
+sign-off's netlist and its parasitics apart from the date line. Every ECO
+report is equal apart from run times and folder names. All figures of
+sign-off's report are equal, and its 263 check items differ only in folder
+names. ``--record`` wrote ``runs/signoff.csv`` byte-equal to the committed
+file. The commits between 39341e0 and ca60cc3 change comments and blank
+lines in the flow scripts (equal with those removed), documents and own
+checks, so R14 shows that ``make signoff`` still builds release 1.0 exactly
+on this machine.
+
+9. Not checked
 ==============
 
 The macro timing rests on typical-only views and is an estimate. Sign-off's
