@@ -30,8 +30,10 @@ with release 1.0's final database by ``eco/cone_copy.py``:
 
    cone_copy: 1 registers, 2 cells copied, 63703 start gates indexed
 
-Only ``u_fir0.tag_line[0][18]`` changes its next state in the synthesized
-netlist. Its cone is an ``OR3`` of the tag register, the history flag and the
+The change alters the next state of one register of the synthesized
+netlist, ``u_fir0.tag_line[0][18]`` (the second FIR's tag line has no load
+and is removed by synthesis), which the stage is given by name. Sign-off's
+equivalence check of R15 found every other register equal. Its cone is an ``OR3`` of the tag register, the history flag and the
 core reset, and an ``INV``. The reset term is release 1.0's own net, found by
 its function, and the cone takes the nearest buffered copy of it.
 
@@ -48,10 +50,11 @@ its only load and stays in place with its inputs tied low.
 The ECO stage was tried twice on a copy of R13's final database at four
 threads before run R15.
 
-The first trial placed each spare cluster at the bin of 10 um that covered
-the most uncovered logic cells within 30 um (28 clusters), packed its cells
-at one point and tied 20 input pins to each tie cell. Detailed routing
-stopped in its second iteration with 231 violations left:
+The first trial, run with 25 and then with 33 cells a cluster, placed each
+spare cluster at the bin of 10 um that covered the most uncovered logic
+cells within 30 um (28 clusters), packed its cells at one point and tied 20
+input pins to each tie cell. Detailed routing stopped both times on the same
+pin, the first time in its second iteration with 231 violations left:
 
 .. code-block:: text
 
@@ -59,9 +62,9 @@ stopped in its second iteration with 231 violations left:
 
 The flop lies 1.8 um from a spare cluster in the densest logic of
 ``u_align0``, and its scan-input net, which the ECO had not touched, was
-ripped up around the cluster's new wires. A retry that removed that net's
-wires and routed again in the same session began with 4,966 violations and
-was stopped. The retry was taken out of the stage again.
+ripped up around the cluster's new wires. In the second run a retry that
+removed that net's wires and routed again in the same session reached 4,966
+violations within its first iteration and was stopped. The retry was taken out of the stage again.
 
 The second trial chose clusters within 25 um and moved each to the bin of
 its neighbourhood with the most free row area (43 clusters of 23 cells),
