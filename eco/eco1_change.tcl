@@ -53,6 +53,19 @@ proc new_cell {name master near} {
   return $name
 }
 
+# A tie-low cell at the given place, with its output net, which is returned
+proc new_tie {name x y} {
+  make_instance $name TIELOx1_ASAP7_75t_R
+  set inst [$::block findInst $name]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  lappend ::spare_cells $name
+  set net [odb::dbNet_create $::block ${name}_L]
+  [$inst findITerm L] connect $net
+  touch ${name}_L
+  return $net
+}
+
 # ----------------------------------------------------------------------------
 # Nets of the start database
 # ----------------------------------------------------------------------------
@@ -301,20 +314,17 @@ foreach row [$block getRows] {
 }
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {![$master isBlock]} {
-    lassign [location_of [$inst getName]] x y
-    dict incr free_area [list [expr {$x / $bin}] [expr {$y / $bin}]] \
-      [expr {-[$master getWidth] * [$master getHeight]}]
-  }
-  if {[$master isBlock] || [$master getType] ne "CORE"} {
+  if {[$master isBlock]} {
     continue
   }
-  if {[string match TAPCELL* [$master getName]]} {
+  lassign [location_of [$inst getName]] x y
+  set key [list [expr {$x / $bin}] [expr {$y / $bin}]]
+  dict incr free_area $key [expr {-[$master getWidth] * [$master getHeight]}]
+  if {[$master getType] ne "CORE" || [string match TAPCELL* [$master getName]]} {
     continue
   }
   incr logic_cells
-  lassign [location_of [$inst getName]] x y
-  dict incr bins [list [expr {$x / $bin}] [expr {$y / $bin}]]
+  dict incr bins $key
 }
 
 set neighbours {}
@@ -416,19 +426,10 @@ foreach key $clusters {
           continue
         }
         if {$tie_pins >= $tie_pins_per_cell} {
-          set tie ${prefix}spare_tie_[llength $spare_cells]
-          make_instance $tie TIELOx1_ASAP7_75t_R
-          set tie_inst [$block findInst $tie]
-          $tie_inst setLocation $cell_x $cell_y
-          $tie_inst setPlacementStatus PLACED
-          lappend spare_cells $tie
-          set tie_net ${tie}_L
-          odb::dbNet_create $block $tie_net
-          [[$block findInst $tie] findITerm L] connect [$block findNet $tie_net]
-          touch $tie_net
+          set tie_net [new_tie ${prefix}spare_tie_[llength $spare_cells] $cell_x $cell_y]
           set tie_pins 0
         }
-        [$inst findITerm [$mterm getName]] connect [$block findNet $tie_net]
+        [$inst findITerm [$mterm getName]] connect $tie_net
         incr tie_pins
       }
     }
@@ -438,19 +439,11 @@ foreach key $clusters {
 
 # Released cells are tied off in place, each with a tie cell of its own.
 foreach name $released_cells {
-  set inst [$block findInst $name]
-  set tie ${prefix}released_tie_[llength $spare_cells]
-  make_instance $tie TIELOx1_ASAP7_75t_R
   lassign [location_of $name] x y
-  [$block findInst $tie] setLocation $x $y
-  [$block findInst $tie] setPlacementStatus PLACED
-  lappend spare_cells $tie
-  odb::dbNet_create $block ${tie}_L
-  [[$block findInst $tie] findITerm L] connect [$block findNet ${tie}_L]
-  touch ${tie}_L
-  foreach iterm [$inst getITerms] {
+  set tie_net [new_tie ${prefix}released_tie_[llength $spare_cells] $x $y]
+  foreach iterm [[$block findInst $name] getITerms] {
     if {[$iterm isInputSignal]} {
-      $iterm connect [$block findNet ${tie}_L]
+      $iterm connect $tie_net
     }
   }
 }
