@@ -253,7 +253,9 @@ the nets whose wires the router moved beside them. The three worst setup
 paths at SS and the worst hold paths at FF are given in full, from each
 release's views, in ``runs/r13-paths.txt`` and ``runs/r15-paths.txt``
 (``make path-report``). The layout picture ``runs/layout-eco1.png`` shows
-the spare and tie cells as black squares and the changed cells as red ones.
+the spare and tie cells as black squares and the changed cells as red ones,
+and ``runs/layout.png`` is now R15's layout without the marks (both written
+by ``scripts/layout_picture.py`` at a width of 640).
 
 7. Not checked
 ==============
