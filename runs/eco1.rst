@@ -1,6 +1,6 @@
-=========================================
-Run record: release 1.1 ECO (run R15)
-=========================================
+================================================
+Run record: release 1.1 ECO (runs R15 and R16)
+================================================
 
 1. Purpose
 ==========
@@ -9,8 +9,9 @@ Release 1.1 holds the offsets through a late sector and reads ``ID``
 0x52444302 (specification, section 9). It is made as an ECO on release 1.0's
 final database, so that the ports, pins, pin order, outline and every
 placed release 1.0 cell stay as signed off. This record gives the change,
-the trials that shaped the ECO stage, run R15 that built release 1.1, and
-its figures against R13.
+the trials that shaped the ECO stage, run R15 that built release 1.1, run
+R16 that built release 1.0 and release 1.1 again from one clean checkout,
+and the figures against R13.
 
 2. The change
 =============
@@ -221,7 +222,142 @@ started the ECO stage again when it was stopped, before it wrote a database.
 The rebuilt files were given back their earlier dates, the make rules were
 mended (0ee74e1) and the views were written by a second run.
 
-6. Figures against release 1.0
+6. Run R16, one clean checkout
+==============================
+
+R16 ran the whole sequence from one clean clone of 6f9dff4 under
+``/var/cache``, beside the locked limits, with ``build`` linked to an empty
+folder under ``/var/cache``, at eight threads, with nothing from an earlier
+build:
+
+.. code-block:: text
+
+   make signoff NUM_CORES=8 SIGNOFF_JOBS=10 SIGNOFF_FLAGS=--record
+   make eco1 NUM_CORES=8 SIGNOFF_JOBS=10
+   make signoff-eco1 NUM_CORES=8 SIGNOFF_JOBS=8 SIGNOFF_FLAGS=--record
+   make views-eco1 VIEW_RUN=R16 NUM_CORES=4
+   make abstract-check FLOW_DIR=$PWD/build/eco1/flow
+   make place-check-eco1-selftest
+   signoff run signoff/allerion_rdc_eco1.toml -j 8 --release --out build/signoff/release-eco1
+
+The patched copy's synthesis (``make`` on its netlist, one thread) ran
+beside release 1.0's stages. ``make eco1`` started once release 1.0's last
+ECO stamp was written, while release 1.0's sign-off run still read that
+database, so it was given the stamp as built (``-o``), as were
+``signoff-eco1`` and ``views-eco1``, which ran side by side once the ECO
+stage had ended; the release run started when release 1.0's sign-off had
+ended. The times were (UTC, 25 December):
+
+===============================================  ===============  ========
+Step                                             From             To
+===============================================  ===============  ========
+``make signoff`` (release 1.0)                   19:01            23:22
+  release 1.0's stages to the last ECO stamp     19:01            22:45
+``make eco1`` (patched synthesis beside)         22:46            23:20
+``make signoff-eco1``                            23:20            00:00
+``make views-eco1``, abstract-check, self-test   23:20            23:45
+``signoff run ... --release``                    23:23            00:03
+===============================================  ===============  ========
+
+Release 1.0 ended as R13 and R14 did:
+
+.. code-block:: text
+
+   SIGNOFF PASS allerion_rdc: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   signoff: scan-shift passed
+   signoff: four-state passed
+   signoff: four-state-netlist passed
+   signoff: clock-check passed
+   signoff: place-check passed
+
+Release 1.1 ended as R15 did:
+
+.. code-block:: text
+
+   PASS  frozen       5 of 5 items passed, 461 s
+   PASS  goals        8 of 8 items passed, 0 s
+   SIGNOFF PASS allerion_rdc_eco1: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   signoff-eco1: scan-shift passed
+   signoff-eco1: four-state-netlist passed
+   signoff-eco1: clock-check-eco1 passed
+   signoff-eco1: place-check-eco1 passed
+   PASS  abstract                 macro allerion_rdc, 266.976 x 167.94 um, 277 pins
+   place-check-eco1-selftest: the unnamed spare flops were rejected
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS allerion_rdc_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The last two lines are the release run's. R16 took 5 h 1 min in all.
+
+The ECO stage printed the same lines as in R15, apart from run times and
+folder names (``6_final.eco1_change`` and ``6_final.eco1_last`` compared
+with those removed): 2 cells copied, the ``ID`` change at the same two
+flops, 1 cell released, 43 spare clusters of 23 cells, 334 nets rerouted,
+router violations 867, 321, 324, 54 and 0, 1,301 cells added, and in the
+last round setup from -9.5 to +5.1 ps with 18 cells swapped and hold +6.6 ps
+with none.
+
+R16's files were compared with R13's (release 1.0) and R15's (release 1.1)
+by SHA-256 (``sha256sum``):
+
+* Release 1.0: the synthesized, floorplan, placed and clock tree databases,
+  the scan chain list, the final DEF and the final netlist are byte-equal to
+  R13's. The global-route, routed and final ``.odb`` files are not: the
+  final one differs in 568 of its 173,343,837 bytes. Detailed routing
+  printed the same violation counts in every iteration as R14's, the final DEF is
+  byte-equal, and a dump of every net's route guides, every property and
+  every pin access point of the two final databases (OpenROAD's Python)
+  found no difference. The GDS equals R13's shape for shape (KLayout's
+  layout comparison); its bytes differ in the dates it carries. R14's final
+  ``.odb`` had been byte-equal to R13's.
+* Release 1.1: the patched synthesis netlist is equal to R15's apart from
+  its source-path attributes, the cone script apart from its header line,
+  and the final DEF and ``6_final.sdc`` are byte-equal. The final ``.odb``
+  differs in 538 bytes, as release 1.0's does.
+* Release 1.1's views: the abstract, the netlist, the three Liberty models
+  and both SDC files are byte-equal to R15's, so their SHA-256 sums are
+  those in the README. The GDS equals R15's shape for shape and differs in
+  its dates. The three SPEF files differ from R15's only in their
+  ``*DATE`` line.
+* Sign-off's netlists and parasitics (without the date line) of both
+  releases are byte-equal to R13's and R15's. In release 1.1's sign-off
+  and release runs, every figure is equal to R15's and the check items
+  differ only in folder names. In release 1.0's sign-off run the same holds
+  but for one item and its figure: the mutants check reads 28 of 30
+  (93.3%) against R13's 27 of 30, since R16's checkout has the internal
+  testbench (added after R13), which catches mutant 12. Both ``--record``
+  runs left ``runs/signoff.csv`` byte-equal to the committed file.
+
+7. Further DRC draws on release 1.1
+===================================
+
+Sign-off's ``drc`` check runs the deck on a draw of 92 of the die's 459
+windows of 10 um. To see more of release 1.1's layout, the check was run
+alone twelve more times on R15's database, with ``--seed`` 1 to 9 and 11 to
+13 (``signoff run signoff/allerion_rdc_eco1.toml --only drc --seed N -j 4``),
+beside R16. Every draw passed its three items with 0 violations of the
+judged rules. The markers of the rules that stock blocks break too (not
+judged) were 63,439 to 67,462 a draw, in 16 to 18 such rules.
+
+``scripts/drc_windows.py`` read the position of each clipped window file
+that these runs and R15's own sign-off run left. The draws repeat windows,
+and the number of distinct windows grew more and more slowly:
+
+=============================  =========================
+Draws                          Distinct windows checked
+=============================  =========================
+R15's sign-off (no seed)       92
+and seeds 1 to 3               222
+and seeds 4 to 9               280
+and seeds 11 to 13             295
+=============================  =========================
+
+So 295 of the 459 windows have been checked, and 164 were in no draw. Of
+those 164, 103 lie more than 30% over an SRAM macro, which has no layout in
+the kit and which the deck sees only as its LEF pins; 61 lie mostly over
+standard cells. The deck was not run on the whole die, and release 1.0's
+layout was not drawn again.
+
+8. Figures against release 1.0
 ==============================
 
 The table compares sign-off's figures of R15 with R13's.
@@ -257,11 +393,11 @@ the spare and tie cells as black squares and the changed cells as red ones,
 and ``runs/layout.png`` is now R15's layout without the marks (both written
 by ``scripts/layout_picture.py`` at a width of 640).
 
-7. Not checked
+9. Not checked
 ==============
 
-No clean checkout of a release 1.1 commit has run ``make signoff`` followed
-by the release 1.1 sequence: R15 took release 1.0's stages from R13's
-checkout. The ECO stage was not run at another thread count than eight
-(R15) and four (the trials), which gave equal violation counts in every
-routing iteration. No metal-only change was tried with the spare cells.
+The ECO stage was not run at another thread count than eight (R15, R16)
+and four (the trials), which gave equal violation counts in every routing
+iteration. R16 ran on the machine of R13 to R15 only. The cause of the few
+hundred bytes by which R16's ``.odb`` files differ from R13's and R15's
+was not found. No metal-only change was tried with the spare cells.
