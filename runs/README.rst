@@ -36,8 +36,8 @@ Cell areas are given in the records. R5 is the placement of the RTL at commit
 placement carried to GDS and judged by the whole ``signoff run``; its timing
 columns are sign-off's (SS setup, FF hold in mode ``func``), as are R7's. The
 DRC column is the router's count for R6 to R16; sign-off's own DRC deck
-passed on R6, R7, R9, R10, R11, R12, R13, R14, R15 and R16. R8 to R13 are sign-off's
-figures (SS setup, worst hold of all modes and corners) after the ECO; R11's
+passed on R6, R7, R9, R10, R11, R12, R13, R14, R15 and R16. R8 to R13 are
+sign-off's figures (SS setup, worst hold of all modes and corners) after the ECO; R11's
 utilization is the flow's final report, R12's and R13's sign-off's. R12 is
 R11's layout with a new ECO, and the first run that ended in SIGNOFF PASS.
 R13 is the build of release 1.0 from a clean checkout of 39341e0, and it
@@ -45,4 +45,5 @@ repeated R12 exactly. R14 rebuilt release 1.0 from a clean checkout of ca60cc3 o
 R13's machine. R15 is release 1.1, the ECO on R13's final database, with
 sign-off's figures after the ECO's last round. R16 built release 1.0 and
 release 1.1 from one clean checkout of 6f9dff4; its row gives release 1.1's
-figures, and its release 1.0 figures equal R13's.
+figures, and its release 1.0 figures equal R13's, the mutants figure
+aside (run record ``eco1.rst``, section 6).

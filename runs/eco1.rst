@@ -303,8 +303,8 @@ by SHA-256 (``sha256sum``):
   the scan chain list, the final DEF and the final netlist are byte-equal to
   R13's. The global-route, routed and final ``.odb`` files are not: the
   final one differs in 568 of its 173,343,837 bytes. Detailed routing
-  printed the same violation counts in every iteration as R14's, the final DEF is
-  byte-equal, and a dump of every net's route guides, every property and
+  printed the same violation counts in every iteration as R14's, the final
+  DEF is byte-equal, and a dump of every net's route guides, every property and
   every pin access point of the two final databases (OpenROAD's Python)
   found no difference. The GDS equals R13's shape for shape (KLayout's
   layout comparison); its bytes differ in the dates it carries. R14's final
@@ -326,6 +326,9 @@ by SHA-256 (``sha256sum``):
   (93.3%) against R13's 27 of 30, since R16's checkout has the internal
   testbench (added after R13), which catches mutant 12. Both ``--record``
   runs left ``runs/signoff.csv`` byte-equal to the committed file.
+* ``scripts/layout_picture.py`` at a width of 640 on R16's release 1.1
+  database wrote a PNG byte-equal to ``runs/layout.png`` (from R15), so
+  that picture is also R16's layout.
 
 7. Further DRC draws on release 1.1
 ===================================
@@ -352,7 +355,9 @@ and seeds 11 to 13             295
 =============================  =========================
 
 So 295 of the 459 windows have been checked, and 164 were in no draw. Of
-those 164, 103 lie more than 30% over an SRAM macro, which has no layout in
+those 164, 103 lie more than 30% over an SRAM macro (the overlap of each
+10 um window with the macro boxes of R16's release 1.1 database, worked out
+once by a script that is not in the repository), which has no layout in
 the kit and which the deck sees only as its LEF pins; 61 lie mostly over
 standard cells. The deck was not run on the whole die, and release 1.0's
 layout was not drawn again.
