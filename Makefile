@@ -316,4 +316,3 @@ clean-flow:
 include mk/project.mk
 include mk/bus.mk
 include mk/paths.mk
-include eco/release_1_1.mk

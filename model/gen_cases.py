@@ -11,7 +11,7 @@ for variable in ('OMP_NUM_THREADS', 'OPENBLAS_NUM_THREADS', 'MKL_NUM_THREADS'):
     os.environ[variable] = '1'
 
 import sys
-from dataclasses import dataclass
+from dataclasses import dataclass, replace
 from pathlib import Path
 
 import numpy as np
@@ -95,6 +95,7 @@ CASES = [
     Case('frozen',   2, 9,  1, (500, 900),   0, 2, seed=51, gap=37),
     Case('gainsat',  1, 11, 1, (250, 17),    1, 3, seed=61, gains=SATURATED_GAINS),
     Case('adaptmix', 3, 4,  3, (300, 900),   3, 1, seed=71, gap=21, adapt_sectors=(1, 0, 1)),
+    Case('latehold', 4, 8,  3, (450, 1100),  3, 1, seed=81, late_fill=2),
 ]
 
 
@@ -200,15 +201,28 @@ def adapt_flags(case):
     return [bool(flag) for flag in case.adapt_sectors]
 
 
+def late_sectors(case):
+    return () if case.late_fill is None else (case.late_fill,)
+
+
 def detect(case, settings, cycles, history, offset_delay=OFFSET_LOOP_DELAY, adapt=None, trace=False,
-           gain_functions=None, offsets=None, skipped=None):
+           gain_functions=None, offsets=None, skipped=None, late=None, late_hold=True, held_pairs=None):
     if adapt is None:
         adapt = adapt_flags(case)
-    late = () if case.late_fill is None else (case.late_fill,)
+    if late is None:
+        late = late_sectors(case)
     if skipped is None:
         skipped = () if case.skip_fill is None else (case.skip_fill,)
     return run_read(settings, cycles, history, adapt, late, skipped, offset_delay=offset_delay, trace=trace,
-                    gain_functions=gain_functions, offsets=offsets)
+                    gain_functions=gain_functions, offsets=offsets, late_hold=late_hold, held_pairs=held_pairs)
+
+
+# Sectors whose pairs update the offsets, after the late-sector hold
+def updating_sectors(case):
+    held = set(late_sectors(case))
+    if case.skip_fill is not None:
+        held.add(case.skip_fill)
+    return [flag and sector not in held for sector, flag in enumerate(adapt_flags(case))]
 
 
 def bit_errors(result, bits):
@@ -403,6 +417,73 @@ def check_skipped_fill(case, settings, cycles, history, result):
     return failures
 
 
+def sector_errors(result, bits, sector):
+    decisions = result.decisions[sector * SECTOR_PAIRS:(sector + 1) * SECTOR_PAIRS]
+    decided = np.array([[pair & 1, pair >> 1] for _, pair, _ in decisions]).reshape(-1)
+    return int(np.count_nonzero(decided != bits[sector][OWN]))
+
+
+def check_late_hold(case, settings, cycles, history, result):
+    """Hold rules a design could get wrong each change the decisions."""
+    failures = []
+    starts = result.sector_starts
+    first = starts[case.late_fill]
+    end = first + SECTOR_PAIRS
+    last = starts[-1] + SECTOR_PAIRS
+    if case.late_fill + 1 >= case.sectors or not adapt_flags(case)[case.late_fill]:
+        return ['%s: the late sector must adapt and have a sector after it' % case.name]
+
+    # A hold gated where the offsets are used instead of by each pair's own
+    # sector drops the previous sector's updates still in the loop and keeps
+    # the late sector's last ones.
+    variants = [('release 1.0 rule', {'late_hold': False}),
+                ('hold where the offsets are used', {'held_pairs': set(range(first - OFFSET_LOOP_DELAY,
+                                                                            end - OFFSET_LOOP_DELAY))}),
+                ('hold from the second pair', {'held_pairs': set(range(first + 1, end))}),
+                ('hold from the last pair before', {'held_pairs': set(range(first - 1, end))}),
+                ('hold up to the last pair but one', {'held_pairs': set(range(first, end - 1))}),
+                ('hold to the end of the read', {'held_pairs': set(range(first, last))})]
+    for name, options in variants:
+        variant = detect(case, settings, cycles, history, **options)
+        changed = [index for index, (a, b) in enumerate(zip(variant.decisions, result.decisions)) if a != b]
+        where = 'first in sector %d' % (changed[0] // SECTOR_PAIRS) if changed else ''
+        print('%-9s %s changes %d decision lines %s' % ('', name, len(changed), where))
+        if not changed:
+            failures.append('%s: %s gives the same decisions' % (case.name, name))
+    return failures
+
+
+def late_hold_figures(case, settings, cycles, history, bits):
+    """Offsets, bit errors and J across the late sector, with and without the hold."""
+    late = case.late_fill
+
+    # Offsets used at pair 12 of a sector hold every update of the pairs
+    # before it and none of its own.
+    before = late * SECTOR_PAIRS + OFFSET_LOOP_DELAY - 1
+    after = (late + 1) * SECTOR_PAIRS + OFFSET_LOOP_DELAY - 1
+    sector = slice(late * SECTOR_PAIRS, (late + 1) * SECTOR_PAIRS)
+    print('%-9s %-4s %-13s %9s %9s %9s %8s %8s %9s %9s'
+          % ('', 'step', 'late sector', 'drift sum', 'drift max', 'from ref', 'err s%d' % late,
+             'err s%d' % (late + 1), 'J err max', 'J err end'))
+
+    # ADAPT_STEP 1 on the same read shows the figures of a loop that converges
+    for step in (settings.adapt_step, 1):
+        stepped = replace(settings, adapt_step=step)
+        runs = [('fill on time', detect(case, stepped, cycles, history, late=(), trace=True)),
+                ('late, no hold', detect(case, stepped, cycles, history, late_hold=False, trace=True)),
+                ('late, hold', detect(case, stepped, cycles, history, trace=True))]
+        reference = runs[0][1]
+        reference_jitter = np.array(reference.jitter[sector])
+        for name, run in runs:
+            drift = np.abs(run.offset_trace[after] - run.offset_trace[before])
+            distance = np.abs(run.offset_trace[after] - reference.offset_trace[after])
+            jitter_error = np.abs(np.array(run.jitter[sector]) - reference_jitter)
+            print('%-9s %-4d %-13s %9d %9d %9d %8d %8d %9d %9d'
+                  % ('', step, name, int(drift.sum()), int(drift.max()), int(distance.sum()),
+                     sector_errors(run, bits, late), sector_errors(run, bits, late + 1),
+                     int(jitter_error.max()), int(jitter_error[-1])))
+
+
 def held_offsets(source, target):
     """The target read after the source read, with the offsets it leaves."""
     failures = []
@@ -450,7 +531,7 @@ def generate(prepared):
     updates = []
     if any(flags):
         traced = detect(case, settings, cycles, history, trace=True)
-        updates, total = observable_updates(traced, settings.mean, settings.pred, flags)
+        updates, total = observable_updates(traced, settings.mean, settings.pred, updating_sectors(case))
         print('%-9s %d of %d offset updates change a decision when used one pair early and one pair late'
               % ('', len(updates), total))
         if not updates:
@@ -474,6 +555,10 @@ def generate(prepared):
 
     if case.skip_fill is not None:
         failures += check_skipped_fill(case, settings, cycles, history, result)
+
+    if case.late_fill is not None and any(flags):
+        failures += check_late_hold(case, settings, cycles, history, result)
+        late_hold_figures(case, settings, cycles, history, bits)
 
     if case.junk:
         other = with_junk(case, cycles[case.junk:len(cycles) - case.junk], case.seed + 950)

@@ -102,11 +102,20 @@ def neighbor_codes(fill):
 
 def run_read(settings, cycles, history_words, adapt_by_sector, late_fills=(), skipped_fills=(),
              offset_delay=OFFSET_LOOP_DELAY, phase_delay=PHASE_LOOP_DELAY, offsets=None,
-             sector_pairs=SECTOR_PAIRS, trace=False, gain_functions=None, moved_offsets=None):
+             sector_pairs=SECTOR_PAIRS, trace=False, gain_functions=None, moved_offsets=None,
+             late_hold=True, held_pairs=None):
     """cycles: (valid, sos, data) per cycle of the sample port from the start of the read.
 
     late_fills and skipped_fills name sectors detected with neighbor bits 0.
     A late fill is still in the history stream, a skipped one is not.
+
+    Late-sector hold (release 1.1). No pair of a sector detected with
+    neighbor bits 0 updates an offset, whatever the sector's adaptation
+    flag. The updates of earlier pairs still in the loop when that sector
+    starts are applied as usual, and J keeps its rule in every sector.
+    late_hold=False gives release 1.0, in which such a sector adapts like
+    any other. held_pairs, a set of detected pair indices, replaces the
+    late sectors as the pairs whose updates are dropped.
 
     sector_pairs other than 18,432, the loop delays other than 13 and 16,
     gain functions other than apply_gain and moved_offsets (offsets that the
@@ -171,6 +180,7 @@ def run_read(settings, cycles, history_words, adapt_by_sector, late_fills=(), sk
         else:
             codes = [int(v) for v in neighbor_codes(fills[fill_of_sector[sector]])]
         adapt = adapt_by_sector[sector]
+        held = late_hold and (sector in late_fills or sector in skipped_fills)
         detector.start_sector()
         z_before = 0
 
@@ -233,7 +243,11 @@ def run_read(settings, cycles, history_words, adapt_by_sector, late_fills=(), sk
             result.error_signs.append((sign_even, sign_odd))
 
             # adaptation and jitter updates
-            if adapt:
+            if held_pairs is not None:
+                update = adapt and pair not in held_pairs
+            else:
+                update = adapt and not held
+            if update:
                 signs = (sign_even * window_signs[pair, 0], sign_odd * window_signs[pair, 1])
                 offset_updates.append((pair, signs))
             timing_error = sign_even * (t2 - t0)

@@ -348,7 +348,7 @@ def test_fill_collection():
 SHORT_SECTOR = 300
 
 
-def short_read(rng):
+def short_read(rng, sectors=2):
     taps = 8
     zone = 3
     profiles = rng.integers(0, 16, size=(16, 16))
@@ -359,18 +359,18 @@ def short_read(rng):
     settings = Settings(taps, zone, 1, 1, (5, 7), (16, 16, 16), mean, pred, profiles, coefficients)
 
     lead_in = 610
-    pairs = lead_in + 2 * SHORT_SECTOR + 4
+    pairs = lead_in + sectors * SHORT_SECTOR + 4
     words = pack_samples(rng.integers(-32, 32, size=(3, 2 * pairs)))
-    starts = {lead_in, lead_in + SHORT_SECTOR}
+    starts = {lead_in + sector * SHORT_SECTOR for sector in range(sectors)}
     cycles = [(1, 1 if pair in starts else 0, int(word)) for pair, word in enumerate(words)]
     history = []
-    for _ in range(2):
+    for _ in range(sectors):
         history += [(1, int(rng.integers(0, 1 << 63)))] + [(0, int(v)) for v in rng.integers(0, 1 << 63, 1151)]
     return settings, cycles, history
 
 
-def replay_offsets(settings, result, delay, window_signs):
-    """Offsets for every detected pair from the recorded error signs."""
+def replay_offsets(settings, result, delay, window_signs, held=()):
+    """Offsets for every detected pair from the recorded error signs, without the held pairs' updates."""
     offsets = np.zeros((2, 3 * settings.taps), dtype=np.int64)
     step = 1 << settings.adapt_step
     applied = 0
@@ -379,9 +379,11 @@ def replay_offsets(settings, result, delay, window_signs):
         while applied < len(result.pairs) and result.pairs[applied] <= pair - delay:
             signs = result.error_signs[applied]
             source = result.pairs[applied]
+            applied += 1
+            if source in held:
+                continue
             for output in range(2):
                 offsets[output] = np.clip(offsets[output] - step * signs[output] * window_signs[source, output], -512, 511)
-            applied += 1
         replayed.append(offsets.copy())
     return replayed
 
@@ -541,6 +543,64 @@ def test_skipped_fill_leaves_the_next_fill_to_the_next_sector():
 
 
 # ----------------------------------------------------------------------------
+# Late-sector hold
+# ----------------------------------------------------------------------------
+
+def trace_mismatches(settings, cycles, result, held):
+    x = gained_samples(settings, cycles)
+    window_signs = np.where(windows(x, settings.taps) >= 0, 1, -1)
+    offsets = replay_offsets(settings, result, 13, window_signs, held)
+    return [pair for pair, used, expected in zip(result.pairs, result.offset_trace, offsets)
+            if not np.array_equal(used, expected)]
+
+
+def test_late_sector_holds_the_offsets():
+    rng = np.random.default_rng(45)
+    settings, cycles, history = short_read(rng, sectors=3)
+    settings.adapt_step = 3
+    flags = [True, True, True]
+    held = run_read(settings, cycles, history, flags, late_fills=(1,), sector_pairs=SHORT_SECTOR, trace=True)
+    free = run_read(settings, cycles, history, flags, late_fills=(1,), sector_pairs=SHORT_SECTOR, trace=True,
+                    late_hold=False)
+    first, second, third = held.sector_starts
+    late_pairs = set(range(second, third))
+
+    # Sector 1 leaves the offsets as sector 0 left them, after the updates
+    # still in the loop at its start.
+    trace = held.offset_trace
+    index = {pair: k for k, pair in enumerate(held.pairs)}
+    assert not np.array_equal(trace[index[second]], trace[index[second + 12]])
+    assert np.array_equal(trace[index[second + 12]], trace[index[third + 12]])
+    assert not np.array_equal(trace[index[third + 12]], trace[index[third + 13]])
+    assert trace_mismatches(settings, cycles, held, late_pairs) == []
+
+    # Release 1.0 adapts through the late sector, and J runs in both
+    assert trace_mismatches(settings, cycles, held, set()) != []
+    assert trace_mismatches(settings, cycles, free, set()) == []
+    assert not np.array_equal(free.offset_trace[index[second + 12]], free.offset_trace[index[third + 12]])
+    assert free.decisions[:SHORT_SECTOR] == held.decisions[:SHORT_SECTOR]
+    assert free.decisions[SHORT_SECTOR:] != held.decisions[SHORT_SECTOR:]
+    for result in (held, free):
+        assert replay_jitter(settings, result, 16) == result.jitter
+        assert len(set(result.jitter[index[second]:index[third]])) > 1
+
+    # A hold gated where the offsets are used is a different rule
+    shifted = set(range(second - 13, third - 13))
+    assert trace_mismatches(settings, cycles, held, shifted) != []
+
+
+def test_skipped_fill_holds_the_offsets_too():
+    rng = np.random.default_rng(46)
+    settings, cycles, history = short_read(rng, sectors=3)
+    flags = [True, True, True]
+    history = history[:1152] + history[2 * 1152:]
+    skipped = run_read(settings, cycles, history, flags, skipped_fills=(1,), sector_pairs=SHORT_SECTOR, trace=True)
+    second, third = skipped.sector_starts[1:]
+    assert trace_mismatches(settings, cycles, skipped, set(range(second, third))) == []
+    assert trace_mismatches(settings, cycles, skipped, set()) != []
+
+
+# ----------------------------------------------------------------------------
 # Committed vectors
 # ----------------------------------------------------------------------------
 
@@ -650,6 +710,20 @@ def test_committed_skipped_fill_decodes_to_its_decisions():
     # Sector 2 must use the fill sent after sector 1
     flags = committed_adapt_flags(meta)
     assert run_read(settings, cycles, history, flags, skipped_fills=(1, 2)).decisions != decisions
+
+
+def test_committed_late_hold_decodes_to_its_decisions():
+    meta, settings, cycles, history, decisions, result = decode_and_run('latehold')
+    late = int(meta['late_fill'])
+    flags = committed_adapt_flags(meta)
+    assert settings.adapt_step == 3 and all(flags) and 0 < late < int(meta['sectors']) - 1
+    assert len(decisions) == int(meta['sectors']) * 18432
+    assert result.decisions == decisions
+
+    # Release 1.0 differs from the late sector on, and not before it
+    free = run_read(settings, cycles, history, flags, (late,), late_hold=False).decisions
+    assert free[:late * 18432] == decisions[:late * 18432]
+    assert free[late * 18432:(late + 1) * 18432] != decisions[late * 18432:(late + 1) * 18432]
 
 
 def test_committed_held_offsets_decode_to_their_decisions():

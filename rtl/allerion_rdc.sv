@@ -107,6 +107,8 @@ module allerion_rdc #(
 
   logic [47:0]            gained;
   logic [18:0]            gained_tag;
+  logic [18:0]            equalizer_tag;
+  logic                   pair_served;
   logic [3:0]             coef_phase;
   logic [191:0]           base0;
   logic [191:0]           base1;
@@ -343,6 +345,11 @@ module allerion_rdc #(
   // Equalizer and adaptation
   // ---------------------------------------------------------------------------
 
+  // The offsets hold through a late sector, whose error signs are taken
+  // against means with wrong neighbor bits. The jitter estimate keeps
+  // adapting, since it does not use the adaptation bit.
+  assign equalizer_tag = {gained_tag[18] & pair_served, gained_tag[17:0]};
+
   rdc_fir #(
     .OUTPUT (0),
     .TAPS   (TAPS)
@@ -350,7 +357,7 @@ module allerion_rdc #(
     .clk     (clk_datapath),
     .rst_n   (core_rst_n),
     .gained  (gained),
-    .in_tag  (gained_tag),
+    .in_tag  (equalizer_tag),
     .base    (base0),
     .offsets (offsets0),
     .z       (z0),
@@ -365,7 +372,7 @@ module allerion_rdc #(
     .clk     (clk_datapath),
     .rst_n   (core_rst_n),
     .gained  (gained),
-    .in_tag  (gained_tag),
+    .in_tag  (equalizer_tag),
     .base    (base1),
     .offsets (offsets1),
     .z       (z1),
@@ -406,6 +413,7 @@ module allerion_rdc #(
     .pair_tag          (pair_tag),
     .hist_ready        (hist_ready),
     .hist_bits         (hist_bits),
+    .pair_served       (pair_served),
     .hist_clock_enable (hist_clock_enable),
     .status_hist_late  (status_hist_late),
     .status_hist_error (status_hist_error)

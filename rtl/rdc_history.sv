@@ -17,6 +17,7 @@ module rdc_history (
   /* verilator lint_on UNUSEDSIGNAL */
   output logic        hist_ready,
   output logic [3:0]  hist_bits,
+  output logic        pair_served,
   output logic        hist_clock_enable,
   output logic        status_hist_late,
   output logic        status_hist_error
@@ -515,6 +516,10 @@ module rdc_history (
     .write_data   (write_data),
     .read_data    (macro_data[1][4])
   );
+
+  // Pairs of a late sector are not served, so their tags lose the adaptation
+  // bit in the equalizer's first stage, where this flag lines up with them.
+  assign pair_served = stage_emit[1];
 
   // ---------------------------------------------------------------------------
   // Bit select pipeline (E3 to E8)

@@ -15,10 +15,10 @@ rm -rf "$logs"
 mkdir -p "$logs"
 
 # The flow and the early run take 8 threads, the testbench 6 while the flow
-# runs, release 1.1's testbench on the patched copy 4, and the model one. The flow's stage metrics are skipped because no
+# runs, and the model one. The flow's stage metrics are skipped because no
 # check reads them and they take about three minutes a stage.
 flow=(NUM_CORES=8 SKIP_REPORT_METRICS=1)
-steps=(model bench bench-eco1 synth floorplan global-place place scan-shift place-check grid-check early)
+steps=(model bench synth floorplan global-place place scan-shift place-check grid-check early)
 
 declare -A name_of start_of time_of result_of
 passed=0
@@ -80,7 +80,6 @@ trap stop INT TERM
 # and PARTIAL, and non-zero on FAIL and ERROR.
 launch model env OPENBLAS_NUM_THREADS=1 make model-check
 launch bench make signoff-bench SIGNOFF_JOBS=6
-launch bench-eco1 make signoff-bench-eco1 SIGNOFF_JOBS=4
 launch synth make synth "${flow[@]}"
 
 while [ ${#name_of[@]} -gt 0 ]; do

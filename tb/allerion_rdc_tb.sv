@@ -824,6 +824,11 @@ module allerion_rdc_tb;
     c = load_case("workload", 0);
     if (c == null) return;
     test_late_refill(c);
+
+    // Late sector between adapting sectors
+    c = load_case("latehold", 0);
+    if (c == null) return;
+    test_latehold(c);
   endtask
 
   // The fill of sector skip_fill never arrives. The next fill is held until
@@ -916,6 +921,65 @@ module allerion_rdc_tb;
       fail($sformatf("late refill: %0d of %0d history words accepted", hist_index, c.words.size()));
     axi.check_flags(1, c.sos_error, 0, {c.name, " flags at the end of the read"});
     end_read({c.name, " end"});
+    print_latency_figure();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Late sector between adapting sectors
+  // --------------------------------------------------------------------------
+
+  // The fill of sector late_fill is held until LATE_HOLD_PAIRS into that
+  // sector. Every sector is compared, so the offsets must hold through the
+  // late sector while the sectors around it adapt. The core is reset first
+  // because the case starts from offsets 0.
+  localparam int LATE_HOLD_PAIRS = 100;
+
+  task automatic test_latehold(rdc_case c);
+    int          starts [$];
+    int          late;
+    logic [31:0] ctrl;
+
+    late = c.meta_int("late_fill", -1);
+    ctrl = case_ctrl(c);
+    c.fill_starts(starts);
+    if (late < 1 || late + 2 > c.sos_line.size() || starts.size() != c.sos_line.size() || ctrl[1] !== 1'b1) begin
+      fail($sformatf("latehold: late_fill %0d with %0d sectors, %0d fills, CTRL %h", late, c.sos_line.size(),
+                     starts.size(), ctrl));
+      return;
+    end
+
+    core_reset_pulse(CORE_RESET_CYCLES);
+    hist_idle_check = 1;
+    axi.wait_status(CORE_READY, 1, 8, "latehold core reset");
+    axi.configure(c);
+    start_read(ctrl, "latehold start");
+    axi.check_flags(0, 0, 0, "latehold flags at the start of the read");
+    hist_hold_index = starts[late];
+    hist_hold_line  = c.sos_line[late] + LATE_HOLD_PAIRS;
+    stream_case(c, c.words, FILL_WORDS);
+    if (hist_prefix != 0) fail("latehold: a word of the previous read was still waiting");
+
+    wait_line(c.sos_line[late - 1] + 200);
+    axi.check_flags(0, 0, 0, $sformatf("latehold flags in sector %0d", late - 1));
+    wait_line(c.sos_line[late]);
+    if (hist_index != starts[late])
+      fail($sformatf("latehold: %0d words accepted at the smp_sos of sector %0d, expected %0d", hist_index, late,
+                     starts[late]));
+    wait_line(hist_hold_line + 100);
+    axi.check_flags(1, 0, 0, $sformatf("latehold flags after sector %0d started", late));
+
+    // The sector after the late one must find its own fill complete
+    wait_history(starts[late + 1] + FILL_WORDS, 4 * FILL_WORDS, "latehold next fill");
+    if (smp_index > c.sos_line[late + 1])
+      fail($sformatf("latehold: fill %0d complete only after its smp_sos", late + 1));
+    $display("NOTE latehold: fill %0d accepted %0d pairs before its smp_sos", late + 1,
+             c.sos_line[late + 1] - smp_index);
+    finish_stream(c);
+    hist_hold_index = -1;
+    if (hist_index != c.words.size())
+      fail($sformatf("latehold: %0d of %0d history words accepted", hist_index, c.words.size()));
+    axi.check_flags(1, c.sos_error, 0, "latehold flags at the end of the read");
+    end_read("latehold end");
     print_latency_figure();
   endtask
 
@@ -1865,7 +1929,7 @@ module allerion_rdc_tb;
       "workload":    watchdog_cycles = 100000;
       "delays":      watchdog_cycles = 240000;
       "limits":      watchdog_cycles = 50000;
-      "histlate":    watchdog_cycles = 260000;
+      "histlate":    watchdog_cycles = 360000;
       "regs":        watchdog_cycles = 20000;
       "core_reset":  watchdog_cycles = 110000;
       "reg_reset":   watchdog_cycles = 60000;

@@ -279,10 +279,12 @@ package rdc_tb_case_pkg;
       return value.atoi();
     endfunction
 
-    // CTRL.ADAPT_EN as captured at the start of each sector
+    // CTRL.ADAPT_EN as captured at the start of each sector. A sector
+    // detected without its fill updates no offset.
     function automatic bit adapts(int sector);
       int flags [$];
 
+      if (sector == meta_int("late_fill", -1) || sector == meta_int("skip_fill", -1)) return 0;
       if (!meta.exists("adapt_sectors")) return (meta_int("ctrl", 0) >> 1) & 1;
       meta_list("adapt_sectors", flags);
       return sector < flags.size() && flags[sector] != 0;
