@@ -107,8 +107,9 @@ The reset sequence at power-up is:
    in the cycle after its synchronizer has seen ``reg_rst_n`` high.
    Coefficient accesses need the core out of reset as well and otherwise end
    with SLVERR.
-#. Set ``CTRL.ENABLE``. After a core reset the core starts a read only once it
-   has seen ``CTRL.ENABLE`` low and then high.
+#. Set ``CTRL.ENABLE`` only once ``STATUS.CORE_READY`` reads 1. After a core
+   reset the core starts a read only once it has seen ``CTRL.ENABLE`` low and
+   then high, so an earlier rise may start no read.
 
 A reset of one domain alone, and what it does at the ports, is given in
 Allerion-RDC Read Detector Specification, section 5.2, and Allerion-RDC

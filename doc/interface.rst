@@ -82,7 +82,10 @@ bit, whatever its value. ``smp_sos`` is read only with ``smp_valid``.
 
 A word is transferred on each rising edge with ``hist_valid`` and
 ``hist_ready`` both high. ``hist_valid`` and the word must be held until the
-transfer. ``hist_ready`` is low while the core is in reset, outside a read, and
+transfer. When a read ends, a word not yet transferred may be withdrawn. A word
+still held is taken first by the next read, which drops it, or starts fill 0
+with it until fill 0's own first word restarts the fill, and sets HIST_ERROR.
+``hist_ready`` is low while the core is in reset, outside a read, and
 while neither a fill is in progress nor the next fill's slot is free. Each fill
 is 1,152 words and its first word carries ``hist_first``. A fill must be
 complete before the ``smp_sos`` of its sector.
@@ -103,8 +106,10 @@ The slave handles one access at a time. A write needs both the address and the
 data, and ``awready`` and ``wready`` rise together in the cycle after both
 ``awvalid`` and ``wvalid`` are high. ``arready`` rises in the cycle after
 ``arvalid``. When a write and a read arrive in the same cycle, the write is
-served first. A new access can be taken on the edge that completes the
-previous response. ``awprot`` and ``arprot`` are ignored. A write with
+served first. A write counts once ``awvalid`` and ``wvalid`` are both high. A
+read beside a lone ``awvalid`` is served first. The slave samples the next
+request on the edge that completes the previous response and raises its ready
+in the following cycle. ``awprot`` and ``arprot`` are ignored. A write with
 ``wstrb`` other than ``4'hF``, a write to a read-only register, an address
 that is not a multiple of 4 or is unmapped, and any access refused below
 complete with SLVERR (``2'b10``) and change nothing. A read with SLVERR returns
@@ -192,8 +197,9 @@ fill not complete at its ``smp_sos``      the sector uses neighbor bits 0,
                                           own fill; a last word transferred on
                                           the edge that captures ``smp_sos``
                                           completes the fill in time
-fill still running when its late          the fill is ended and its remaining
-sector ends                               words are dropped, HIST_ERROR
+fill still running when its late          the fill is ended, and each
+sector ends                               remaining word is dropped and sets
+                                          HIST_ERROR
 fill not started by the end of its        the fill is skipped; the next word
 sector                                    with ``hist_first`` starts the next
                                           sector's fill
@@ -201,6 +207,9 @@ sector                                    with ``hist_first`` starts the next
 a read, or inside a sector
 simultaneous AXI write and read           write first, then read
 ========================================  ====================================
+
+For its fill, a late sector ends one edge after the edge that captures its last
+pair. A word transferred on that edge still counts for the late sector.
 
 6. Resets at the ports
 ======================
@@ -220,9 +229,17 @@ Reset               Seen at the ports
                     the sector in progress and delivers its decisions
 both low            no transfer at any port
 first cycle after   every port accepts transfers; the core starts no read
-``rst_n`` ends      until it has seen ``CTRL.ENABLE`` low and then high
-first cycle after   the AXI port accepts an access in the cycle after
-``reg_rst_n`` ends  ``reg_rst_n`` is seen high by the synchronizer
+``rst_n`` ends      until it has seen ``CTRL.ENABLE`` low and then high.
+                    ``STATUS.CORE_READY`` rises within three ``reg_clk`` cycles
+                    after ``rst_n`` rises, and a coefficient access ends with
+                    SLVERR while it is 0. Set ``CTRL.ENABLE`` only once
+                    ``STATUS.CORE_READY`` reads 1, because an earlier rise may
+                    start no read.
+first cycle after   the AXI port raises its first ready one ``reg_clk`` cycle
+``reg_rst_n`` ends  after the synchronizer's second flop goes high (at the
+                    earliest after the third ``reg_clk`` edge after
+                    ``reg_rst_n`` rises), and it takes the access on the next
+                    edge
 ==================  ===========================================================
 
 7. Release 1.1

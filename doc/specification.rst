@@ -379,7 +379,9 @@ Reset           Minimum length            Effect of this reset alone
 ==============  ========================  ==========================================
 ``rst_n``       8 ``clk`` cycles          the read ends at once, with no further
                                           decisions; offsets, ``J``, slots, the
-                                          delay lines and the detector are cleared;
+                                          delay lines, the detector and
+                                          ``STATUS.HIST_LATE``, ``SOS_ERROR`` and
+                                          ``HIST_ERROR`` are cleared;
                                           ``hist_ready`` and ``dec_valid`` are low;
                                           samples are dropped; a pending or new
                                           coefficient access ends with SLVERR; the
@@ -387,8 +389,9 @@ Reset           Minimum length            Effect of this reset alone
 ``reg_rst_n``   4 ``reg_clk`` cycles      the AXI port accepts nothing; registers
                 (8 ``clk`` cycles)        return to their reset values, which clears
                                           ``CTRL.ENABLE``; the core keeps its
-                                          captured configuration, finishes the
-                                          sector in progress and ends the read
+                                          captured configuration and the STATUS
+                                          bits that it holds, finishes the sector
+                                          in progress and ends the read
 ==============  ========================  ==========================================
 
 Eight core cycles cover the synchronizer (2 cycles), the exported reset flop
