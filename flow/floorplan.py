@@ -16,8 +16,6 @@ import odb
 # Targets and margins
 # ----------------------------------------------------------------------------
 
-UTILIZATION   = 0.52   # cells, hold buffers, taps and macros over the core
-ASPECT_RATIO  = 1.6    # width over height, long edge south
 DIE_MARGIN    = 1.08   # core to die edge on every side, um
 ROW_HEIGHT    = 0.27
 SITE_WIDTH    = 0.054
@@ -127,16 +125,17 @@ hold_area = hold_inputs * HOLD_BUFFERS_PER_INPUT * buffer_area
 tap_width, tap_height = master_size(find_master(TAP_MASTER))
 tap_area = tap_width * tap_height
 
-# Taps depend on the outline, so the outline is found by iteration.
-core_width = math.sqrt((cell_area + hold_area + macro_area) / UTILIZATION * ASPECT_RATIO)
-for _ in range(5):
-    core_height = core_width / ASPECT_RATIO
-    taps = (core_height / ROW_HEIGHT) * (2 + core_width / TAP_DISTANCE)
-    needed = cell_area + hold_area + taps * tap_area + macro_area
-    core_width = math.sqrt(needed / UTILIZATION * ASPECT_RATIO)
+# The outline was sized at RTL freeze for 52% utilization (cells, hold
+# buffers, taps and macros over the core) at an aspect ratio of 1.6. It is
+# kept for every later netlist, so that the die, the pins and the macro slots
+# stay as frozen, and the utilization it gives now is reported.
+FROZEN_CORE_WIDTH  = 264.816
+FROZEN_CORE_HEIGHT = 165.780
 
-core_width = snap_up(core_width, 4 * SITE_WIDTH)
-core_height = snap_up(core_width / ASPECT_RATIO, 2 * ROW_HEIGHT)
+core_width = FROZEN_CORE_WIDTH
+core_height = FROZEN_CORE_HEIGHT
+taps = (core_height / ROW_HEIGHT) * (2 + core_width / TAP_DISTANCE)
+start_utilization = (cell_area + hold_area + taps * tap_area + macro_area) / (core_width * core_height)
 
 # ----------------------------------------------------------------------------
 # Macro groups
@@ -360,6 +359,7 @@ report = [
     ("hold buffers", f"{hold_area:10.1f} um2 ({hold_inputs} macro inputs)"),
     ("macros", f"{macro_area:10.1f} um2 ({len(macros)})"),
     ("core", f"{core_width:10.3f} x {core_height:.3f} um"),
+    ("utilization", f"{100 * start_utilization:10.1f} % at start"),
     ("die", f"{die_width:10.3f} x {die_height:.3f} um"),
     ("escape tracks", f"{tracks_per_um:10.1f} per um on {' '.join(ESCAPE_LAYERS)}"),
     ("pair channel", f"{pair_channel:10.3f} um (escape {pair_escape:.2f}, hold {pair_cells:.2f})"),
