@@ -477,8 +477,9 @@ The design was neither padded nor cut to reach a count.
 =========================
 
 The die is a rectangle with an aspect ratio of 1.6 and its long edge to the
-south. The outline is set from the synthesized area at 52% utilization (cells,
-taps and macros over the core). The macros follow the data flow. The six
+south. The outline was set at the RTL freeze from the synthesized area at 52%
+utilization (cells, taps and macros over the core), and the floorplan script
+keeps it for every later netlist. The macros follow the data flow. The six
 coefficient macros stand in two columns of three, back to back in the middle,
 copy 0 facing west into FIR 0 and copy 1 facing east into FIR 1. Four history
 macros of each slot stand along the north edge in mirrored pairs and the fifth
