@@ -44,6 +44,7 @@ module rdc_sample_in (
   logic        start;
   logic        stop_request;
   logic        ending;
+  logic        read_end;
   logic        capture;
   logic        sos_seen;
   logic        sos_accept;
@@ -71,15 +72,18 @@ module rdc_sample_in (
   assign start        = ~read_active & cfg_enable & enable_seen_low & reg_reset_seen_n;
   assign stop_request = ~cfg_enable | ~reg_reset_seen_n;
   assign ending       = stopping | stop_request;
+  assign read_end     = read_active & ~draining & ending & ~sector_open_next;
 
-  // ENABLE must be seen low while idle before a read can start, so a core
-  // reset or a finished read never restarts on a level left high.
+  // ENABLE must be seen low after the previous read has ended, so a core
+  // reset or a finished read never restarts on a level left high. A low
+  // level counts from the edge that ends the read, drain included, because
+  // the next read cannot start before the drain is over.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       enable_seen_low <= 1'b0;
     end else if (start) begin
       enable_seen_low <= 1'b0;
-    end else if (~read_active & ~cfg_enable) begin
+    end else if (~cfg_enable & (~read_active | draining | read_end)) begin
       enable_seen_low <= 1'b1;
     end
   end
@@ -120,7 +124,7 @@ module rdc_sample_in (
       end else begin
         drain_count <= drain_count - 6'd1;
       end
-    end else if (read_active & ending & ~sector_open_next) begin
+    end else if (read_end) begin
       draining <= 1'b1;
       drain_count <= DRAIN_LAST;
     end
