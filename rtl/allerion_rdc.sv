@@ -89,6 +89,7 @@ module allerion_rdc #(
 
   logic                   read_start;
   logic                   read_active;
+  logic                   read_in_progress;
   logic                   read_active_last;
   logic                   status_sos_error;
   logic                   status_hist_late;
@@ -163,9 +164,10 @@ module allerion_rdc #(
   // Every gate is held open during core reset so the synchronous resets
   // reach the gated flops.
   //
-  // The datapath clock runs one edge past the end of a read. A history word
-  // taken on the edge at which READ_ACTIVE falls sets HIST_ERROR only on the
-  // next edge, and with the gate closed there that flag was lost.
+  // The datapath clock runs one edge past the fall of READ_ACTIVE. That edge
+  // is harmless, because hist_ready is already low for the drain and the
+  // edge moves only drain samples, which carry no sector tag and are flushed
+  // by the warm-up of the next read.
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
       read_active_last <= 1'b0;
@@ -261,6 +263,7 @@ module allerion_rdc #(
     .cfg_adapt_enable (cfg_adapt_enable),
     .read_start       (read_start),
     .read_active      (read_active),
+    .read_in_progress (read_in_progress),
     .reg_reset_seen_n (reg_reset_seen_n),
     .pair_valid       (pair_valid),
     .pair_data        (pair_data),
@@ -406,7 +409,7 @@ module allerion_rdc #(
     .clk_hist          (clk_hist),
     .rst_n             (core_rst_n),
     .read_start        (read_start),
-    .read_active       (read_active),
+    .read_in_progress  (read_in_progress),
     .hist_valid        (hist_valid),
     .hist_first        (hist_first),
     .hist_data         (hist_data),

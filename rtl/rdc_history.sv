@@ -8,7 +8,7 @@ module rdc_history (
   input  logic        clk_hist,
   input  logic        rst_n,
   input  logic        read_start,
-  input  logic        read_active,
+  input  logic        read_in_progress,
   input  logic        hist_valid,
   input  logic        hist_first,
   input  logic [63:0] hist_data,
@@ -288,9 +288,10 @@ module rdc_history (
 
   // The candidates are left from the previous read while the datapath clock
   // is off, so the port is masked in the read_start cycle until they are set
-  // again. The synchronized reset asserts at once, so rst_n also masks the
-  // port and no word is taken on the edge that enters reset.
-  assign hist_ready        = ready_state & read_active & ~read_start & rst_n;
+  // again. The port closes for the drain, since no word belongs to a read
+  // that has ended. The synchronized reset asserts at once, so rst_n also
+  // masks the port and no word is taken on the edge that enters reset.
+  assign hist_ready        = ready_state & read_in_progress & ~read_start & rst_n;
   assign hist_clock_enable = hist_ready | word_valid | write_request;
 
   // ---------------------------------------------------------------------------

@@ -14,6 +14,7 @@ module rdc_sample_in (
   input  logic        cfg_adapt_enable,
   output logic        read_start,
   output logic        read_active,
+  output logic        read_in_progress,
   output logic        reg_reset_seen_n,
   output logic        pair_valid,
   output logic [35:0] pair_data,
@@ -129,6 +130,8 @@ module rdc_sample_in (
       drain_count <= DRAIN_LAST;
     end
   end
+
+  assign read_in_progress = read_active & ~draining;
 
   // ---------------------------------------------------------------------------
   // Warm-up count
