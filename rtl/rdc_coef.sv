@@ -85,13 +85,9 @@ module rdc_coef (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       access_write  <= 1'b0;
-      access_copy   <= 1'b0;
-      access_reader <= '0;
       access_row    <= '0;
     end else if (request_taken) begin
       access_write  <= coef_req_write;
-      access_copy   <= coef_req_address[10];
-      access_reader <= coef_req_address[9:8];
       access_row    <= coef_req_address[7:0];
     end
   end
@@ -100,10 +96,10 @@ module rdc_coef (
   // Acknowledge
   // --------------------------------------------------------------------------
 
-  // The register side may learn of a core reset through its own flop, up to
-  // two core edges after the core. The acknowledge toggle is therefore held
-  // for two edges and only then cleared, because an earlier change could be
-  // taken there as an acknowledge.
+  // The register side learns of a core reset only through core_ready, which
+  // can fall as late as the third core edge of the reset. The acknowledge is
+  // held for two edges and cleared on the third, so the register side never
+  // sees the clear before the reset and cannot take it as an acknowledge.
   logic [1:0] core_reset_history;
   logic       ack_clear;
 
@@ -126,6 +122,19 @@ module rdc_coef (
     end else if (access_done) begin
       coef_ack_toggle <= ~coef_ack_toggle;
       coef_ack_error  <= 1'b0;
+    end
+  end
+
+  // The copy and reader fields select the read data, so they are cleared
+  // with the acknowledge. A word acknowledged just before a core reset can
+  // then still be taken by the register side.
+  always_ff @(posedge clk) begin
+    if (ack_clear) begin
+      access_copy   <= 1'b0;
+      access_reader <= '0;
+    end else if (handshake_run & request_taken) begin
+      access_copy   <= coef_req_address[10];
+      access_reader <= coef_req_address[9:8];
     end
   end
 

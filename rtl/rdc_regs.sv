@@ -117,10 +117,10 @@ module rdc_regs (
     end
   end
 
-  // The unregistered core reset is used as well because the core clears its
-  // acknowledge toggle one core cycle after core_rst_n falls, which can be
-  // before the registered copy follows.
-  assign core_down = ~core_rst_n | ~core_ready;
+  // core_ready is the only flop that samples the core reset, whose assertion
+  // is not timed to reg_clk. Every other decision waits for it, and the core
+  // holds its acknowledge and read data until the register side has seen it.
+  assign core_down = ~core_ready;
 
   assign channel_busy = ctrl_enable | status_read_active;
 
