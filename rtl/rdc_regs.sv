@@ -60,7 +60,7 @@ module rdc_regs (
 
   localparam logic [1:0]  RESP_OKAY   = 2'b00;
   localparam logic [1:0]  RESP_SLVERR = 2'b10;
-  localparam logic [31:0] ID_VALUE    = 32'h5244_4302;
+  localparam logic [31:0] ID_VALUE    = 32'h5244_4303;
   localparam logic [10:0] DELAY_MAX   = 11'd1200;
   localparam logic [23:0] GAIN_RESET  = 24'h40_4040;
 
