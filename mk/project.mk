@@ -136,6 +136,58 @@ four-state-selftest:
 	@echo "four-state-selftest: dec_valid without reset was rejected"
 
 # ----------------------------------------------------------------------------
+# Reset crossings
+# ----------------------------------------------------------------------------
+
+RESET_CHECK := build/reset-check
+
+.PHONY: reset-check reset-check-selftest
+
+reset-check:
+	python3 scripts/reset_check.py --rtl rtl --build $(RESET_CHECK)/current
+
+# Each reset is put back across its clock domains in a copy of the RTL: the
+# core reset into the register side's access logic, and the register reset
+# into the core's stop request. Both copies must be rejected with the flops
+# they reach, and the check must also fail without a source file or Yosys.
+RESET_CORE := $(RESET_CHECK)/core_into_registers
+RESET_REG  := $(RESET_CHECK)/registers_into_core
+RESET_GAP  := $(RESET_CHECK)/missing_file
+
+reset-check-selftest:
+	rm -rf $(RESET_CORE) $(RESET_REG) $(RESET_GAP)
+	mkdir -p $(RESET_CORE)/rtl $(RESET_REG)/rtl $(RESET_GAP)/rtl
+	cp rtl/*.sv $(RESET_CORE)/rtl/
+	cp rtl/*.sv $(RESET_REG)/rtl/
+	cp rtl/*.sv $(RESET_GAP)/rtl/
+	sed -i 's/^  assign core_down = ~core_ready;$$/  assign core_down = ~core_rst_n | ~core_ready;/' \
+	    $(RESET_CORE)/rtl/rdc_regs.sv
+	! cmp -s rtl/rdc_regs.sv $(RESET_CORE)/rtl/rdc_regs.sv
+	sed -i 's/^  assign stop_request = ~cfg_enable | ~reg_reset_seen_n;$$/  assign stop_request = ~cfg_enable | ~reg_rst_sync_n;/' \
+	    $(RESET_REG)/rtl/rdc_sample_in.sv
+	! cmp -s rtl/rdc_sample_in.sv $(RESET_REG)/rtl/rdc_sample_in.sv
+	rm $(RESET_GAP)/rtl/rdc_regs.sv
+	status=0; python3 scripts/reset_check.py --rtl $(RESET_CORE)/rtl --build $(RESET_CORE) \
+	    > $(RESET_CORE)/check.log 2>&1 || status=$$?; \
+	if [ $$status -ne 1 ]; then echo "reset-check-selftest: core reset copy gave exit $$status"; exit 1; fi
+	grep -q 'FAIL  reg_clk  u_regs.state ' $(RESET_CORE)/check.log
+	grep -q 'FAIL  reg_clk  u_regs.s_axi_rresp ' $(RESET_CORE)/check.log
+	status=0; python3 scripts/reset_check.py --rtl $(RESET_REG)/rtl --build $(RESET_REG) \
+	    > $(RESET_REG)/check.log 2>&1 || status=$$?; \
+	if [ $$status -ne 1 ]; then echo "reset-check-selftest: register reset copy gave exit $$status"; exit 1; fi
+	grep -q 'FAIL  clk      u_sample_in.stopping ' $(RESET_REG)/check.log
+	if python3 scripts/reset_check.py --rtl $(RESET_GAP)/rtl --build $(RESET_GAP) > $(RESET_GAP)/check.log 2>&1; then \
+	    echo "reset-check-selftest: the check passed without rdc_regs.sv"; exit 1; \
+	fi
+	grep -q 'ERROR yosys exited' $(RESET_GAP)/check.log
+	python=$$(python3 -c 'import sys; print(sys.executable)'); \
+	if PATH=/nonexistent $$python scripts/reset_check.py --build $(RESET_GAP) > $(RESET_GAP)/no_yosys.log 2>&1; then \
+	    echo "reset-check-selftest: the check passed without Yosys"; exit 1; \
+	fi
+	grep -q 'ERROR yosys not found' $(RESET_GAP)/no_yosys.log
+	@echo "reset-check-selftest: both resets put back across their domains were rejected"
+
+# ----------------------------------------------------------------------------
 # ECO on the routed database, then the whole sign-off
 # ----------------------------------------------------------------------------
 

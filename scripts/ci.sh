@@ -15,10 +15,11 @@ rm -rf "$logs"
 mkdir -p "$logs"
 
 # The flow and the early run take 8 threads, the testbench 6 while the flow
-# runs, and the model one. The flow's stage metrics are skipped because no
-# check reads them and they take about three minutes a stage.
+# runs, and the model and the reset check one each. The flow's stage metrics
+# are skipped because no check reads them and they take about three minutes
+# a stage.
 flow=(NUM_CORES=8 SKIP_REPORT_METRICS=1)
-steps=(model bench synth floorplan global-place place scan-shift place-check grid-check early)
+steps=(model reset-check bench synth floorplan global-place place scan-shift place-check grid-check early)
 
 declare -A name_of start_of time_of result_of
 passed=0
@@ -79,6 +80,7 @@ trap stop INT TERM
 # A sign-off run exits 0 on PASS, OPEN (every failure on the pending list)
 # and PARTIAL, and non-zero on FAIL and ERROR.
 launch model env OPENBLAS_NUM_THREADS=1 make model-check
+launch reset-check make reset-check
 launch bench make signoff-bench SIGNOFF_JOBS=6
 launch synth make synth "${flow[@]}"
 
