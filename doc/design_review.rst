@@ -98,17 +98,17 @@ No.  Failing case                                Severity  Fix                  
 =============================
 
 The finding below came from analysing the mutants that the bench did not
-catch. It was fixed in the RTL before the freeze.
+catch.
 
 ===  ==========================================  ========  ==========================================  =============================
 No.  Failing case                                Severity  Fix                                         Covered by
 ===  ==========================================  ========  ==========================================  =============================
-14   A history word without ``hist_first``       low       The datapath clock gate stays open one      ``protocol``: stray words at
-     taken on the edge at which READ_ACTIVE                edge after READ_ACTIVE falls, so the        the end of a read, each
-     falls is dropped without HIST_ERROR,                  status flag sees the word.                  accepted one must set
-     because the flag is clocked by the                                                                HIST_ERROR
-     datapath clock, whose gate has closed
-     by the next edge.
+14   A history word without ``hist_first``       low       ``hist_ready`` is low from the cycle after  ``protocol``: stray words at
+     taken on the edge at which READ_ACTIVE                the edge at which the read ends, so the     the end of a read, each
+     falls is dropped without HIST_ERROR,                  last word is taken at least 40 edges        accepted one must set
+     because the flag is clocked by the                    before READ_ACTIVE falls, and its flag is   HIST_ERROR
+     datapath clock, whose gate has closed                 set while the drain still runs the
+     by the next edge.                                     datapath clock.
 ===  ==========================================  ========  ==========================================  =============================
 
 5. Review of release 1.1

@@ -83,7 +83,12 @@ bit, whatever its value. ``smp_sos`` is read only with ``smp_valid``.
 A word is transferred on each rising edge with ``hist_valid`` and
 ``hist_ready`` both high. ``hist_valid`` and the word must be held until the
 transfer. ``hist_ready`` is low while the core is in reset, outside a read, and
-while neither a fill is in progress nor the next fill's slot is free. Each fill
+while neither a fill is in progress nor the next fill's slot is free. Outside a
+read means from the cycle after the edge at which a read ends until the edge
+after the one at which the next read starts (Allerion-RDC Read Detector
+Specification, section 5.3). The last word of a read can therefore be
+transferred on the edge at which it ends, and the first word of the next read
+on the second edge after its start. Each fill
 is 1,152 words and its first word carries ``hist_first``. A fill must be
 complete before the ``smp_sos`` of its sector.
 

@@ -369,7 +369,8 @@ synchronously by the synchronized reset, so every flop can be a scan flop.
 While a domain's synchronized reset is asserted, every functional clock gate of
 that domain is held open, so that gated flops see the clock edges they need.
 
-Each domain exports its synchronized reset through a flop to the other domain.
+Each domain exports its synchronized reset through a flop to the other domain,
+which decides only from that flop.
 Both ends of each request and acknowledge toggle are held in reset while
 either domain is in reset. The minimum length and the effect of each reset
 alone are given below.
@@ -398,13 +399,16 @@ three cycles of margin.
 5.3 Reads
 ---------
 
-A read starts when the core is idle, sees ``CTRL.ENABLE`` high, and has seen it
-low since the previous read ended or since the core reset ended. At that
-moment the core captures its configuration (zone, gains, delays, the zone's
-curvature profile, ``MEAN``, ``PRED``, ``ADAPT_STEP`` and ``JITTER_SHIFT``),
-clears ``J``, marks both history slots free and numbers fills and sectors from
-0. Configuration registers cannot change during a read (Allerion-RDC
-Interface, section 4).
+A read starts on a ``clk`` edge at which the core is idle, sees
+``CTRL.ENABLE`` high and has recorded it low. The core records a low
+``CTRL.ENABLE`` on every edge from the edge at which the previous read ends, or
+from the end of a core reset, until the next read starts. ``CTRL`` takes a
+written value on the ``reg_clk`` edge at which the write is accepted, and the
+core acts on it from the next ``clk`` edge. At the start the core captures its
+configuration (zone, gains, delays, the zone's curvature profile, ``MEAN``,
+``PRED``, ``ADAPT_STEP`` and ``JITTER_SHIFT``), clears ``J``, marks both
+history slots free and numbers fills and sectors from 0. Configuration
+registers cannot change during a read (Allerion-RDC Interface, section 4).
 
 Within a read ``smp_valid`` must be high from at least 1,204 samples (602
 pairs) before the first ``smp_sos`` until at least 4 samples (2 pairs) after
@@ -418,10 +422,20 @@ sets ``STATUS.SOS_ERROR``. ``CTRL.ADAPT_EN`` is captured at each accepted
 ``smp_sos``.
 
 A read ends when ``CTRL.ENABLE`` is cleared or the register domain is reset.
-A sector in progress is completed before the read ends. With no sector in
-progress the read ends at once. After a core reset the core is idle and
-starts no read until it has seen ``CTRL.ENABLE`` low, so the buffer
-manager restarts its stream at the first sector of the new read.
+A sector in progress is completed first, and the read ends on the edge that
+captures its last pair. With no sector in progress the read ends on the first
+``clk`` edge at which the core acts on the clear or the reset, which for a
+write of ``CTRL`` is the ``clk`` edge after the write is accepted.
+``hist_ready`` is low from the cycle after the edge at which the read ends.
+
+The datapath then drains for 40 cycles. Samples are still captured, which
+gives the last pairs their FIR window, and ``READ_ACTIVE`` falls on the 40th
+edge after the end of the read. The next read can start on the following edge
+at the earliest. ``hist_ready`` rises on the edge after the start, so the first
+word of a read can be transferred on the second edge after the start.
+After a core reset the core is idle and starts no read until it has recorded
+``CTRL.ENABLE`` low, so the buffer manager restarts its stream at the first
+sector of the new read.
 
 5.4 Clock gates
 ---------------
@@ -429,9 +443,8 @@ manager restarts its stream at the first sector of the new read.
 Clock gates are instances of ``rdc_clock_gate``, which holds the kit's ICG
 cell with its test enable on ``scan_en``. Three groups are gated:
 
-* the datapath, closed outside a read once the pipeline is empty, one edge
-  after READ_ACTIVE falls so that a history word taken on that edge still
-  sets HIST_ERROR,
+* the datapath, closed once ``READ_ACTIVE`` has fallen at the end of the
+  drain,
 * the adaptation registers, closed while adaptation is disabled,
 * the history fill path, closed while no fill is in progress.
 
