@@ -113,6 +113,11 @@ def make_read(params, layout, delays, profile, sector_pairs, seed):
     insert_tones(params, tracks[OWN], rng)
     timing = position_timing(params, layout, profile, positions, sector_pairs)
     samples = quantize(params, readback(params, tracks, timing, rng))
+    return stream(samples, tracks, reach, layout, delays, sector_pairs)
+
+
+def stream(samples, tracks, reach, layout, delays, sector_pairs):
+    """Sample words of the read and the bits of every sector, with tracks[:, reach] at position 0."""
 
     # leading readers deliver each position DELAY_r samples early
     stream_positions = 2 * layout.pairs
@@ -127,6 +132,48 @@ def make_read(params, layout, delays, profile, sector_pairs, seed):
         last = first + 2 * sector_pairs
         sector_bits.append(tracks[:, first:last])
     return words, sector_bits
+
+
+# ----------------------------------------------------------------------------
+# Channel of fixed bit responses
+# ----------------------------------------------------------------------------
+
+@dataclass(frozen=True)
+class TapChannel:
+    # (track, lag, weight) terms of readers 0, 1 and 2, in LSB for bits of
+    # +1 and -1. Lags up to 2 on the own track and 0 on the neighbors keep
+    # every term inside one pattern index.
+    responses: tuple = (((OWN, 0, 6), (UPPER, 0, 10)),
+                        ((OWN, 0, 6), (LOWER, 0, 10)),
+                        ((OWN, 0, 12), (OWN, 1, 6), (OWN, 2, 3), (UPPER, 0, 3), (LOWER, 0, 5)))
+    noise: float = 1.0                  # LSB
+
+
+def pattern_levels(terms):
+    """Noiseless level of each pattern index 16 b[k] + 8 b[k-1] + 4 b[k-2] + 2 u[k] + l[k]."""
+    levels = []
+    for index in range(32):
+        bit = {(OWN, 0): index >> 4, (OWN, 1): index >> 3, (OWN, 2): index >> 2,
+               (UPPER, 0): index >> 1, (LOWER, 0): index}
+        levels.append(sum(weight * (2 * (bit[track, lag] & 1) - 1) for track, lag, weight in terms))
+    return levels
+
+
+def make_tap_read(channel, layout, delays, sector_pairs, seed):
+    """As make_read, for a channel of fixed bit responses."""
+    rng = np.random.default_rng(seed)
+    reach = max(lag for terms in channel.responses for _, lag, _ in terms)
+    positions = 2 * layout.pairs + max(delays)
+    tracks = rng.integers(0, 2, size=(3, positions + reach))
+    symbols = 2 * tracks - 1
+    analog = np.zeros((3, positions))
+    for reader, terms in enumerate(channel.responses):
+        for track, lag, weight in terms:
+            analog[reader] += weight * symbols[track, reach - lag:reach - lag + positions]
+    if channel.noise:
+        analog += channel.noise * rng.standard_normal(analog.shape)
+    samples = np.clip(np.rint(analog), -32, 31).astype(np.int64)
+    return stream(samples, tracks, reach, layout, delays, sector_pairs)
 
 
 def fill_words(bits):

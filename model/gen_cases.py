@@ -18,7 +18,7 @@ import numpy as np
 
 from channel import OWN, ChannelParameters, fill_words, make_layout, make_read
 from frontend import align, apply_gain, unpack_samples
-from rdc import FILL_WORDS, OFFSET_LOOP_DELAY, SECTOR_PAIRS, Settings, run_read
+from rdc import FILL_WORDS, OFFSET_FRACTION, OFFSET_LOOP_DELAY, SECTOR_PAIRS, Settings, run_read
 from tables import design_coefficients, fit_mean, fit_pred
 from updates import observable_updates
 
@@ -490,9 +490,10 @@ def held_offsets(source, target):
     source_case, _, _, _, _, source_result, _ = source
     case, settings, _, cycles, history, result, _ = target
     offsets = source_result.final_offsets
+    integer = offsets >> OFFSET_FRACTION
     print('%-9s after %s: %d of %d offsets nonzero, |F| max %d'
-          % (case.name, source_case.name, int(np.count_nonzero(offsets)), offsets.size,
-             int(np.abs(offsets).max())))
+          % (case.name, source_case.name, int(np.count_nonzero(integer)), integer.size,
+             int(np.abs(integer).max())))
     held = detect(case, settings, cycles, history, offsets=offsets)
     changed = sum(a != b for a, b in zip(held.decisions, result.decisions))
     print('%-9s held offsets change %d of %d decision lines' % ('', changed, len(result.decisions)))

@@ -20,6 +20,7 @@ FILL_WORDS        = 1152
 HALF_WORDS        = FILL_WORDS // 2
 OFFSET_LOOP_DELAY = 13
 PHASE_LOOP_DELAY  = 16
+OFFSET_FRACTION   = 4
 
 
 @dataclass
@@ -40,8 +41,8 @@ class Settings:
 class ReadResult:
     decisions: list = field(default_factory=list)
     sector_starts: list = field(default_factory=list)
-    offsets: np.ndarray = None
-    final_offsets: np.ndarray = None
+    offsets: np.ndarray = None          # F used by the last pair
+    final_offsets: np.ndarray = None    # F with its fraction, in 2^-K LSB of C
 
     # per detected pair
     pairs: list = field(default_factory=list)
@@ -103,7 +104,7 @@ def neighbor_codes(fill):
 def run_read(settings, cycles, history_words, adapt_by_sector, late_fills=(), skipped_fills=(),
              offset_delay=OFFSET_LOOP_DELAY, phase_delay=PHASE_LOOP_DELAY, offsets=None,
              sector_pairs=SECTOR_PAIRS, trace=False, gain_functions=None, moved_offsets=None,
-             late_hold=True, held_pairs=None):
+             late_hold=True, held_pairs=None, offset_fraction=OFFSET_FRACTION):
     """cycles: (valid, sos, data) per cycle of the sample port from the start of the read.
 
     late_fills and skipped_fills name sectors detected with neighbor bits 0.
@@ -117,10 +118,15 @@ def run_read(settings, cycles, history_words, adapt_by_sector, late_fills=(), sk
     any other. held_pairs, a set of detected pair indices, replaces the
     late sectors as the pairs whose updates are dropped.
 
+    offsets, when given, and final_offsets hold each offset with its
+    fraction, in units of 2^-offset_fraction LSB of C. offset_trace and
+    moved_offsets hold the integer part F, which is what enters C.
+
     sector_pairs other than 18,432, the loop delays other than 13 and 16,
-    gain functions other than apply_gain and moved_offsets (offsets that the
-    equalizer uses instead at the given pairs) exist for the self-checks and
-    the checks of the vectors only.
+    gain functions other than apply_gain, moved_offsets (offsets that the
+    equalizer uses instead at the given pairs) and offset_fraction other
+    than 4 exist for the self-checks and the checks of the vectors only.
+    offset_fraction=0 gives the rule of release 1.1, with no fraction.
     """
     taps = settings.taps
 
@@ -164,12 +170,15 @@ def run_read(settings, cycles, history_words, adapt_by_sector, late_fills=(), sk
     detector = Detector(settings.mean, settings.pred)
     mean = detector.mean
     step_size = 1 << settings.adapt_step
+    offset_low = -512 << offset_fraction
+    offset_high = (512 << offset_fraction) - 1
     jitter_step = 1 << settings.jitter_shift
     if offsets is None:
         offsets = np.zeros((2, 3 * taps), dtype=np.int64)
     else:
         offsets = np.array(offsets, dtype=np.int64)
-    active_offsets = bool(offsets.any())
+    used = offsets >> offset_fraction
+    active_offsets = bool(used.any())
     jitter = 0
     offset_updates = deque()
     jitter_updates = deque()
@@ -193,8 +202,9 @@ def run_read(settings, cycles, history_words, adapt_by_sector, late_fills=(), sk
                 for output in range(2):
                     row = offsets[output]
                     row -= step_size * signs[output]
-                    np.maximum(row, -512, out=row)
-                    np.minimum(row, 511, out=row)
+                    np.maximum(row, offset_low, out=row)
+                    np.minimum(row, offset_high, out=row)
+                used = offsets >> offset_fraction
                 active_offsets = True
             while jitter_updates and jitter_updates[0][0] <= pair - phase_delay:
                 jitter = sat(jitter + jitter_updates.popleft()[1] * jitter_step, 10)
@@ -205,8 +215,8 @@ def run_read(settings, cycles, history_words, adapt_by_sector, late_fills=(), sk
                 z_even = output_sample(sums[pair, 0, phase], moved_offsets[pair][0], window[pair, 0])
                 z_odd = output_sample(sums[pair, 1, phase], moved_offsets[pair][1], window[pair, 1])
             elif active_offsets:
-                z_even = output_sample(sums[pair, 0, phase], offsets[0], window[pair, 0])
-                z_odd = output_sample(sums[pair, 1, phase], offsets[1], window[pair, 1])
+                z_even = output_sample(sums[pair, 0, phase], used[0], window[pair, 0])
+                z_odd = output_sample(sums[pair, 1, phase], used[1], window[pair, 1])
             else:
                 z_even = output_sample(sums[pair, 0, phase], None, None)
                 z_odd = output_sample(sums[pair, 1, phase], None, None)
@@ -214,7 +224,7 @@ def run_read(settings, cycles, history_words, adapt_by_sector, late_fills=(), sk
             result.equalized.append((z_even, z_odd))
             result.jitter.append(jitter)
             if trace:
-                result.offset_trace.append(offsets.copy())
+                result.offset_trace.append(used.copy())
                 result.base_trace.append(sums[pair, :, phase].copy())
                 result.window_trace.append(window[pair])
 
@@ -258,13 +268,13 @@ def run_read(settings, cycles, history_words, adapt_by_sector, late_fills=(), sk
         for bits, rel in detector.drain():
             result.decisions.append((0, bits, rel))
 
-    result.offsets = offsets
+    result.offsets = used
 
     # Updates still in the loop are applied after the last pair, so they
     # belong to the offsets that the next read starts from.
     final = offsets.copy()
     for _, signs in offset_updates:
         for output in range(2):
-            final[output] = np.clip(final[output] - step_size * signs[output], -512, 511)
+            final[output] = np.clip(final[output] - step_size * signs[output], offset_low, offset_high)
     result.final_offsets = final
     return result

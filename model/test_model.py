@@ -15,6 +15,7 @@ import traceback
 
 import numpy as np
 
+from channel import OWN, TapChannel, fill_words, make_layout, make_tap_read, pattern_levels
 from detector import SURVIVOR_MASK, Detector, bit_metric, metric_less
 from equalizer import base_sums, output_sample, phase_index, windows
 from fixed import asr, sat, sgn
@@ -369,9 +370,15 @@ def short_read(rng, sectors=2):
     return settings, cycles, history
 
 
-def replay_offsets(settings, result, delay, window_signs, held=()):
-    """Offsets for every detected pair from the recorded error signs, without the held pairs' updates."""
-    offsets = np.zeros((2, 3 * settings.taps), dtype=np.int64)
+# Offsets with 4 fraction bits, saturated as 14-bit values
+FRACTION = 16
+OFFSET_LIMITS = (-512 * FRACTION, 511 * FRACTION + FRACTION - 1)
+
+
+def replay_offsets(settings, result, delay, window_signs, held=(), start=None, limits=OFFSET_LIMITS):
+    """Offsets with their fractions for every detected pair from the recorded error signs, without the held
+    pairs' updates."""
+    offsets = np.zeros((2, 3 * settings.taps), dtype=np.int64) if start is None else np.array(start)
     step = 1 << settings.adapt_step
     applied = 0
     replayed = []
@@ -383,9 +390,14 @@ def replay_offsets(settings, result, delay, window_signs, held=()):
             if source in held:
                 continue
             for output in range(2):
-                offsets[output] = np.clip(offsets[output] - step * signs[output] * window_signs[source, output], -512, 511)
+                offsets[output] = np.clip(offsets[output] - step * signs[output] * window_signs[source, output],
+                                          *limits)
         replayed.append(offsets.copy())
     return replayed
+
+
+def integer_parts(replayed):
+    return [offsets // FRACTION for offsets in replayed]
 
 
 def replay_jitter(settings, result, delay):
@@ -427,7 +439,7 @@ def equalizer_mismatches(settings, cycles, result):
 def loop_mismatches(settings, cycles, result, offset_delay, phase_delay):
     x = gained_samples(settings, cycles)
     window_signs = np.where(windows(x, settings.taps) >= 0, 1, -1)
-    offsets = replay_offsets(settings, result, offset_delay, window_signs)
+    offsets = integer_parts(replay_offsets(settings, result, offset_delay, window_signs))
     jitter = replay_jitter(settings, result, phase_delay)
     mismatches = [pair for pair, used, expected in zip(result.pairs, result.offset_trace, offsets)
                   if not np.array_equal(used, expected)]
@@ -478,7 +490,35 @@ def test_final_offsets_include_the_updates_still_in_the_loop():
     window_signs = np.where(windows(x, settings.taps) >= 0, 1, -1)
     every_update = replay_offsets(settings, result, 0, window_signs)[-1]
     assert np.array_equal(result.final_offsets, every_update)
-    assert not np.array_equal(result.offsets, every_update)
+    assert not np.array_equal(result.final_offsets, replay_offsets(settings, result, 13, window_signs)[-1])
+
+
+def test_offsets_saturate_with_their_fraction():
+    rng = np.random.default_rng(48)
+    settings, cycles, history = short_read(rng)
+    settings.adapt_step = 3
+    low, high = OFFSET_LIMITS
+    start = np.where(rng.integers(0, 2, size=(2, 3 * settings.taps)) == 1, high, low)
+    start -= np.sign(start) * rng.integers(0, 3 * FRACTION, size=start.shape)
+    result = run_read(settings, cycles, history, [True, True], sector_pairs=SHORT_SECTOR, trace=True,
+                      offsets=start)
+    x = gained_samples(settings, cycles)
+    window_signs = np.where(windows(x, settings.taps) >= 0, 1, -1)
+    replayed = replay_offsets(settings, result, 13, window_signs, start=start)
+    trace = np.array(result.offset_trace)
+    assert np.array_equal(trace, np.array(integer_parts(replayed)))
+    assert np.count_nonzero(np.array(replayed) == high) and np.count_nonzero(np.array(replayed) == low)
+    assert trace.max() == 511 and trace.min() == -512
+
+    # Saturation of F alone, which drops the fraction at the upper limit
+    whole = replay_offsets(settings, result, 13, window_signs, start=start, limits=(low, 511 * FRACTION))
+    assert not np.array_equal(trace, np.array(integer_parts(whole)))
+
+
+# Whole-LSB steps move the outputs far more often than the fractional ones, so
+# the witness search, which does not depend on the step rule, is checked with
+# them.
+WITNESS_FRACTION = 0
 
 
 def witness_mismatches(settings, cycles, history, result, updates):
@@ -489,7 +529,7 @@ def witness_mismatches(settings, cycles, history, result, updates):
                                      (update.effect, update.effect - 1, update.late)):
             offsets = {result.pairs[moved]: result.offset_trace[used]}
             rerun = run_read(settings, cycles, history, [True, True], sector_pairs=SHORT_SECTOR,
-                             moved_offsets=offsets)
+                             moved_offsets=offsets, offset_fraction=WITNESS_FRACTION)
             changed = [index for index, (a, b) in enumerate(zip(rerun.decisions, result.decisions)) if a != b]
             if not changed or changed[0] != witness.decision or rerun.decisions[changed[0]] != witness.value:
                 mismatches.append((update.source, moved))
@@ -500,7 +540,8 @@ def test_offset_updates_seen_at_the_decisions():
     rng = np.random.default_rng(47)
     settings, cycles, history = short_read(rng)
     settings.adapt_step = 3
-    result = run_read(settings, cycles, history, [True, True], sector_pairs=SHORT_SECTOR, trace=True)
+    result = run_read(settings, cycles, history, [True, True], sector_pairs=SHORT_SECTOR, trace=True,
+                      offset_fraction=WITNESS_FRACTION)
     updates, total = observable_updates(result, settings.mean, settings.pred, [True, True], SHORT_SECTOR)
     assert total == 2 * SHORT_SECTOR
     assert 10 < len(updates) < total
@@ -520,7 +561,8 @@ def test_offset_updates_seen_at_the_decisions():
     assert len(silent) > 10
     for pair in silent[:10]:
         rerun = run_read(settings, cycles, history, [True, True], sector_pairs=SHORT_SECTOR,
-                         moved_offsets={result.pairs[pair]: result.offset_trace[pair + 1]})
+                         moved_offsets={result.pairs[pair]: result.offset_trace[pair + 1]},
+                         offset_fraction=WITNESS_FRACTION)
         assert rerun.decisions[:pair + 5] == result.decisions[:pair + 5]
 
     # A witness one decision off is rejected
@@ -549,7 +591,7 @@ def test_skipped_fill_leaves_the_next_fill_to_the_next_sector():
 def trace_mismatches(settings, cycles, result, held):
     x = gained_samples(settings, cycles)
     window_signs = np.where(windows(x, settings.taps) >= 0, 1, -1)
-    offsets = replay_offsets(settings, result, 13, window_signs, held)
+    offsets = integer_parts(replay_offsets(settings, result, 13, window_signs, held))
     return [pair for pair, used, expected in zip(result.pairs, result.offset_trace, offsets)
             if not np.array_equal(used, expected)]
 
@@ -598,6 +640,71 @@ def test_skipped_fill_holds_the_offsets_too():
     second, third = skipped.sector_starts[1:]
     assert trace_mismatches(settings, cycles, skipped, set(range(second, third))) == []
     assert trace_mismatches(settings, cycles, skipped, set()) != []
+
+
+# ----------------------------------------------------------------------------
+# Adaptation on an exact equalizer
+# ----------------------------------------------------------------------------
+
+TAP_SECTOR = 4096
+
+
+def tap_channel_read(seed, gains, step, sectors=2):
+    """Fixed-response channel with the main tap of reader 2 at unity and every other coefficient 0."""
+    channel = TapChannel()
+    rng = np.random.default_rng(seed)
+    delays = tuple(int(v) for v in rng.integers(0, 1201, size=2))
+    layout = make_layout(610, sectors, 0, 4, TAP_SECTOR)
+    words, bits = make_tap_read(channel, layout, delays, TAP_SECTOR, seed)
+    starts = set(layout.sector_starts)
+    cycles = [(1, 1 if pair in starts else 0, int(word)) for pair, word in enumerate(words)]
+    # A short sector fills only the front of each half of its fill
+    history = []
+    for sector_bits in bits:
+        words = fill_words(sector_bits)
+        half = len(words) // 2
+        padded = words[:half] + [0] * (576 - half) + words[half:] + [0] * (576 - half)
+        history += [(1 if index == 0 else 0, word) for index, word in enumerate(padded)]
+
+    taps = 6
+    coefficients = np.zeros((16, 16, 2, 3, taps), dtype=np.int64)
+    coefficients[0, :, :, 2, 3] = 32
+    settings = Settings(taps, 0, step, 1, delays, gains, pattern_levels(channel.responses[2]), [0] * 32,
+                        np.zeros((16, 16), dtype=np.int64), coefficients)
+    return settings, cycles, history, bits
+
+
+def errors_by_sector(result, bits):
+    errors = []
+    for sector, sector_bits in enumerate(bits):
+        decisions = result.decisions[sector * TAP_SECTOR:(sector + 1) * TAP_SECTOR]
+        decided = np.array([[pair & 1, pair >> 1] for _, pair, _ in decisions]).reshape(-1)
+        errors.append(int(np.count_nonzero(decided != sector_bits[OWN])))
+    return errors
+
+
+def adaptation_faults(settings, cycles, history, bits, **options):
+    result = run_read(settings, cycles, history, [True, True], sector_pairs=TAP_SECTOR, trace=True, **options)
+    faults = []
+    errors = errors_by_sector(result, bits)
+    if max(errors) > 2:
+        faults.append('ADAPT_STEP %d gains %s: %s bit errors by sector' % (settings.adapt_step, settings.gains, errors))
+    main = max(abs(int(offsets[output, 15])) for offsets in result.offset_trace for output in range(2))
+    if main > 32:
+        faults.append('ADAPT_STEP %d gains %s: main-tap offset reaches %d' % (settings.adapt_step, settings.gains, main))
+    return faults
+
+
+def test_adaptation_holds_an_exact_equalizer():
+    for gains, step in (((16, 16, 16), 3), ((31, 39, 16), 3), ((31, 39, 16), 0)):
+        settings, cycles, history, bits = tap_channel_read(49, gains, step)
+        still = run_read(settings, cycles, history, [False, False], sector_pairs=TAP_SECTOR)
+        assert errors_by_sector(still, bits) == [0, 0]
+        assert adaptation_faults(settings, cycles, history, bits) == []
+
+    # Whole-LSB steps lose lock at ADAPT_STEP 3
+    settings, cycles, history, bits = tap_channel_read(49, (16, 16, 16), 3)
+    assert adaptation_faults(settings, cycles, history, bits, offset_fraction=0) != []
 
 
 # ----------------------------------------------------------------------------
