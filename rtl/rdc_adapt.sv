@@ -20,18 +20,20 @@ module rdc_adapt #(
   output logic                 adapt_clock_enable
 );
 
-  localparam int SIGN_DELAY = 10;
+  localparam int SIGN_DELAY    = 10;
+  localparam int FRACTION_BITS = 4;
+  localparam int OFFSET_WIDTH  = 10 + FRACTION_BITS;
 
-  logic [1:0]         step;
-  logic [1:0]         step_next;
-  logic signed [4:0]  step_size;
-  logic signed [4:0]  step_active;
-  logic [5:0]         sign_pair [SIGN_DELAY];
-  logic               sign_line [3][TAPS];
-  logic               update_due;
-  logic signed [4:0]  increment   [2][3][TAPS];
-  logic signed [9:0]  offset      [2][3][TAPS];
-  logic signed [9:0]  offset_next [2][3][TAPS];
+  logic [1:0]                     step;
+  logic [1:0]                     step_next;
+  logic signed [4:0]              step_size;
+  logic signed [4:0]              step_active;
+  logic [5:0]                     sign_pair   [SIGN_DELAY];
+  logic                           sign_line   [3][TAPS];
+  logic                           update_due;
+  logic signed [4:0]              increment   [2][3][TAPS];
+  logic signed [OFFSET_WIDTH-1:0] offset      [2][3][TAPS];
+  logic signed [OFFSET_WIDTH-1:0] offset_next [2][3][TAPS];
 
   // ---------------------------------------------------------------------------
   // Configuration capture
@@ -121,16 +123,21 @@ module rdc_adapt #(
   // Offset update
   // ---------------------------------------------------------------------------
 
+  // Each offset holds FRACTION_BITS below the 10-bit F that the FIR adds, and
+  // the increment counts in those fractions. Whole-LSB steps made the loop,
+  // with its 13-pair delay, overshoot and lose lock at ADAPT_STEP 2 and 3.
   for (genvar o = 0; o < 2; o++) begin : g_update_output
     for (genvar r = 0; r < 3; r++) begin : g_update_reader
       for (genvar j = 0; j < TAPS; j++) begin : g_update_tap
-        logic signed [10:0] sum;
+        logic signed [OFFSET_WIDTH:0] sum;
+        logic                         overflow;
 
-        assign sum = 11'(offset[o][r][j]) + 11'(increment[o][r][j]);
+        assign sum = (OFFSET_WIDTH+1)'(offset[o][r][j]) + (OFFSET_WIDTH+1)'(increment[o][r][j]);
 
-        assign offset_next[o][r][j] = (sum > 11'sd511)  ? 10'sd511 :
-                                      (sum < -11'sd512) ? -10'sd512 :
-                                      sum[9:0];
+        assign overflow = sum[OFFSET_WIDTH] ^ sum[OFFSET_WIDTH-1];
+
+        assign offset_next[o][r][j] = overflow ? {sum[OFFSET_WIDTH], {(OFFSET_WIDTH-1){~sum[OFFSET_WIDTH]}}} :
+                                      sum[OFFSET_WIDTH-1:0];
       end
     end
   end
@@ -161,8 +168,8 @@ module rdc_adapt #(
 
   for (genvar r = 0; r < 3; r++) begin : g_reader
     for (genvar j = 0; j < TAPS; j++) begin : g_tap
-      assign offsets0[10*(TAPS*r+j) +: 10] = offset[0][r][j];
-      assign offsets1[10*(TAPS*r+j) +: 10] = offset[1][r][j];
+      assign offsets0[10*(TAPS*r+j) +: 10] = offset[0][r][j][OFFSET_WIDTH-1 -: 10];
+      assign offsets1[10*(TAPS*r+j) +: 10] = offset[1][r][j][OFFSET_WIDTH-1 -: 10];
     end
   end
 
