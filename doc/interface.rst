@@ -128,7 +128,9 @@ unused bits 0.
 Offset       Name                Acc.  Reset   Fields
 ===========  ==================  ====  ======  ===============================
 0x0000       CTRL                RW    0       [0] ENABLE, [1] ADAPT_EN
-0x0004       CONFIG              idle  0       [3:0] ZONE, [5:4] ADAPT_STEP,
+0x0004       CONFIG              idle  0       [3:0] ZONE, [5:4] ADAPT_STEP
+                                               (offset step 2^(ADAPT_STEP-4)
+                                               coefficient LSB),
                                                [9:8] JITTER_SHIFT
 0x0008       STATUS              RO    0       [0] CORE_READY, [1] READ_ACTIVE,
                                                [2] HIST_LATE, [3] SOS_ERROR,

@@ -186,16 +186,30 @@ where ``pat_t`` uses the tentative bits. Only their signs are used.
 2.8 Adaptation and jitter estimate
 ----------------------------------
 
-**Sign-sign LMS.** For every pair ``c`` of a sector in which adaptation is
-enabled (``CTRL.ADAPT_EN`` as captured at the start of that sector), each
-offset of output ``o`` is updated with
+**Sign-sign LMS.** Each offset is held as a signed 14-bit value ``A`` with
+``K = 4`` fraction bits. Its integer part ``F = A >>> 4`` is the offset that
+enters ``C``. For every pair ``c`` of a sector in which adaptation is enabled
+(``CTRL.ADAPT_EN`` as captured at the start of that sector), each offset of
+output ``o`` is updated with
 
-``F[o][r][j] = sat_10(F[o][r][j] - mu * sgn(err_o) * sgn(x_r[2c + o + 3 - j]))``
+``A[o][r][j] = sat_14(A[o][r][j] - 2 ** ADAPT_STEP * sgn(err_o) * sgn(x_r[2c + o + 3 - j]))``
 
-where ``mu = 2 ** ADAPT_STEP``. The updated offsets are used from pair
-``c + 13`` on (the offset loop delay, ``L_A = 13`` cycles). Updates of
-successive pairs are applied in order. Offsets are cleared only by a core reset.
-They are kept from one sector and one read to the next.
+The step is therefore ``mu = 2 ** (ADAPT_STEP - 4)`` LSB of ``C``, as listed
+below.
+
+==============  =================
+``ADAPT_STEP``  ``mu`` (LSB of C)
+==============  =================
+0               1/16
+1               1/8
+2               1/4
+3               1/2
+==============  =================
+
+The updated offsets are used from pair ``c + 13`` on (the offset loop delay,
+``L_A = 13`` cycles). Updates of successive pairs are applied in order. The
+offsets, fraction bits included, are cleared only by a core reset. They are
+kept from one sector and one read to the next.
 
 **Jitter estimate.** For every pair ``c`` of a sector,
 
@@ -537,6 +551,10 @@ Delay buffer depth                     (1,200 + 4) / 2 = 602 pairs, plus write
 History slot                           2 x 36,864 / 64 = 1,152 words of 1,280
 Coefficient width                      3 x 8 x 8 = 192 bits a copy, 3 macros
 Coefficient                            4 x 127 + 511 < 1,024, 11 bits signed
+Offset register                        10 + 4 fraction bits = 14 bits, 36 of
+                                       them (504 flops)
+Offset movement within ``L_A``         13 x 1/2 = 6.5 LSB of C at most, 5% of
+                                       the main coefficient 128
 FIR sum                                24 x 1,024 x 128 < 2^23, 24 bits
 Path metric spread                     2 steps x 2 x 255 = 1,020 < 2,048
 Macro area                             16 x 16.72 x 42.0 + 2 x 8.36 x 33.6
