@@ -7,12 +7,14 @@ import numpy as np
 
 from fixed import sat, sat_array
 
-STATES          = 8
-SURVIVOR_BITS   = 18
-SURVIVOR_MASK   = (1 << SURVIVOR_BITS) - 1
-METRIC_MASK     = 4095
-DEPTH           = 8
-RELIABILITY_MAX = 15
+STATES            = 8
+SURVIVOR_BITS     = 18
+SURVIVOR_MASK     = (1 << SURVIVOR_BITS) - 1
+STORED_MASK       = (1 << (SURVIVOR_BITS - 2)) - 1
+METRIC_MASK       = 4095
+DEPTH             = 8
+RELIABILITY_MAX   = 15
+RELIABILITY_SHIFT = 3
 
 
 def bit_metric(error, predictor, previous_error):
@@ -29,6 +31,7 @@ class Detector:
     def __init__(self, mean, pred):
         self.mean = [int(v) for v in mean]
         self.pred = [int(v) for v in pred]
+        self.trace = None
         self.build_tables()
         self.start_sector()
 
@@ -46,8 +49,15 @@ class Detector:
     def start_sector(self):
         self.metrics = [0] * STATES
         self.survivors = [0] * STATES
+        self.reliabilities = [[RELIABILITY_MAX] * SURVIVOR_BITS for _ in range(STATES)]
         self.best = 0
         self.steps = 0
+
+    def snapshot(self):
+        return self.metrics, self.survivors, self.reliabilities, self.best, self.steps
+
+    def restore(self, state):
+        self.metrics, self.survivors, self.reliabilities, self.best, self.steps = state
 
     # ------------------------------------------------------------------------
     # Add-compare-select
@@ -85,21 +95,28 @@ class Detector:
 
         old_metrics = self.metrics
         old_survivors = self.survivors
+        old_reliabilities = self.reliabilities
         metrics = [0] * STATES
         survivors = [0] * STATES
+        reliabilities = [None] * STATES
+        all_sums = []
+        all_chosen = []
         for state in range(STATES):
             low = state & 3
             first = 4 * (state & 1)
-            chosen = first
-            least = (old_metrics[first] + metric_even[low][0] + metric_odd[state][0]) & METRIC_MASK
+            sums = [(old_metrics[first + q] + metric_even[low][q] + metric_odd[state][q >> 1]) & METRIC_MASK
+                    for q in range(4)]
+            chosen = 0
             for q in range(1, 4):
-                total = (old_metrics[first + q] + metric_even[low][q] + metric_odd[state][q >> 1]) & METRIC_MASK
-                if ((total - least) & METRIC_MASK) >= 2048:
-                    least = total
-                    chosen = first + q
-            metrics[state] = least
+                if ((sums[q] - sums[chosen]) & METRIC_MASK) >= 2048:
+                    chosen = q
+            metrics[state] = sums[chosen]
             new_bits = (((state >> 1) & 1) << 1) | (state >> 2)
-            survivors[state] = ((old_survivors[chosen] << 2) | new_bits) & SURVIVOR_MASK
+            survivors[state] = ((old_survivors[first + chosen] << 2) | new_bits) & SURVIVOR_MASK
+            reliabilities[state] = self.merge_reliabilities(old_survivors[first:first + 4],
+                                                            old_reliabilities[first + chosen], sums, chosen)
+            all_sums.append(sums)
+            all_chosen.append(chosen)
 
         best = 0
         for state in range(1, STATES):
@@ -108,8 +125,34 @@ class Detector:
 
         self.metrics = metrics
         self.survivors = survivors
+        self.reliabilities = reliabilities
         self.best = best
         self.steps += 1
+
+        # sums and choices by state, for the self-checks
+        if self.trace is not None:
+            self.trace.append((all_sums, all_chosen))
+
+    def merge_reliabilities(self, candidates, kept, sums, chosen):
+        """Reliabilities of a new state from its four candidate predecessors."""
+        merged = [RELIABILITY_MAX, RELIABILITY_MAX] + kept[:SURVIVOR_BITS - 2]
+        survivor = candidates[chosen]
+        least = sums[chosen]
+        for q in range(4):
+            if q == chosen:
+                continue
+            delta = ((sums[q] - least) & METRIC_MASK) >> RELIABILITY_SHIFT
+            if delta >= RELIABILITY_MAX:
+                continue
+            # predecessor bits 16 and 17 leave the survivor in this step
+            differ = (candidates[q] ^ survivor) & STORED_MASK
+            while differ:
+                bit = differ & -differ
+                index = bit.bit_length() + 1
+                if delta < merged[index]:
+                    merged[index] = delta
+                differ ^= bit
+        return merged
 
     # ------------------------------------------------------------------------
     # Outputs
@@ -119,26 +162,12 @@ class Detector:
         """Bits 3 to 0 of the best survivor (positions 2n - 2 to 2n + 1)."""
         return self.survivors[self.best] & 15
 
-    def reliability(self, index, metrics=None, survivors=None, best=None):
-        metrics = self.metrics if metrics is None else metrics
-        survivors = self.survivors if survivors is None else survivors
-        best = self.best if best is None else best
-        bit = (survivors[best] >> index) & 1
-        distance = None
-        for state in range(STATES):
-            if (survivors[state] >> index) & 1 != bit:
-                gap = (metrics[state] - metrics[best]) & METRIC_MASK
-                if distance is None or gap < distance:
-                    distance = gap
-        if distance is None:
-            return RELIABILITY_MAX
-        return min(RELIABILITY_MAX, distance >> 3)
-
     def deliver(self, index_first):
         """Decision pair from survivor bits index_first and index_first - 1."""
-        word = self.survivors[self.best]
-        bits = ((word >> index_first) & 1) | (((word >> (index_first - 1)) & 1) << 1)
-        rel = self.reliability(index_first) | (self.reliability(index_first - 1) << 4)
+        survivor = self.survivors[self.best]
+        reliability = self.reliabilities[self.best]
+        bits = ((survivor >> index_first) & 1) | (((survivor >> (index_first - 1)) & 1) << 1)
+        rel = reliability[index_first] | (reliability[index_first - 1] << 4)
         return bits, rel
 
     def decision(self):

@@ -15,7 +15,8 @@ import traceback
 
 import numpy as np
 
-from detector import SURVIVOR_MASK, Detector, bit_metric, metric_less
+from channel import SECTOR_BITS, fill_words
+from detector import DEPTH, RELIABILITY_SHIFT, SURVIVOR_MASK, Detector, bit_metric, metric_less
 from equalizer import base_sums, output_sample, phase_index, windows
 from fixed import asr, sat, sgn
 from frontend import align, apply_gain, pack_samples, unpack_samples
@@ -168,20 +169,224 @@ def test_ties_go_to_lower_predecessor_and_state():
     assert detector.best == 0
 
 
-def test_reliability_hand_cases():
+def test_reliability_merge_hand_cases():
     detector = Detector([0] * 32, [0] * 32)
+    kept = [12] * 18
 
-    # State 0 is least across the wrap at 4,096. States 1 and 2 disagree on
-    # bit 17 at distances 11 and 106, so rel = 11 >> 3 = 1. Bit 16 agrees.
-    detector.metrics = [4090, 5, 100, 4095, 4092, 200, 150, 4093]
-    detector.survivors = [1 << 17, 0, 0, 1 << 17, 1 << 17, 1 << 17, 1 << 17, 1 << 17]
-    detector.best = 0
-    assert detector.deliver(17) == (1, 0xF1)
+    # Sums across the wrap at 4,096 with q = 1 chosen. q = 0 and q = 3
+    # differ by 3 and 5 and q = 2 by 26, so the deltas are 0, 3 and 0.
+    # q = 0 disagrees at predecessor bits 0 and 15, q = 2 at bits 0 and 4,
+    # q = 3 agrees everywhere below bit 16.
+    candidates = [0b1000000000000001 ^ 0x2A, 0x2A, 0b10001 ^ 0x2A, 0x3002A]
+    merged = detector.merge_reliabilities(candidates, kept, [4093, 4090, 20, 4095], 1)
+    expected = [15, 15] + [12] * 16
+    expected[2] = 0
+    expected[6] = 3
+    expected[17] = 0
+    assert merged == expected
 
-    # distances 119 and 120 around the top reliability
-    detector.metrics = [7, 126, 127, 900, 900, 900, 900, 900]
-    detector.survivors = [0, 1 << 17, 1 << 16, 0, 0, 0, 0, 0]
-    assert detector.deliver(17) == (0, 0xFE)
+    # differences 119 and 120 around the top reliability
+    candidates = [0, 1 << 3, 1 << 5, 0]
+    merged = detector.merge_reliabilities(candidates, [15] * 18, [7, 126, 127, 900], 0)
+    expected = [15] * 18
+    expected[5] = 14
+    assert merged == expected
+
+
+def path_bit(trace, step, state, position):
+    """Bit at a sector position of the path that state holds after step, traced back."""
+    while position < 2 * step:
+        state = 4 * (state & 1) + trace[step][1][state]
+        step -= 1
+    return (state >> (2 if position == 2 * step + 1 else 1)) & 1
+
+
+def discarded_reliability(trace, last, state, position):
+    """Least quantized difference of the discarded paths that disagree at position."""
+    decided = path_bit(trace, last, state, position)
+    least = 15
+    for step in range(last, position // 2, -1):
+        sums, chosen = trace[step][0][state], trace[step][1][state]
+        for q in range(4):
+            if q != chosen and path_bit(trace, step - 1, 4 * (state & 1) + q, position) != decided:
+                least = min(least, ((sums[q] - sums[chosen]) % 4096) >> RELIABILITY_SHIFT)
+        state = 4 * (state & 1) + chosen
+    return decided, least
+
+
+def reliability_mismatches(detector_class, rng, steps):
+    mean, pred, z, codes = random_block(rng, steps)
+    mean = [value // 4 for value in mean]
+    detector = detector_class(mean, pred)
+    detector.trace = []
+    detector.start_sector()
+    delivered = []
+    for n in range(steps):
+        before = z[2 * n - 1] if n else 0
+        code_before = codes[2 * n - 1] if n else 0
+        detector.step(z[2 * n], z[2 * n + 1], before, code_before, codes[2 * n], codes[2 * n + 1])
+        if detector.decision() is not None:
+            delivered.append((n, detector.best, 2 * n - 16, detector.decision()))
+    for m, decision in enumerate(detector.drain(), 1):
+        delivered.append((steps - 1, detector.best, 2 * steps - 18 + 2 * m, decision))
+
+    mismatches = []
+    low = 0
+    for last, best, position, (bits, rel) in delivered:
+        first_bit, first_rel = discarded_reliability(detector.trace, last, best, position)
+        second_bit, second_rel = discarded_reliability(detector.trace, last, best, position + 1)
+        low += (first_rel < 15) + (second_rel < 15)
+        if (bits, rel) != (first_bit | (second_bit << 1), first_rel | (second_rel << 4)):
+            mismatches.append('position %d after step %d: model %x %02x, discarded paths %x %02x'
+                              % (position, last, bits, rel, first_bit | (second_bit << 1),
+                                 first_rel | (second_rel << 4)))
+    if low < steps // 2:
+        mismatches.append('only %d delivered reliabilities below 15' % low)
+    return mismatches
+
+
+class MergeWithoutBitTest(Detector):
+
+    def merge_reliabilities(self, candidates, kept, sums, chosen):
+        merged = [15, 15] + kept[:16]
+        for q in range(4):
+            if q != chosen:
+                delta = min(15, ((sums[q] - sums[chosen]) & 4095) >> RELIABILITY_SHIFT)
+                merged[2:] = [min(value, delta) for value in merged[2:]]
+        return merged
+
+
+def test_reliability_matches_discarded_paths():
+    rng = np.random.default_rng(31)
+    for _ in range(4):
+        assert reliability_mismatches(Detector, rng, 60) == []
+
+
+def test_reliability_check_rejects_merge_without_bit_test():
+    rng = np.random.default_rng(31)
+    assert reliability_mismatches(MergeWithoutBitTest, rng, 60) != []
+
+
+# ----------------------------------------------------------------------------
+# Reliabilities on a noisy channel
+# ----------------------------------------------------------------------------
+
+NOISY_SECTOR = 4096
+
+
+def noisy_channel_read(rng, sectors, sector_pairs, noise):
+    """Reader 2 sees the own track with ISI and both neighbors, readers 0 and 1 a neighbor each."""
+    taps = 6
+    lead_in = 620
+    delays = tuple(int(value) for value in rng.integers(0, 1201, 2))
+    pairs = lead_in + sectors * sector_pairs + 4
+    positions = 2 * pairs + max(delays)
+
+    # index k + 2 of a track is position k
+    tracks = rng.integers(0, 2, size=(3, positions + 2))
+    upper, own, lower = 2 * tracks - 1
+    levels = np.stack([6 * own[2:] + 10 * upper[2:],
+                       6 * own[2:] + 10 * lower[2:],
+                       12 * own[2:] + 6 * own[1:-1] + 3 * own[:-2] + 3 * upper[2:] + 5 * lower[2:]])
+    samples = np.clip(np.rint(levels + noise * rng.standard_normal(levels.shape)), -32, 31).astype(np.int64)
+
+    stream = 2 * pairs
+    raw = np.stack([samples[0, delays[0]:delays[0] + stream],
+                    samples[1, delays[1]:delays[1] + stream],
+                    samples[2, :stream]])
+    starts = {lead_in + sector * sector_pairs for sector in range(sectors)}
+    cycles = [(1, int(pair in starts), int(word)) for pair, word in enumerate(pack_samples(raw))]
+
+    # fills are padded to full length, so a short sector reads only their start
+    history = []
+    own_bits = []
+    for start in sorted(starts):
+        span = slice(2 + 2 * start, 2 + 2 * start + 2 * sector_pairs)
+        padded = np.zeros((3, SECTOR_BITS), dtype=np.int64)
+        padded[:, :2 * sector_pairs] = tracks[:, span]
+        history += [(int(index == 0), word) for index, word in enumerate(fill_words(padded))]
+        own_bits.append(tracks[1, span])
+
+    mean = []
+    for pattern in range(32):
+        b, b1, b2, u, l = [2 * ((pattern >> shift) & 1) - 1 for shift in (4, 3, 2, 1, 0)]
+        mean.append(12 * b + 6 * b1 + 3 * b2 + 3 * u + 5 * l)
+    coefficients = np.zeros((16, 16, 2, 3, taps), dtype=np.int64)
+    coefficients[:, :, :, 2, 3] = 32
+    settings = Settings(taps, 0, 0, 0, delays, (16, 16, 16), mean, [0] * 32,
+                        np.zeros((16, 16), dtype=np.int64), coefficients)
+    return settings, cycles, history, np.concatenate(own_bits)
+
+
+def bit_reliabilities(decisions):
+    bits = np.array([[value & 1, value >> 1] for _, value, _ in decisions]).reshape(-1)
+    reliabilities = np.array([[rel & 15, rel >> 4] for _, _, rel in decisions]).reshape(-1)
+    return bits, reliabilities
+
+
+def reliability_order_failures(decisions, own_bits):
+    bits, reliabilities = bit_reliabilities(decisions)
+    wrong = reliabilities[bits != own_bits]
+    right = reliabilities[bits == own_bits]
+    failures = []
+    if len(wrong) < 20:
+        failures.append('only %d wrong bits' % len(wrong))
+    elif wrong.mean() >= right.mean():
+        failures.append('mean reliability %.2f of wrong bits, %.2f of right bits' % (wrong.mean(), right.mean()))
+    if 2 * np.count_nonzero(wrong == 15) >= len(wrong):
+        failures.append('%d of %d wrong bits at 15' % (np.count_nonzero(wrong == 15), len(wrong)))
+    return failures
+
+
+def replayed_decisions(detector, result, sector_pairs):
+    decisions = []
+    for sector in range(len(result.sector_starts)):
+        detector.start_sector()
+        first = sector * sector_pairs
+        for n in range(sector_pairs):
+            z_even, z_odd = result.equalized[first + n]
+            z_before = result.equalized[first + n - 1][1] if n else 0
+            detector.step(z_even, z_odd, z_before, *result.code_trace[first + n])
+            decision = detector.decision()
+            if decision is not None:
+                decisions.append((int(n == DEPTH),) + decision)
+        decisions += [(0,) + decision for decision in detector.drain()]
+    return decisions
+
+
+class CurrentSurvivorsOnly(Detector):
+    """Least metric gap to a current survivor that disagrees, as in release 1.1."""
+
+    def deliver(self, index_first):
+        word = self.survivors[self.best]
+
+        def gap_reliability(index):
+            bit = (word >> index) & 1
+            gaps = [(self.metrics[state] - self.metrics[self.best]) & 4095
+                    for state in range(8) if (self.survivors[state] >> index) & 1 != bit]
+            return min(15, min(gaps) >> 3) if gaps else 15
+
+        bits = ((word >> index_first) & 1) | (((word >> (index_first - 1)) & 1) << 1)
+        return bits, gap_reliability(index_first) | (gap_reliability(index_first - 1) << 4)
+
+
+def noisy_channel_result():
+    rng = np.random.default_rng(41)
+    settings, cycles, history, own_bits = noisy_channel_read(rng, 2, NOISY_SECTOR, 5.0)
+    result = run_read(settings, cycles, history, [False, False], sector_pairs=NOISY_SECTOR, trace=True)
+    return settings, result, own_bits
+
+
+def test_wrong_bits_carry_lower_reliabilities():
+    _, result, own_bits = noisy_channel_result()
+    assert reliability_order_failures(result.decisions, own_bits) == []
+
+
+def test_reliability_order_check_rejects_current_survivors_only():
+    settings, result, own_bits = noisy_channel_result()
+    assert replayed_decisions(Detector(settings.mean, settings.pred), result, NOISY_SECTOR) == result.decisions
+    old = replayed_decisions(CurrentSurvivorsOnly(settings.mean, settings.pred), result, NOISY_SECTOR)
+    assert reliability_order_failures(old, own_bits) != []
 
 
 # ----------------------------------------------------------------------------
@@ -189,16 +394,15 @@ def test_reliability_hand_cases():
 # ----------------------------------------------------------------------------
 
 def continue_without_acs(detector):
-    """Shift every survivor on with frozen path metrics and deliver bits 17 and 16."""
-    survivors = list(detector.survivors)
+    """Shift the best survivor and its reliabilities on and deliver bits 17 and 16."""
+    survivor = detector.survivors[detector.best]
+    reliability = detector.reliabilities[detector.best]
     delivered = []
     for _ in range(8):
-        survivors = [(word << 2) & SURVIVOR_MASK for word in survivors]
-        word = survivors[detector.best]
-        bits = ((word >> 17) & 1) | (((word >> 16) & 1) << 1)
-        rel = (detector.reliability(17, survivors=survivors)
-               | (detector.reliability(16, survivors=survivors) << 4))
-        delivered.append((bits, rel))
+        survivor = (survivor << 2) & SURVIVOR_MASK
+        reliability = [15, 15] + reliability[:16]
+        bits = ((survivor >> 17) & 1) | (((survivor >> 16) & 1) << 1)
+        delivered.append((bits, reliability[17] | (reliability[16] << 4)))
     return delivered
 
 

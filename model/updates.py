@@ -56,8 +56,7 @@ class SectorReplay:
         self.states.append(self.state())
 
     def state(self):
-        detector = self.detector
-        return detector.metrics, detector.survivors, detector.best, detector.steps
+        return self.detector.snapshot()
 
     def inputs(self, n, moved):
         z_even, z_odd = moved.get(n, self.result.equalized[self.first + n])
@@ -73,7 +72,7 @@ class SectorReplay:
         if z == tuple(self.result.equalized[self.first + n]):
             return None
         detector = self.detector
-        detector.metrics, detector.survivors, detector.best, detector.steps = self.states[n]
+        detector.restore(self.states[n])
         moved = {n: z}
         for k in range(n, min(n + WINDOW, self.pairs)):
             detector.step(*self.inputs(k, moved))
@@ -82,7 +81,7 @@ class SectorReplay:
                 if value != self.decisions[k - DEPTH]:
                     return Witness(self.first + k - DEPTH, value)
             # The moved odd output still enters the next step as z[2n-1]
-            if k > n and self.state()[:3] == self.states[k + 1][:3]:
+            if k > n and self.state()[:4] == self.states[k + 1][:4]:
                 return None
         return None
 
