@@ -14,7 +14,7 @@ STORED_MASK       = (1 << (SURVIVOR_BITS - 2)) - 1
 METRIC_MASK       = 4095
 DEPTH             = 8
 RELIABILITY_MAX   = 15
-RELIABILITY_SHIFT = 3
+RELIABILITY_SHIFT = 2
 
 
 def bit_metric(error, predictor, previous_error):

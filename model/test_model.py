@@ -174,20 +174,20 @@ def test_reliability_merge_hand_cases():
     kept = [12] * 18
 
     # Sums across the wrap at 4,096 with q = 1 chosen. q = 0 and q = 3
-    # differ by 3 and 5 and q = 2 by 26, so the deltas are 0, 3 and 0.
+    # differ by 3 and 5 and q = 2 by 26, so the deltas are 0, 1 and 6.
     # q = 0 disagrees at predecessor bits 0 and 15, q = 2 at bits 0 and 4,
-    # q = 3 agrees everywhere below bit 16.
+    # q = 3 only at bits 16 and 17, which leave the survivor.
     candidates = [0b1000000000000001 ^ 0x2A, 0x2A, 0b10001 ^ 0x2A, 0x3002A]
     merged = detector.merge_reliabilities(candidates, kept, [4093, 4090, 20, 4095], 1)
     expected = [15, 15] + [12] * 16
     expected[2] = 0
-    expected[6] = 3
+    expected[6] = 6
     expected[17] = 0
     assert merged == expected
 
-    # differences 119 and 120 around the top reliability
+    # differences 59 and 60 around the top reliability
     candidates = [0, 1 << 3, 1 << 5, 0]
-    merged = detector.merge_reliabilities(candidates, [15] * 18, [7, 126, 127, 900], 0)
+    merged = detector.merge_reliabilities(candidates, [15] * 18, [7, 66, 67, 900], 0)
     expected = [15] * 18
     expected[5] = 14
     assert merged == expected
