@@ -159,19 +159,32 @@ metric. A tie goes to the lower state number.
 
 **Decisions.** After step ``n`` the detector delivers the bits at positions
 ``2n - 16`` and ``2n - 15`` (pair ``n - 8``), which are bits 17 and 16 of the
-best state's survivor. After the last step of a sector (``n = 18431``) the path
-metrics and survivors are frozen in the drain register. During the next eight
-cycles the drain delivers pairs 18,424 to 18,431 as if the trellis had gone on
-shifting with no further add-compare-select. In drain cycle ``m`` (1 to 8) the
-bits are 17 - 2m and 16 - 2m of the frozen best survivor.
+best state's survivor. After the last step of a sector (``n = 18431``) the best
+state's survivor and reliabilities are frozen in the drain register. During the
+next eight cycles the drain delivers pairs 18,424 to 18,431 as if the trellis
+had gone on shifting with no further add-compare-select. In drain cycle ``m``
+(1 to 8) the bits are 17 - 2m and 16 - 2m of the frozen best survivor.
 
-**Reliability.** The reliability of a delivered bit at survivor index ``i`` is
+**Reliability.** Each state keeps a 4-bit reliability ``R[s][i]`` (0 to 15)
+for every bit ``i`` of its survivor. In step ``n`` candidate ``q`` of the new
+state ``s'`` comes from ``p_q = {s'[0], q[1], q[0]}``, and its sum ``T_q`` is
+``PM[p_q]`` plus the branch metric of its path, modulo 4,096. With ``q*`` the
+chosen candidate, each other candidate gives the quantized difference
 
-``D = min over states s with S[s][i] != S[best][i] of (PM[s] - PM[best]) mod 4096``
+``delta_q = min(15, ((T_q - T_q*) mod 4096) >> 2)``
 
-``rel = min(15, D >> 3)``, or 15 where every survivor agrees. Path metrics and
-survivors are those of the step that delivers the bit, or the frozen ones for
-drained bits.
+and the new state takes
+
+``R'[s'][i] = 15`` for ``i`` = 0 and 1
+
+``R'[s'][i] = min(R[p_q*][i-2], delta_q over q != q* with S[p_q][i-2] != S[p_q*][i-2])``
+for ``i`` from 2 to 17
+
+A bit's reliability is therefore the least quantized metric difference of the
+paths discarded since the bit was decided that disagree with the survivor at
+that bit, or 15 where there is none. All reliabilities are 15 at the start of
+each sector. A delivered bit at survivor index ``i`` carries ``R[best][i]``
+after the step that delivers it, and a drained bit carries the frozen value.
 
 2.7 Tentative decisions and errors
 ----------------------------------
@@ -287,11 +300,21 @@ E16     station back to the FIR halves
 E17     offsets updated
 E18     coefficient register holds ``4B + F``; the multipliers of pair
         ``c + 13`` use it in the following cycle
-E21     step ``c + 8`` complete, which decides pair ``c``
-E22     best survivor bits selected
-E24     reliability and station
-E25     decision of pair ``c`` presented at the port
+E21     step ``c + 8`` complete, which decides pair ``c``, with the chosen
+        candidates, quantized differences and predecessor survivors
+E22     reliabilities after step ``c + 8``, best state and decision bits
+E23     reliabilities of the decision bits selected
+E24     station
+E25     decision and reliability of pair ``c`` presented at the port
 ======  =====================================================================
+
+The quantized differences are formed from the comparator differences beside
+the compare, so the add-compare-select recursion gains only a 4-bit select by
+the chosen candidate. The reliability update is a one-cycle recursion of its
+own, one cycle behind the survivors. The drain captures the best survivor at
+the edge after the last step of a sector and its reliabilities one edge later,
+before the next sector's first step overwrites them. It then shifts both by two
+bits a cycle.
 
 4.1 Decision latency
 --------------------
@@ -309,8 +332,9 @@ station to the FIR halves                             1
 look-ahead for the cursor at tap 3                    2
 multiply and adder tree                               4
 station to the detector, branch metrics, ACS          4
-survivor depth, 8 steps, and best-survivor select     9
-reliability, station, output register                 3
+survivor depth, 8 steps                               8
+reliability update, best state and decision bits      1
+reliability select, station, output register          3
 Total                                                 25
 ====================================================  ======
 
@@ -539,6 +563,9 @@ Coefficient width                      3 x 8 x 8 = 192 bits a copy, 3 macros
 Coefficient                            4 x 127 + 511 < 1,024, 11 bits signed
 FIR sum                                24 x 1,024 x 128 < 2^23, 24 bits
 Path metric spread                     2 steps x 2 x 255 = 1,020 < 2,048
+Candidate sum spread                   1,020 + 2 x 255 = 1,530 < 2,048
+Reliability registers                  8 states x 16 bits x 4 = 512 bits
+                                       (bits 0 and 1 are always 15)
 Macro area                             16 x 16.72 x 42.0 + 2 x 8.36 x 33.6
                                        = 11,800 um2
 =====================================  ========================================
