@@ -114,7 +114,8 @@ No.  Failing case                                Severity  Fix                  
 5. Review of release 1.1
 ========================
 
-The plan of release 1.1 (specification, section 9) was reviewed in the same
+The plan of release 1.1 (the late-sector rule of specification, section 2.8)
+was reviewed in the same
 way against the requirements, the plan and the released block. The findings
 below are settled as listed.
 

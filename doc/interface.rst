@@ -249,24 +249,34 @@ first cycle after   the AXI port raises its first ready one ``reg_clk`` cycle
                     edge
 ==================  ===========================================================
 
-7. Release 1.1
-==============
+7. Releases
+===========
 
-Release 1.1 changes what is seen at the ports in two points. Every port, the
-pin order, every other register and both latencies are as in release 1.0.
+This document describes release 1.2. The table lists what differs at the ports
+between the releases. Every port, the pin order, the other registers, the
+throughput and both latencies are equal in all three.
 
-==========================  ================================  ================================
-Item                        Release 1.0                       Release 1.1
-==========================  ================================  ================================
-``ID`` (0x000C)             0x52444301                        0x52444302
-Offset updates of a sector  every pair of a sector read with  as release 1.0, except that no
-with HIST_LATE              ``ADAPT_EN`` 1                    pair of that sector updates an
-                                                              offset
-==========================  ================================  ================================
+==========================  ======================  ======================  ==============================
+Item                        Release 1.0             Release 1.1             Release 1.2
+==========================  ======================  ======================  ==============================
+``ID`` (0x000C)             0x52444301              0x52444302              0x52444303
+Offset updates of a sector  every pair, with        none                    none
+with HIST_LATE              ``ADAPT_EN`` 1
+Offset step ``mu`` for      2 ** ``ADAPT_STEP``     as release 1.0          2 ** (``ADAPT_STEP`` - 4),
+``ADAPT_STEP``              LSB of ``C``                                    with 4 fraction bits kept
+``dec_rel``                 least path-metric gap   as release 1.0          least metric difference of
+                            to a current survivor                           the discarded paths that
+                            that disagrees                                  disagree (specification,
+                                                                            section 2.6)
+``CTRL.ENABLE`` low during  not seen, so no read    as release 1.0          seen, so the next read starts
+the 40-cycle drain after a  starts until ENABLE is                          once the core is idle
+read ends                   low again when idle
+``hist_ready`` during the   high while a fill or    as release 1.0          low from the cycle after the
+drain                       free slot allows, and                           edge that ends the read
+                            the words are dropped
+==========================  ======================  ======================  ==============================
 
-The decisions of a late sector itself are equal in both releases for its first
-13 pairs, since an update takes effect 13 pairs after its own pair. Later
-decisions of that sector, and the decisions of later sectors of the same or a
-later read, can differ, because the offsets are kept across sectors and reads.
-``J``, the status bits and the order and timing of every transfer are equal in
-both releases.
+From equal offsets, the decision bits of a read without adaptation are equal
+in all three releases, and those of a read with adaptation can differ between
+releases 1.1 and 1.2 from pair 13 of the first sector that adapts on.
+``dec_rel`` differs in every read.

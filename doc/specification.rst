@@ -224,6 +224,19 @@ The updated offsets are used from pair ``c + 13`` on (the offset loop delay,
 offsets, fraction bits included, are cleared only by a core reset. They are
 kept from one sector and one read to the next.
 
+**Late sectors.** In a sector whose fill is not complete at its ``smp_sos``
+(section 3.3, the sector that sets ``STATUS.HIST_LATE``), no pair updates an
+offset, whatever ``CTRL.ADAPT_EN`` says. The pairs of the previous sector that
+are still in the loop when the late sector begins update as usual. The error
+of a pair in a late sector is taken against ``MEAN`` entries whose neighbor
+bits are wrong, and readers 0 and 1 see the neighbor tracks, so its sign
+correlates with their samples and would move the offsets towards cancelling
+neighbor-track interference that the later sectors do not have. The history
+read pipeline decides at E2 whether a pair is served, and at E3 the adaptation
+bit that each pair carries is cleared for a pair that is not. ``J`` keeps its
+rule in every sector, since its error takes the neighbor-bit term with either
+sign for rising and falling transitions.
+
 **Jitter estimate.** For every pair ``c`` of a sector,
 
 ``te = sgn(err_0) * (b[2c-1] - b[2c+1])``
@@ -605,31 +618,9 @@ Macro area                             16 x 16.72 x 42.0 + 2 x 8.36 x 33.6
                                        = 11,800 um2
 =====================================  ========================================
 
-9. Release 1.1
-==============
+9. Release
+==========
 
-Release 1.1 is release 1.0 with two changes of function, made as an ECO on
-release 1.0's routed database. Everything else stays as in release 1.0: the
-ports and the south-edge pin order, the register map and the other status
-bits, 2 bits per cycle, the decision latency of 25 cycles and the adaptation
-latency of exactly 15 cycles.
-
-**Offsets in a late sector.** In a sector whose fill is not complete at its
-``smp_sos`` (section 3.3, the sector that sets ``STATUS.HIST_LATE``), no pair
-updates an offset, whatever ``CTRL.ADAPT_EN`` says. The rule of section 2.8
-holds for every pair of every other sector, including the pairs of the
-previous sector that are still in the pipeline when the late sector begins.
-In a late sector the error of each pair is taken against ``MEAN`` entries whose
-neighbor bits are wrong. Readers 0 and 1 see the neighbor tracks, so the error
-sign correlates with their sample signs, and sign-sign LMS would move the
-offsets towards cancelling neighbor-track interference. The offsets outlive
-the sector, so the sectors after it would pay for the error. ``J`` keeps the
-rule of section 2.8, since its error ``sgn(err_0) * (b[2c-1] - b[2c+1])`` takes
-the neighbor-bit term with either sign for rising and falling transitions.
-
-Each pair carries the adaptation bit of its sector down the pipeline. The
-history read pipeline decides at E2 whether a pair is served, and a pair of a
-late sector is not. At E3 the pair's adaptation bit is cleared when the pair is
-not served, so the change adds no register and no cycle to either latency.
-
-**ID.** The ``ID`` register reads 0x52444302.
+This specification describes release 1.2, whose ``ID`` register reads
+0x52444303. The differences from releases 1.0 and 1.1 that can be seen at the
+ports are listed in the Allerion-RDC Interface, section 7.
