@@ -115,9 +115,8 @@ No.  Failing case                                Severity  Fix                  
 ========================
 
 The plan of release 1.1 (the late-sector rule of specification, section 2.8)
-was reviewed in the same
-way against the requirements, the plan and the released block. The findings
-below are settled as listed.
+was reviewed in the same way against the requirements, the plan and the
+released block. The findings below are settled as listed.
 
 ===  ==========================================  ========  ==========================================  =============================
 No.  Failing case                                Severity  Fix                                         Covered by
