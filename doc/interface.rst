@@ -89,9 +89,10 @@ after the one at which the next read starts (Allerion-RDC Read Detector
 Specification, section 5.3). The last word of a read can therefore be
 transferred on the edge at which it ends, and the first word of the next read
 on the second edge after its start. When a read ends, a word not yet
-transferred may be withdrawn. A word still held is taken first by the next
-read, which drops it, or starts fill 0 with it until fill 0's own first word
-restarts the fill, and sets HIST_ERROR. Each fill
+transferred may be withdrawn. A word of the ended read that is still held is
+taken first by the next read. Without ``hist_first`` it is dropped, and with
+``hist_first`` it starts fill 0 until fill 0's own first word restarts the
+fill. Either way HIST_ERROR is set. Each fill
 is 1,152 words and its first word carries ``hist_first``. A fill must be
 complete before the ``smp_sos`` of its sector.
 
@@ -145,7 +146,7 @@ Offset       Name                Acc.  Reset   Fields
 0x0008       STATUS              RO    0       [0] CORE_READY, [1] READ_ACTIVE,
                                                [2] HIST_LATE, [3] SOS_ERROR,
                                                [4] HIST_ERROR
-0x000C       ID                  RO    const   0x52444301
+0x000C       ID                  RO    const   0x52444303
 0x0010       DELAY0              idle  0       [10:0] reader 0 delay, 0..1200
 0x0014       DELAY1              idle  0       [10:0] reader 1 delay, 0..1200
 0x0018       GAIN                idle  see     [7:0] reader 0, [15:8] reader 1,
@@ -181,9 +182,11 @@ Case                                      Outcome
 ========================================  ====================================
 coefficient write or read while the       SLVERR, nothing changes, the read
 channel runs (ENABLE or READ_ACTIVE)      returns 0
-coefficient access while the core is      SLVERR; a write that was pending
-in reset, or pending when it is reset     when the core reset arrived may
-                                          have been stored
+coefficient access while the core is      SLVERR, unless the acknowledge was
+in reset, or pending when it is reset     sampled before ``STATUS.CORE_READY``
+                                          fell, which completes it normally; a
+                                          write ended with SLVERR may have been
+                                          stored
 COEF_ADDR reader field 3                  the write of COEF_WDATA_HI or read
                                           of COEF_RDATA_LO ends with SLVERR
 reader delay above 1,200                  SLVERR, the register keeps its value;
@@ -212,6 +215,8 @@ sector                                    with ``hist_first`` starts the next
                                           sector's fill
 ``smp_sos`` fewer than 602 pairs into     ignored, SOS_ERROR
 a read, or inside a sector
+``smp_sos`` on the edge at which a read   ignored, no status bit
+ends, or during the drain
 simultaneous AXI write and read           write first, then read
 ========================================  ====================================
 
@@ -231,12 +236,16 @@ Reset               Seen at the ports
 ``rst_n`` low       ``hist_ready`` and ``dec_valid`` low from the cycle after
                     ``rst_n`` falls; samples and history words are dropped;
                     a coefficient access pending or arriving completes with
-                    SLVERR; other register accesses complete normally
+                    SLVERR unless its acknowledge was sampled before
+                    ``STATUS.CORE_READY`` fell; other register accesses
+                    complete normally
 ``reg_rst_n`` low   no AXI ready; a pending response is lost; the core finishes
                     the sector in progress and delivers its decisions
 both low            no transfer at any port
-first cycle after   every port accepts transfers; the core starts no read
-``rst_n`` ends      until it has seen ``CTRL.ENABLE`` low and then high.
+first cycle after   samples are captured and the AXI port takes accesses;
+``rst_n`` ends      ``hist_ready`` stays low until a read starts, and the core
+                    starts no read until it has seen ``CTRL.ENABLE`` low and
+                    then high.
                     ``STATUS.CORE_READY`` rises within three ``reg_clk`` cycles
                     after ``rst_n`` rises, and a coefficient access ends with
                     SLVERR while it is 0. Set ``CTRL.ENABLE`` only once

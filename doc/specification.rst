@@ -32,8 +32,8 @@ Term               Meaning
 =================  ============================================================
 pair               the two samples of one reader in one cycle (sample 0 first)
 position           sample index along the track, ``p = 2c + k`` for pair ``c``
-read               the interval from the core seeing ``CTRL.ENABLE`` rise to
-                   the end of the read (section 5.3)
+read               the interval from the edge at which a read starts to the
+                   edge at which it ends (section 5.3)
 sector             18,432 consecutive pairs (36,864 bits) starting at an
                    accepted ``smp_sos``
 fill               the 1,152 history words of one sector, starting at a word
@@ -182,7 +182,8 @@ for ``i`` from 2 to 17
 
 A bit's reliability is therefore the least quantized metric difference of the
 paths discarded since the bit was decided that disagree with the survivor at
-that bit, or 15 where there is none. All reliabilities are 15 at the start of
+that bit, or 15 where there is none. No add-compare-select follows the last
+step of a sector, so its last three bits (36,861 to 36,863) always carry 15. All reliabilities are 15 at the start of
 each sector. A delivered bit at survivor index ``i`` carries ``R[best][i]``
 after the step that delivers it, and a drained bit carries the frozen value.
 
@@ -421,9 +422,13 @@ While a domain's synchronized reset is asserted, every functional clock gate of
 that domain is held open, so that gated flops see the clock edges they need.
 
 Each domain exports its synchronized reset through a flop to the other domain,
-which decides only from that flop.
-Both ends of each request and acknowledge toggle are held in reset while
-either domain is in reset. The minimum length and the effect of each reset
+which decides only from that flop. Both ends of each request and acknowledge
+toggle are held in reset while either domain is in reset. The core holds its
+acknowledge toggle and read data for two ``clk`` edges after its reset asserts
+and clears them on the third, so the register side sees the exported reset
+no later than the cleared acknowledge. The core registers the request toggle
+once before it compares it, so the exported register reset stops the
+comparison before a toggle cleared by that reset can be taken as a request. The minimum length and the effect of each reset
 alone are given below.
 
 ==============  ========================  ==========================================
@@ -435,9 +440,11 @@ Reset           Minimum length            Effect of this reset alone
                                           ``STATUS.HIST_LATE``, ``SOS_ERROR`` and
                                           ``HIST_ERROR`` are cleared;
                                           ``hist_ready`` and ``dec_valid`` are low;
-                                          samples are dropped; a pending or new
-                                          coefficient access ends with SLVERR; the
-                                          core waits for a new read
+                                          samples are dropped; a coefficient
+                                          access ends with SLVERR unless its
+                                          acknowledge was sampled before
+                                          ``STATUS.CORE_READY`` fell; the core
+                                          waits for a new read
 ``reg_rst_n``   4 ``reg_clk`` cycles      the AXI port accepts nothing; registers
                 (8 ``clk`` cycles)        return to their reset values, which clears
                                           ``CTRL.ENABLE``; the core keeps its
@@ -455,8 +462,10 @@ three cycles of margin.
 
 A read starts on a ``clk`` edge at which the core is idle, sees
 ``CTRL.ENABLE`` high and has recorded it low. The core records a low
-``CTRL.ENABLE`` on every edge from the edge at which the previous read ends, or
-from the end of a core reset, until the next read starts. ``CTRL`` takes a
+``CTRL.ENABLE`` on every edge after the end of a core reset, during a read or
+not, and forgets it when a read starts. A write of 0 and then 1 to
+``CTRL.ENABLE`` during a read therefore ends that read and starts the next one
+once the core is idle. ``CTRL`` takes a
 written value on the ``reg_clk`` edge at which the write is accepted, and the
 core acts on it from the next ``clk`` edge. At the start the core captures its
 configuration (zone, gains, delays, the zone's curvature profile, ``MEAN``,
@@ -472,7 +481,8 @@ programmed delay and the full FIR window for every detected bit. An
 pairs have been captured in that read. An earlier one is ignored and sets
 ``STATUS.SOS_ERROR``. A later sector starts at the first ``smp_sos`` after the
 last pair of the previous sector. An ``smp_sos`` inside a sector is ignored and
-sets ``STATUS.SOS_ERROR``. ``CTRL.ADAPT_EN`` is captured at each accepted
+sets ``STATUS.SOS_ERROR``. An ``smp_sos`` captured on the edge at which a read
+ends, or during the drain, starts no sector and sets no status bit. ``CTRL.ADAPT_EN`` is captured at each accepted
 ``smp_sos``.
 
 A read ends when ``CTRL.ENABLE`` is cleared or the register domain is reset.

@@ -42,22 +42,30 @@ module rdc_coef (
 
   // The detector stays at 0 while either domain is in reset, as the register
   // side's request toggle does, so no false edge is seen when a reset ends.
+  //
+  // The toggle is registered before it is compared. A register reset can
+  // clear the toggle one edge before reg_reset_seen_n follows, and the extra
+  // edge lets reg_reset_seen_n stop the detector before that change is
+  // taken as a request.
   logic handshake_run;
+  logic request_toggle;
   logic request_seen;
   logic request_new;
   logic request_refused;
   logic request_taken;
 
   assign handshake_run   = rst_n & reg_reset_seen_n;
-  assign request_new     = coef_req_toggle ^ request_seen;
+  assign request_new     = request_toggle ^ request_seen;
   assign request_refused = request_new & (read_active | (coef_req_address[9:8] == 2'd3));
   assign request_taken   = request_new & ~request_refused;
 
   always_ff @(posedge clk) begin
     if (!handshake_run) begin
-      request_seen <= 1'b0;
+      request_toggle <= 1'b0;
+      request_seen   <= 1'b0;
     end else begin
-      request_seen <= coef_req_toggle;
+      request_toggle <= coef_req_toggle;
+      request_seen   <= request_toggle;
     end
   end
 

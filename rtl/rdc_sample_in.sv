@@ -75,16 +75,16 @@ module rdc_sample_in (
   assign ending       = stopping | stop_request;
   assign read_end     = read_active & ~draining & ending & ~sector_open_next;
 
-  // ENABLE must be seen low after the previous read has ended, so a core
-  // reset or a finished read never restarts on a level left high. A low
-  // level counts from the edge that ends the read, drain included, because
-  // the next read cannot start before the drain is over.
+  // ENABLE must be seen low after the previous read has started, so a core
+  // reset never starts a read on a level left high. A low level counts at
+  // any point of the read, drain included, because a read ends only after
+  // one, and software may set ENABLE again before the read has ended.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       enable_seen_low <= 1'b0;
     end else if (start) begin
       enable_seen_low <= 1'b0;
-    end else if (~cfg_enable & (~read_active | draining | read_end)) begin
+    end else if (~cfg_enable) begin
       enable_seen_low <= 1'b1;
     end
   end
