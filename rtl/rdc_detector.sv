@@ -58,9 +58,7 @@ module rdc_detector (
   flags_t flags_e10;
   flags_t flags_e11;
   flags_t flags_e12;
-  /* verilator lint_off UNUSEDSIGNAL */
   flags_t flags_e13;
-  /* verilator lint_on UNUSEDSIGNAL */
   logic   feedback_in_sector;
   logic   feedback_adapt;
 
@@ -111,8 +109,11 @@ module rdc_detector (
   // Add-compare-select (E13)
   // --------------------------------------------------------------------------
 
-  logic [7:0][11:0] path_metric;
-  logic [7:0][17:0] survivor;
+  logic [7:0][11:0]      path_metric;
+  logic [7:0][17:0]      survivor;
+  logic [7:0][3:0]       chosen;
+  logic [7:0][3:0][3:0]  discard_gap;
+  logic [7:0][15:0]      previous_path;
 
   rdc_detector_acs u_acs (
     .clk               (clk),
@@ -120,7 +121,10 @@ module rdc_detector (
     .next_sector_start (flags_e11.start),
     .branch_metric     (branch_metric),
     .path_metric       (path_metric),
-    .survivor          (survivor)
+    .survivor          (survivor),
+    .chosen            (chosen),
+    .discard_gap       (discard_gap),
+    .previous_path     (previous_path)
   );
 
   // --------------------------------------------------------------------------
@@ -222,22 +226,25 @@ module rdc_detector (
   end
 
   // --------------------------------------------------------------------------
-  // Decisions and reliabilities (E22 to E25)
+  // Reliabilities and decisions (E22 to E25)
   // --------------------------------------------------------------------------
 
   rdc_detector_reliability u_reliability (
     .clk          (clk),
     .rst_n        (rst_n),
-    .best_state   (best_state),
-    .path_metric  (path_metric),
-    .survivor     (survivor),
-    .step_decides (flags_e13.decides),
-    .step_first   (flags_e13.first),
-    .step_last    (flags_e13.last),
-    .dec_valid    (dec_valid),
-    .dec_sos      (dec_sos),
-    .dec_bits     (dec_bits),
-    .dec_rel      (dec_rel)
+    .best_state    (best_state),
+    .survivor      (survivor),
+    .chosen        (chosen),
+    .discard_gap   (discard_gap),
+    .previous_path (previous_path),
+    .step_start    (flags_e13.start),
+    .step_decides  (flags_e13.decides),
+    .step_first    (flags_e13.first),
+    .step_last     (flags_e13.last),
+    .dec_valid     (dec_valid),
+    .dec_sos       (dec_sos),
+    .dec_bits      (dec_bits),
+    .dec_rel       (dec_rel)
   );
 
 endmodule

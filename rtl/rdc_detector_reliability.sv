@@ -1,200 +1,209 @@
 // ============================================================================
 // rdc_detector_reliability.sv
-// Decisions, reliabilities and sector-end drain
+// Soft-output reliabilities, decisions and sector-end drain
 // ============================================================================
 
 module rdc_detector_reliability (
-  input  logic             clk,
-  input  logic             rst_n,
-  input  logic [2:0]       best_state,
-  input  logic [7:0][11:0] path_metric,
-  input  logic [7:0][17:0] survivor,
-  input  logic             step_decides,
-  input  logic             step_first,
-  input  logic             step_last,
-  output logic             dec_valid,
-  output logic             dec_sos,
-  output logic [1:0]       dec_bits,
-  output logic [7:0]       dec_rel
+  input  logic                 clk,
+  input  logic                 rst_n,
+  input  logic [2:0]           best_state,
+  input  logic [7:0][17:0]     survivor,
+  input  logic [7:0][3:0]      chosen,
+  input  logic [7:0][3:0][3:0] discard_gap,
+  input  logic [7:0][15:0]     previous_path,
+  input  logic                 step_start,
+  input  logic                 step_decides,
+  input  logic                 step_first,
+  input  logic                 step_last,
+  output logic                 dec_valid,
+  output logic                 dec_sos,
+  output logic [1:0]           dec_bits,
+  output logic [7:0]           dec_rel
 );
 
+  function automatic logic [3:0] smaller(input logic [3:0] a, input logic [3:0] b);
+    smaller = (b < a) ? b : a;
+  endfunction
+
   // --------------------------------------------------------------------------
-  // Drain register
+  // Reliability update (E22)
   // --------------------------------------------------------------------------
 
-  // The last step of a sector is frozen here, so the next sector can start in
-  // the following cycle while its last eight pairs are still delivered.
+  // Entry j holds survivor bit j + 2. Bits 1 and 0 are always 15 and are not
+  // stored. The update runs one cycle behind the survivors, on the choices,
+  // gaps and predecessor survivors that the ACS registered with them.
+  logic [7:0][15:0][3:0] reliability;
+
+  for (genvar state = 0; state < 8; state++) begin : g_update
+    localparam int FIRST = 4 * (state % 2);
+
+    // A sector starts with every reliability at 15, so the chosen path does
+    // not pass its own on in the first step.
+    logic [3:0] keep;
+
+    assign keep = chosen[state] & {4{!step_start}};
+
+    for (genvar j = 0; j < 16; j++) begin : g_bit
+      logic            kept_bit;
+      logic [3:0][3:0] term;
+      logic [1:0][3:0] pair_min;
+
+      assign kept_bit = |(chosen[state] & {previous_path[FIRST+3][j], previous_path[FIRST+2][j],
+                                           previous_path[FIRST+1][j], previous_path[FIRST][j]});
+
+      // Chosen path passes on its own, the others their gap where they differ
+      for (genvar q = 0; q < 4; q++) begin : g_term
+        logic [3:0] inherited;
+        logic       differs;
+
+        if (j >= 2) begin : g_stored
+          assign inherited = reliability[FIRST+q][j-2];
+        end else begin : g_new
+          assign inherited = 4'd15;
+        end
+
+        assign differs = previous_path[FIRST+q][j] ^ kept_bit;
+        assign term[q] = keep[q] ? inherited : (discard_gap[state][q] | {4{!differs}});
+      end
+
+      assign pair_min[0] = smaller(term[0], term[1]);
+      assign pair_min[1] = smaller(term[2], term[3]);
+
+      // No reset, to keep the reset gate out of the recursion
+      always_ff @(posedge clk) begin
+        reliability[state][j] <= smaller(pair_min[0], pair_min[1]);
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Drain registers
+  // --------------------------------------------------------------------------
+
+  // The best survivor of the last step is frozen at the following edge and
+  // its reliabilities one edge later, before the first step of the next
+  // sector replaces them. Both shift by one pair per drain cycle.
   logic [3:0]       drain_count;
   logic             draining;
-  logic [2:0]       drain_best;
-  logic [7:0][11:0] drain_metric;
-  logic [7:0][15:0] drain_path;
+  logic             drain_load;
+  logic [15:0]      drain_path;
+  logic [13:0][3:0] drain_reliability;
 
   assign draining = drain_count != 4'd0;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       drain_count <= '0;
-    end else if (step_last) begin
-      drain_count <= 4'd8;
-    end else if (draining) begin
-      drain_count <= drain_count - 4'd1;
+      drain_load  <= 1'b0;
+    end else begin
+      drain_load <= step_last;
+      if (step_last) begin
+        drain_count <= 4'd8;
+      end else if (draining) begin
+        drain_count <= drain_count - 4'd1;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
     if (step_last) begin
-      drain_best   <= best_state;
-      drain_metric <= path_metric;
-    end
-  end
-
-  for (genvar state = 0; state < 8; state++) begin : g_drain
-    always_ff @(posedge clk) begin
-      if (step_last) begin
-        drain_path[state] <= survivor[state][15:0];
-      end else if (draining) begin
-        drain_path[state] <= {drain_path[state][13:0], 2'b00};
-      end
+      drain_path <= survivor[best_state][15:0];
+    end else if (draining) begin
+      drain_path <= {drain_path[13:0], 2'b00};
     end
   end
 
   // --------------------------------------------------------------------------
-  // Best state capture (E22)
+  // Best survivor bits (E22)
   // --------------------------------------------------------------------------
 
   // Bit 0 of each pair is the earlier bit, survivor index 17 or its drained
   // equivalent.
-  logic             select_valid;
-  logic             select_first;
-  logic [2:0]       select_best;
-  logic [7:0][11:0] select_metric;
-  logic [7:0][1:0]  select_bits;
+  logic       select_valid;
+  logic       select_first;
+  logic       select_drain;
+  logic [2:0] select_best;
+  logic [1:0] select_bits;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       select_valid <= 1'b0;
       select_first <= 1'b0;
+      select_drain <= 1'b0;
     end else begin
       select_valid <= draining || step_decides;
       select_first <= !draining && step_first;
+      select_drain <= draining;
     end
   end
 
   always_ff @(posedge clk) begin
+    select_best <= best_state;
     if (draining) begin
-      select_best   <= drain_best;
-      select_metric <= drain_metric;
+      select_bits <= {drain_path[14], drain_path[15]};
     end else begin
-      select_best   <= best_state;
-      select_metric <= path_metric;
+      select_bits <= {survivor[best_state][16], survivor[best_state][17]};
     end
   end
 
-  for (genvar state = 0; state < 8; state++) begin : g_select
-    always_ff @(posedge clk) begin
-      if (draining) begin
-        select_bits[state] <= {drain_path[state][14], drain_path[state][15]};
-      end else begin
-        select_bits[state] <= {survivor[state][16], survivor[state][17]};
-      end
+  always_ff @(posedge clk) begin
+    if (drain_load) begin
+      drain_reliability <= reliability[select_best][13:0];
+    end else if (select_drain) begin
+      drain_reliability <= {drain_reliability[11:0], 8'hff};
     end
   end
 
   // --------------------------------------------------------------------------
-  // Metric margins (E23)
+  // Best reliabilities (E23)
   // --------------------------------------------------------------------------
 
-  logic            margin_valid;
-  logic            margin_first;
-  logic [1:0]      margin_bits;
-  logic [7:0][3:0] margin;
-  logic [7:0][1:0] disagree;
-  logic [1:0]      best_bits;
-  logic [11:0]     best_metric;
-
-  assign best_bits   = select_bits[select_best];
-  assign best_metric = select_metric[select_best];
+  logic       pick_valid;
+  logic       pick_first;
+  logic [1:0] pick_bits;
+  logic [7:0] pick_rel;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      margin_valid <= 1'b0;
-      margin_first <= 1'b0;
+      pick_valid <= 1'b0;
+      pick_first <= 1'b0;
     end else begin
-      margin_valid <= select_valid;
-      margin_first <= select_first;
+      pick_valid <= select_valid;
+      pick_first <= select_first;
     end
   end
 
   always_ff @(posedge clk) begin
-    margin_bits <= best_bits;
-  end
-
-  for (genvar state = 0; state < 8; state++) begin : g_margin
-    logic [11:0] difference;
-    logic [8:0]  scaled;
-
-    assign difference = select_metric[state] - best_metric;
-    assign scaled     = 9'(difference >> 3);
-
-    always_ff @(posedge clk) begin
-      if (scaled > 9'd15) begin
-        margin[state] <= 4'd15;
-      end else begin
-        margin[state] <= scaled[3:0];
-      end
-      disagree[state] <= select_bits[state] ^ best_bits;
+    pick_bits <= select_bits;
+    if (select_drain) begin
+      pick_rel <= {drain_reliability[12], drain_reliability[13]};
+    end else begin
+      pick_rel <= {reliability[select_best][14], reliability[select_best][15]};
     end
   end
 
   // --------------------------------------------------------------------------
-  // Reliability (E24)
+  // Station (E24)
   // --------------------------------------------------------------------------
 
-  logic       reliable_valid;
-  logic       reliable_first;
-  logic [1:0] reliable_bits;
-  logic [7:0] reliability;
-
-  function automatic logic [3:0] smaller(input logic [3:0] a, input logic [3:0] b);
-    smaller = (b < a) ? b : a;
-  endfunction
-
-  // States that agree with the best survivor enter the minimum as 15.
-  for (genvar k = 0; k < 2; k++) begin : g_bit
-    logic [7:0][3:0] candidate;
-    logic [3:0][3:0] first_level;
-    logic [1:0][3:0] second_level;
-
-    for (genvar state = 0; state < 8; state++) begin : g_candidate
-      assign candidate[state] = disagree[state][k] ? margin[state] : 4'd15;
-    end
-
-    for (genvar i = 0; i < 4; i++) begin : g_first
-      assign first_level[i] = smaller(candidate[2*i], candidate[2*i+1]);
-    end
-
-    for (genvar i = 0; i < 2; i++) begin : g_second
-      assign second_level[i] = smaller(first_level[2*i], first_level[2*i+1]);
-    end
-
-    always_ff @(posedge clk) begin
-      reliability[4*k +: 4] <= smaller(second_level[0], second_level[1]);
-    end
-  end
+  logic       station_valid;
+  logic       station_first;
+  logic [1:0] station_bits;
+  logic [7:0] station_rel;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      reliable_valid <= 1'b0;
-      reliable_first <= 1'b0;
+      station_valid <= 1'b0;
+      station_first <= 1'b0;
     end else begin
-      reliable_valid <= margin_valid;
-      reliable_first <= margin_first;
+      station_valid <= pick_valid;
+      station_first <= pick_first;
     end
   end
 
   always_ff @(posedge clk) begin
-    reliable_bits <= margin_bits;
+    station_bits <= pick_bits;
+    station_rel  <= pick_rel;
   end
 
   // --------------------------------------------------------------------------
@@ -208,10 +217,10 @@ module rdc_detector_reliability (
       dec_bits  <= '0;
       dec_rel   <= '0;
     end else begin
-      dec_valid <= reliable_valid;
-      dec_sos   <= reliable_first;
-      dec_bits  <= reliable_valid ? reliable_bits : 2'b00;
-      dec_rel   <= reliable_valid ? reliability : 8'h00;
+      dec_valid <= station_valid;
+      dec_sos   <= station_first;
+      dec_bits  <= station_valid ? station_bits : 2'b00;
+      dec_rel   <= station_valid ? station_rel : 8'h00;
     end
   end
 
