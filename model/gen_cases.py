@@ -16,8 +16,9 @@ from pathlib import Path
 
 import numpy as np
 
-from channel import OWN, ChannelParameters, fill_words, make_layout, make_read
-from frontend import align, apply_gain, unpack_samples
+from channel import LOWER, OWN, UPPER, ChannelParameters, fill_words, make_layout, make_read
+from equalizer import CURSOR, PHASES
+from frontend import align, apply_gain, pack_samples, unpack_samples
 from rdc import FILL_WORDS, OFFSET_LOOP_DELAY, SECTOR_PAIRS, Settings, run_read
 from tables import design_coefficients, fit_mean, fit_pred
 from updates import observable_updates
@@ -43,6 +44,17 @@ MIN_SATURATED   = 500
 MIN_BOUNDARY    = 100
 HELD_SOURCE     = 'adaptmix'
 HELD_CASE       = 'frozen'
+
+# ----------------------------------------------------------------------------
+# Linear channel with exact equalizer
+# ----------------------------------------------------------------------------
+
+# Levels in LSB of reader 2 (own k, k-1, k-2, upper, lower) and of readers 0
+# and 1 (own, neighbor), for bits taken as +1 and -1
+LINEAR_LEVELS   = (12, 6, 3, 3, 5)
+LINEAR_READERS  = (6, 10)
+LINEAR_GAINS    = (16, 16, 16)
+LINEAR_BASE     = 32
 
 # ----------------------------------------------------------------------------
 # Register map
@@ -79,6 +91,7 @@ class Case:
     loop_variants: bool = False
     gains: tuple = GAINS
     adapt_sectors: tuple = None
+    linear_noise: float = None
 
 
 CASES = [
@@ -96,6 +109,9 @@ CASES = [
     Case('gainsat',  1, 11, 1, (250, 17),    1, 3, seed=61, gains=SATURATED_GAINS),
     Case('adaptmix', 3, 4,  3, (300, 900),   3, 1, seed=71, gap=21, adapt_sectors=(1, 0, 1)),
     Case('latehold', 4, 8,  3, (450, 1100),  3, 1, seed=81, late_fill=2),
+    Case('softrel',  2, 3,  1, (377, 911),   0, 1, seed=91, gains=LINEAR_GAINS, linear_noise=5.0),
+    Case('clean3',   3, 14, 3, (128, 1050),  3, 1, seed=92, gains=LINEAR_GAINS, linear_noise=1.0),
+    Case('clean2',   3, 1,  3, (640, 220),   2, 1, seed=93, gains=LINEAR_GAINS, linear_noise=1.0),
 ]
 
 
@@ -104,6 +120,16 @@ def design_tables(gains=GAINS):
     mean = fit_mean(CHANNEL, TAPS, gains, base, seed=DESIGN_SEED + 1)
     pred = fit_pred(CHANNEL, TAPS, gains, base, mean, seed=DESIGN_SEED + 2, limit=PRED_LIMIT)
     return base, [int(v) for v in mean], [int(v) for v in pred]
+
+
+def linear_tables():
+    base = np.zeros((PHASES, 2, 3, TAPS), dtype=np.int64)
+    base[:, :, 2, CURSOR] = LINEAR_BASE
+    mean = []
+    for index in range(32):
+        symbols = [2 * ((index >> bit) & 1) - 1 for bit in (4, 3, 2, 1, 0)]
+        mean.append(sum(level * symbol for level, symbol in zip(LINEAR_LEVELS, symbols)))
+    return base, mean, [0] * 32
 
 
 def case_settings(case, base, mean, pred):
@@ -173,10 +199,44 @@ def junk_cycles(count, seed):
     return [(1, 0, int(value)) for value in rng.integers(0, 1 << 36, size=count)]
 
 
+def linear_read(layout, delays, noise, seed):
+    """Sample words and sector bits of the linear channel, with Gaussian noise in LSB."""
+    rng = np.random.default_rng(seed)
+    memory = len(LINEAR_LEVELS) - 3
+    positions = 2 * layout.pairs + max(delays)
+    tracks = rng.integers(0, 2, size=(3, positions + memory))
+    symbols = 2 * tracks - 1
+    own = symbols[OWN]
+    current = slice(memory, memory + positions)
+
+    analog = np.zeros((3, positions))
+    analog[0] = LINEAR_READERS[0] * own[current] + LINEAR_READERS[1] * symbols[UPPER, current]
+    analog[1] = LINEAR_READERS[0] * own[current] + LINEAR_READERS[1] * symbols[LOWER, current]
+    analog[2] = (LINEAR_LEVELS[3] * symbols[UPPER, current] + LINEAR_LEVELS[4] * symbols[LOWER, current])
+    for lag in range(3):
+        analog[2] += LINEAR_LEVELS[lag] * own[memory - lag:memory - lag + positions]
+    analog += noise * rng.standard_normal(analog.shape)
+    samples = np.clip(np.rint(analog), -32, 31).astype(np.int64)
+
+    stream_positions = 2 * layout.pairs
+    raw = np.stack([samples[0, delays[0]:delays[0] + stream_positions],
+                    samples[1, delays[1]:delays[1] + stream_positions],
+                    samples[2, :stream_positions]])
+
+    sector_bits = []
+    for start in layout.sector_starts:
+        first = memory + 2 * start
+        sector_bits.append(tracks[:, first:first + 2 * SECTOR_PAIRS])
+    return pack_samples(raw), sector_bits
+
+
 def stimulus(case, settings):
     layout = make_layout(case.lead_in, case.sectors, case.gap, case.trailing, SECTOR_PAIRS)
     profile = settings.profiles[case.zone]
-    words, bits = make_read(CHANNEL, layout, case.delays, profile, SECTOR_PAIRS, case.seed)
+    if case.linear_noise is None:
+        words, bits = make_read(CHANNEL, layout, case.delays, profile, SECTOR_PAIRS, case.seed)
+    else:
+        words, bits = linear_read(layout, case.delays, case.linear_noise, case.seed)
     starts = set(layout.sector_starts)
     cycles = [(1, 1 if pair in starts else 0, int(word)) for pair, word in enumerate(words)]
 
@@ -256,7 +316,7 @@ def update_lines(updates):
             for decision, source, side, effect, value in sorted(records)]
 
 
-def write_case(case, settings, zones, cycles, history, result):
+def write_case(case, settings, zones, cycles, history, result, bits, unadapted=None):
     directory = CASE_DIR / case.name
     directory.mkdir(parents=True, exist_ok=True)
 
@@ -285,12 +345,27 @@ def write_case(case, settings, zones, cycles, history, result):
         meta.append(('la_candidates', '12 13 14'))
     if case.adapt_sectors is not None:
         meta.append(('adapt_sectors', ' '.join(str(flag) for flag in case.adapt_sectors)))
+    if case.linear_noise is not None:
+        meta.append(('linear_noise', case.linear_noise))
+    if unadapted is not None:
+        meta.append(('errors_unadapted', ' '.join(str(count) for count in unadapted)))
 
     write_lines(directory / 'meta.txt', ['%s %s' % item for item in meta])
     write_lines(directory / 'config.txt', ['%04x %08x' % write for write in config_writes(settings, zones)])
     write_lines(directory / 'samples.txt', ['%d %d %09x' % cycle for cycle in cycles])
     write_lines(directory / 'history.txt', ['%d %016x' % word for word in history])
     write_lines(directory / 'decisions.txt', decision_lines(result))
+    if case.linear_noise is not None:
+        write_lines(directory / 'bits.txt', written_lines(bits))
+
+
+# Own bits of every detected pair, in the bit order of dec_bits
+def written_lines(bits):
+    lines = []
+    for sector_bits in bits:
+        own = sector_bits[OWN]
+        lines += ['%x' % (int(even) | int(odd) << 1) for even, odd in zip(own[0::2], own[1::2])]
+    return lines
 
 
 # ----------------------------------------------------------------------------
@@ -453,6 +528,29 @@ def check_late_hold(case, settings, cycles, history, result):
     return failures
 
 
+def reliability_figures(case, result, bits):
+    """Right and wrong bits with their reliabilities, as the testbench counts them."""
+    decided = np.array([[pair & 1, pair >> 1] for _, pair, _ in result.decisions]).reshape(-1)
+    reliability = np.array([[rel & 15, rel >> 4] for _, _, rel in result.decisions]).reshape(-1)
+    written = np.concatenate([sector_bits[OWN] for sector_bits in bits])
+    wrong = decided != written
+    for name, chosen in (('wrong', wrong), ('right', ~wrong)):
+        count = int(np.count_nonzero(chosen))
+        mean = float(reliability[chosen].mean()) if count else float('nan')
+        at_max = int(np.count_nonzero(reliability[chosen] == 15))
+        print('%-9s %s bits %6d  mean reliability %6.3f  at 15 %6d' % ('', name, count, mean, at_max))
+
+
+def unadapted_errors(case, settings, cycles, history, bits, result):
+    """Bit errors per sector with and without adaptation."""
+    plain = detect(case, settings, cycles, history, adapt=[False] * case.sectors)
+    unadapted = [sector_errors(plain, bits, sector) for sector in range(case.sectors)]
+    adapted = [sector_errors(result, bits, sector) for sector in range(case.sectors)]
+    print('%-9s errors per sector without adaptation %s, at ADAPT_STEP %d %s'
+          % ('', ' '.join(map(str, unadapted)), case.adapt_step, ' '.join(map(str, adapted))))
+    return unadapted
+
+
 def late_hold_figures(case, settings, cycles, history, bits):
     """Offsets, bit errors and J across the late sector, with and without the hold."""
     late = case.late_fill
@@ -524,7 +622,12 @@ def generate(prepared):
     print('%-9s bits %6d  errors %5d  ber %.2e  rel<15 %5d  J %4d..%4d  |F| max %3d'
           % (case.name, total, errors, errors / total, low_reliability,
              min(result.jitter), max(result.jitter), int(np.abs(result.offsets).max())))
-    write_case(case, settings, zones, cycles, history, result)
+    unadapted = None
+    if case.linear_noise is not None:
+        reliability_figures(case, result, bits)
+        if any(adapt_flags(case)):
+            unadapted = unadapted_errors(case, settings, cycles, history, bits, result)
+    write_case(case, settings, zones, cycles, history, result, bits, unadapted)
 
     failures = []
     flags = adapt_flags(case)
@@ -547,7 +650,7 @@ def generate(prepared):
                 failures.append('%s: L_A %d gives the same decisions as L_A 13' % (case.name, delay))
             write_lines(CASE_DIR / case.name / ('decisions_la%d.txt' % delay), decision_lines(variant))
 
-    if case.gains != GAINS:
+    if case.gains != GAINS and case.linear_noise is None:
         failures += check_saturation(case, settings, cycles, history, result)
 
     if case.adapt_sectors is not None:
@@ -585,9 +688,12 @@ def main(names):
         if not names or case.name in names:
             # Tables are fitted to the case's gains, so that the saturated
             # samples of gainsat still give equalizer outputs inside sat_8.
-            if case.gains not in tables:
-                tables[case.gains] = design_tables(case.gains)
-            prepared[case.name] = prepare(case, *tables[case.gains])
+            if case.linear_noise is not None:
+                prepared[case.name] = prepare(case, *linear_tables())
+            else:
+                if case.gains not in tables:
+                    tables[case.gains] = design_tables(case.gains)
+                prepared[case.name] = prepare(case, *tables[case.gains])
             failures += generate(prepared[case.name])
 
     # The held decisions need both reads, so a missing one is run again.
