@@ -185,6 +185,15 @@ module allerion_rdc_tb;
   int      updates_failed    = 0;
   int      adapt_latency_max = -1;
 
+  // Delivered bits against the written bits, where a case has them
+  int      sector_errors [$];
+  int      wrong_bits        = 0;
+  int      right_bits        = 0;
+  longint  wrong_rel_sum     = 0;
+  longint  right_rel_sum     = 0;
+  int      wrong_at_max      = 0;
+  int      right_at_max      = 0;
+
   initial begin
     forever begin
       @(negedge clk);
@@ -194,6 +203,26 @@ module allerion_rdc_tb;
 
   function automatic string decision_text(decision_t value);
     return $sformatf("sos %0d bits %0d rel %02h", value.sos, value.bits, value.rel);
+  endfunction
+
+  // dec_rel[3:0] belongs to dec_bits[0] and dec_rel[7:4] to dec_bits[1]
+  function automatic void count_written(decision_t got, logic [1:0] written, int sector);
+    logic [3:0] rel;
+
+    while (sector_errors.size() <= sector) sector_errors.push_back(0);
+    for (int bit_index = 0; bit_index < 2; bit_index++) begin
+      rel = bit_index == 0 ? got.rel[3:0] : got.rel[7:4];
+      if (got.bits[bit_index] !== written[bit_index]) begin
+        sector_errors[sector]++;
+        wrong_bits++;
+        wrong_rel_sum += rel;
+        if (rel == 4'hF) wrong_at_max++;
+      end else begin
+        right_bits++;
+        right_rel_sum += rel;
+        if (rel == 4'hF) right_at_max++;
+      end
+    end
   endfunction
 
   function automatic void check_decision();
@@ -224,6 +253,8 @@ module allerion_rdc_tb;
       if (got !== dec_case.decisions_la12[dec_index]) match_la12 = 0;
       if (got !== dec_case.decisions_la14[dec_index]) match_la14 = 0;
     end
+
+    if (dec_index < dec_case.written.size()) count_written(got, dec_case.written[dec_index], sector);
 
     // Witnesses of offset updates, where the decision is compared
     while (witness_next < dec_case.updates.size() && dec_case.updates[witness_next].decision == dec_index) begin
@@ -495,6 +526,13 @@ module allerion_rdc_tb;
     witness_next    = 0;
     witness_outcome = new[c.updates.size()];
     foreach (witness_outcome[i]) witness_outcome[i] = WITNESS_UNSEEN;
+    sector_errors.delete();
+    wrong_bits      = 0;
+    right_bits      = 0;
+    wrong_rel_sum   = 0;
+    right_rel_sum   = 0;
+    wrong_at_max    = 0;
+    right_at_max    = 0;
     dec_armed       = 1;
   endtask
 
@@ -681,6 +719,94 @@ module allerion_rdc_tb;
     if (dec_index > 0) $display("FIGURE decision_latency_cycles %0d", dec_latency_max);
   endfunction
 
+  // The first sector of a case alone, followed by trailing valid pairs
+  function automatic rdc_case first_sector_case(string name, int trailing);
+    rdc_case c;
+
+    c = load_case(name, 0);
+    if (c == null) return null;
+    if (!c.keep_first_sector(trailing)) begin
+      fail($sformatf("case %s: %s", name, c.problem));
+      return null;
+    end
+    c.name = $sformatf("%s sector 0 with %0d pairs after it", name, trailing);
+    return c;
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Checks against the written bits
+  // --------------------------------------------------------------------------
+
+  // Mean reliability of wrong bits must lie this far below that of right bits
+  localparam real RELIABILITY_MARGIN = 3.0;
+  localparam int  MIN_WRONG_BITS     = 100;
+
+  // Errors per sector allowed above the same read without adaptation (0.1 %)
+  localparam int  ADAPT_EXTRA_ERRORS = 37;
+
+  function automatic rdc_case load_written_case(string name);
+    rdc_case c;
+
+    c = load_case(name, 0);
+    if (c == null) return null;
+    if (!c.load_written()) begin
+      fail($sformatf("case %s: %s", name, c.problem));
+      return null;
+    end
+    return c;
+  endfunction
+
+  function automatic void check_reliability(rdc_case c);
+    real wrong_mean;
+    real right_mean;
+
+    if (wrong_bits + right_bits != 2 * c.written.size()) begin
+      fail($sformatf("%s: %0d bits judged, expected %0d", c.name, wrong_bits + right_bits, 2 * c.written.size()));
+      return;
+    end
+    if (wrong_bits < MIN_WRONG_BITS) begin
+      fail($sformatf("%s: %0d wrong bits, too few to judge the reliabilities (at least %0d)", c.name, wrong_bits,
+                     MIN_WRONG_BITS));
+      return;
+    end
+    wrong_mean = real'(wrong_rel_sum) / wrong_bits;
+    right_mean = real'(right_rel_sum) / right_bits;
+    $display("NOTE %s: %0d wrong bits, mean reliability %0.3f, %0d at 15", c.name, wrong_bits, wrong_mean,
+             wrong_at_max);
+    $display("NOTE %s: %0d right bits, mean reliability %0.3f, %0d at 15", c.name, right_bits, right_mean,
+             right_at_max);
+    if (right_mean - wrong_mean < RELIABILITY_MARGIN)
+      fail($sformatf("%s: mean reliability of wrong bits %0.3f, of right bits %0.3f, expected at least %0.1f lower",
+                     c.name, wrong_mean, right_mean, RELIABILITY_MARGIN));
+    if (2 * wrong_at_max >= wrong_bits)
+      fail($sformatf("%s: %0d of %0d wrong bits carry reliability 15, expected fewer than half", c.name,
+                     wrong_at_max, wrong_bits));
+  endfunction
+
+  function automatic void check_sector_errors(rdc_case c);
+    int    unadapted [$];
+    string counts;
+
+    if (wrong_bits + right_bits != 2 * c.written.size()) begin
+      fail($sformatf("%s: %0d bits judged, expected %0d", c.name, wrong_bits + right_bits, 2 * c.written.size()));
+      return;
+    end
+    c.meta_list("errors_unadapted", unadapted);
+    if (unadapted.size() != c.sos_line.size() || sector_errors.size() > c.sos_line.size()) begin
+      fail($sformatf("%s: errors_unadapted lists %0d sectors, the read has %0d", c.name, unadapted.size(),
+                     c.sos_line.size()));
+      return;
+    end
+    while (sector_errors.size() < c.sos_line.size()) sector_errors.push_back(0);
+    counts = "";
+    foreach (sector_errors[sector]) counts = {counts, $sformatf(" %0d", sector_errors[sector])};
+    $display("NOTE %s: bit errors per sector at ADAPT_STEP %0d:%s", c.name, c.meta_int("adapt_step", -1), counts);
+    foreach (sector_errors[sector])
+      if (sector_errors[sector] > unadapted[sector] + ADAPT_EXTRA_ERRORS)
+        fail($sformatf("%s: sector %0d has %0d bit errors, %0d without adaptation, at most %0d allowed", c.name,
+                       sector, sector_errors[sector], unadapted[sector], unadapted[sector] + ADAPT_EXTRA_ERRORS));
+  endfunction
+
   // --------------------------------------------------------------------------
   // Test: sustained workload
   // --------------------------------------------------------------------------
@@ -731,6 +857,16 @@ module allerion_rdc_tb;
         fail($sformatf("workload: adaptation latency %0d cycles (L_A %0d), expected %0d", loop_delay + LOOK_AHEAD_PAIRS,
                        loop_delay, adaptation_latency));
     end
+
+    // Reliabilities on the linear channel, with the offsets cleared
+    core_reset_pulse(CORE_RESET_CYCLES);
+    hist_idle_check = 1;
+    c = load_written_case("softrel");
+    if (c == null) return;
+    if (case_ctrl(c) !== 32'h1) fail("workload: softrel must run with adaptation off");
+    run_case(c, 0, 0);
+    check_reliability(c);
+    print_latency_figure();
   endtask
 
   // --------------------------------------------------------------------------
@@ -1529,6 +1665,114 @@ module allerion_rdc_tb;
     if (outcome[0][0] == 0 || outcome[0][1] == 0) fail("handshake: the core resets never met a pending access");
     if (outcome[1][0] == 0 || outcome[1][2] == 0) fail("handshake: the register resets never met a pending access");
     if (outcome[1][1] != 0) fail("handshake: a register reset produced SLVERR");
+
+    test_restart();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Test: read enabled again soon after its end
+  // --------------------------------------------------------------------------
+
+  // Each read before a restart accepts a stray word, so a new read shows
+  // itself by a cleared HIST_ERROR. The check waits well past the pipeline
+  // behind the previous read, where the old read can no longer be active.
+  localparam int RESTART_SETTLE      = 200;
+  localparam int RESTART_AFTER_PAIRS = 6000;
+
+  task automatic restart_read(input int gap, input string what);
+    axi.write_ok(CTRL, 32'h0, {what, ", ENABLE cleared"});
+    ticks(gap);
+    axi.write_ok(CTRL, 32'h1, {what, ", ENABLE set"});
+  endtask
+
+  task automatic stray_in_read(input int seed, input string what);
+    word_t stray [$];
+
+    stray.push_back('{first: 1'b0, data: pattern64(seed)});
+    start_history(stray);
+    wait_history(1, 8, {what, ", stray word"});
+  endtask
+
+  task automatic check_restarted(input string what);
+    logic [31:0] status;
+
+    ticks(RESTART_SETTLE);
+    axi.read_ok(STATUS, status, what);
+    if (status[READ_ACTIVE] === 1'b1 && status[HIST_ERROR] === 1'b0) begin
+      $display("NOTE handshake: %s: the next read started", what);
+      return;
+    end
+    $display("NOTE handshake: %s: no read started, STATUS %h", what, status);
+    fail($sformatf("%s: no read started, STATUS %h (READ_ACTIVE %b, HIST_ERROR %b left by the previous read)", what,
+                   status, status[READ_ACTIVE], status[HIST_ERROR]));
+
+    // Clear and set ENABLE far apart, so the next check starts afresh
+    axi.write_ok(CTRL, 32'h0, {what, ", recovery"});
+    axi.wait_status(READ_ACTIVE, 0, 100, {what, ", recovery"});
+    start_read(32'h1, {what, ", recovery"});
+  endtask
+
+  task automatic test_restart();
+    rdc_case c;
+    word_t   stream [$];
+    int      gaps [$];
+    string   what;
+
+    c = first_sector_case("frozen", RESTART_AFTER_PAIRS);
+    if (c == null) return;
+    if (case_ctrl(c) !== 32'h1) fail("handshake: frozen must run with adaptation off");
+    axi.configure(c);
+
+    // A sector and 6,000 pairs, then ENABLE cleared and set again at once
+    start_read(32'h1, "restart read 1");
+    stream = c.words;
+    stream.push_front('{first: 1'b0, data: pattern64(900)});
+    stream_case(c, stream, 1 + FILL_WORDS);
+    finish_stream(c);
+    axi.check_flags(0, 0, 1, "restart read 1 at the end");
+    restart_read(0, "restart 0 cycles after a read with one sector");
+    check_restarted("ENABLE set 0 cycles after it was cleared behind a sector");
+
+    // ENABLE cleared inside the sector, set again a few cycles after its last pair
+    c = first_sector_case("frozen", LOOK_AHEAD_PAIRS);
+    if (c == null) return;
+    stream = c.words;
+    stream.push_front('{first: 1'b0, data: pattern64(901)});
+    stream_case(c, stream, 1 + FILL_WORDS);
+    wait_line(c.sos_line[0] + 1000);
+    axi.write_ok(CTRL, 32'h0, "restart read 2, ENABLE cleared inside the sector");
+    wait_line(c.detected_line[$]);
+    ticks(4);
+    axi.write_ok(CTRL, 32'h1, "restart read 2, ENABLE set after the sector");
+    finish_stream(c);
+    check_restarted("ENABLE cleared inside a sector, set 4 cycles after its last pair");
+
+    // ENABLE cleared just after the sector, set again 20 cycles later
+    c = first_sector_case("frozen", 30);
+    if (c == null) return;
+    stream = c.words;
+    stream.push_front('{first: 1'b0, data: pattern64(902)});
+    stream_case(c, stream, 1 + FILL_WORDS);
+    wait_line(c.detected_line[$] + LOOK_AHEAD_PAIRS);
+    restart_read(20, "restart read 3");
+    finish_stream(c);
+    check_restarted("ENABLE cleared 2 pairs after a sector, set 20 cycles later");
+
+    // The restarted read takes a fill
+    start_history(c.words);
+    wait_history(FILL_WORDS, 4 * FILL_WORDS, "fill 0 after the restart");
+    end_read("restart read 4 end");
+
+    // Empty reads, ENABLE set again after each gap
+    gaps = '{0, 1, 2, 3, 5, 8, 11, 20, 30, 38, 40, 44};
+    foreach (gaps[i]) begin
+      what = $sformatf("ENABLE set %0d cycles after it was cleared in an empty read", gaps[i]);
+      start_read(32'h1, what);
+      stray_in_read(910 + i, what);
+      restart_read(gaps[i], what);
+      check_restarted(what);
+      end_read({what, ", end"});
+    end
   endtask
 
   // --------------------------------------------------------------------------
@@ -1624,6 +1868,70 @@ module allerion_rdc_tb;
     check_partial("protocol read 2");
     core_reset_pulse(CORE_RESET_CYCLES);
     test_stray_at_end();
+    print_latency_figure();
+    test_fill_after_read();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Test: next fill offered as a read ends
+  // --------------------------------------------------------------------------
+
+  // After ENABLE is cleared behind a complete sector, fill 0 of the next
+  // read waits on the port. hist_ready must stay low until the next read
+  // starts, which then takes the fill whole and detects its sector 0.
+  task automatic test_fill_after_read();
+    rdc_case     c;
+    rdc_case     next;
+    int          trailing [$];
+    int          taken;
+    int          high_at;
+    int          cleared;
+    string       what;
+    logic [31:0] status;
+
+    trailing = '{3, 30, 3000, LOOK_AHEAD_PAIRS};
+    c = first_sector_case("frozen", trailing[0]);
+    if (c == null) return;
+    axi.configure(c);
+    start_read(32'h1, "fill after read 1");
+    stream_case(c, c.words, FILL_WORDS);
+    finish_stream(c);
+    axi.check_flags(0, 0, 0, "fill after read 1 at the end");
+
+    for (int i = 1; i < trailing.size(); i++) begin
+      next = first_sector_case("frozen", trailing[i]);
+      if (next == null) return;
+      what = $sformatf("fill 0 offered after a read with %0d pairs after its sector", trailing[i - 1]);
+
+      axi.write_ok(CTRL, 32'h0, {what, ", ENABLE cleared"});
+      cleared         = cycle;
+      hist_ready_edge = -1;
+      start_history(next.words);
+      axi.wait_status(READ_ACTIVE, 0, 400, what);
+      taken   = hist_index;
+      high_at = hist_ready_edge;
+      dec_armed       = 0;
+      hist_idle_check = 1;
+      if (high_at >= 0)
+        $display("NOTE protocol: %s: %0d words taken before the next read, hist_ready high until %0d cycles after the write",
+                 what, taken, high_at - cleared);
+      else
+        $display("NOTE protocol: %s: %0d words taken before the next read, hist_ready low", what, taken);
+      if (taken != 0 || high_at >= 0)
+        fail($sformatf("%s: hist_ready high or words taken between the reads", what));
+
+      start_read(32'h1, what);
+      axi.check_flags(0, 0, 0, {what, ", flags at the start"});
+      arm_decisions(next);
+      wait_history(FILL_WORDS, 4 * FILL_WORDS, {what, ", fill 0"});
+      start_samples(next);
+      finish_stream(next);
+      axi.read_ok(STATUS, status, what);
+      $display("NOTE protocol: %s: STATUS %h after sector 0", what, status);
+      if (status[HIST_ERROR:HIST_LATE] !== 3'b000) fail($sformatf("%s: STATUS %h after sector 0", what, status));
+      c = next;
+    end
+    end_read("fill after read end");
     print_latency_figure();
   endtask
 
@@ -1726,6 +2034,9 @@ module allerion_rdc_tb;
     rdc_case     held;
     int          flags [$];
     logic [31:0] ctrl;
+    string       clean_cases [$];
+
+    clean_cases = '{"clean3", "clean2"};
 
     power_up();
 
@@ -1793,6 +2104,18 @@ module allerion_rdc_tb;
     axi.check_flags(0, c.sos_error, 0, "frozen flags at the end of the read");
     end_read("frozen end");
     print_latency_figure();
+
+    // Adaptation on a clean, exactly equalized channel, from offsets 0
+    foreach (clean_cases[i]) begin
+      core_reset_pulse(CORE_RESET_CYCLES);
+      hist_idle_check = 1;
+      c = load_written_case(clean_cases[i]);
+      if (c == null) return;
+      if (case_ctrl(c) !== 32'h3) fail($sformatf("gain_adapt: %s must run with adaptation on", c.name));
+      run_case(c, 0, 0);
+      check_sector_errors(c);
+      print_latency_figure();
+    end
   endtask
 
   // --------------------------------------------------------------------------
@@ -1926,7 +2249,7 @@ module allerion_rdc_tb;
       $display("NOTE expected latencies set to %0d and %0d cycles instead of %0d and %0d", decision_latency,
                adaptation_latency, DECISION_LATENCY, ADAPTATION_LATENCY);
     case (test_name)
-      "workload":    watchdog_cycles = 100000;
+      "workload":    watchdog_cycles = 160000;
       "delays":      watchdog_cycles = 240000;
       "limits":      watchdog_cycles = 50000;
       "histlate":    watchdog_cycles = 360000;
@@ -1934,9 +2257,9 @@ module allerion_rdc_tb;
       "core_reset":  watchdog_cycles = 110000;
       "reg_reset":   watchdog_cycles = 60000;
       "both_resets": watchdog_cycles = 90000;
-      "handshake":   watchdog_cycles = 30000;
-      "protocol":    watchdog_cycles = 80000;
-      "gain_adapt":  watchdog_cycles = 240000;
+      "handshake":   watchdog_cycles = 120000;
+      "protocol":    watchdog_cycles = 200000;
+      "gain_adapt":  watchdog_cycles = 360000;
       "test_mode":   watchdog_cycles = 5000;
       default:       watchdog_cycles = 1000;
     endcase

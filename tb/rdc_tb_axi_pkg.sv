@@ -29,7 +29,7 @@ package rdc_tb_axi_pkg;
   localparam logic [15:0] COEF_RDATA_LO = 16'h1010;
   localparam logic [15:0] COEF_RDATA_HI = 16'h1014;
 
-  localparam logic [31:0] ID_VALUE      = 32'h5244_4302;
+  localparam logic [31:0] ID_VALUE      = 32'h5244_4303;
   localparam logic [31:0] GAIN_RESET    = 32'h0040_4040;
 
   localparam int CORE_READY  = 0;

@@ -68,6 +68,7 @@ package rdc_tb_case_pkg;
     decision_t   decisions_la12 [$];
     decision_t   decisions_la14 [$];
     update_t     updates [$];
+    logic [1:0]  written [$];
     bit          has_la;
 
     // Derived by scan_sectors
@@ -265,6 +266,54 @@ package rdc_tb_case_pkg;
       end
       if (!meta.exists("ctrl")) begin
         problem = "meta.txt has no ctrl";
+        return 0;
+      end
+      return 1;
+    endfunction
+
+    // Written own bits of every detected pair, in the order of dec_bits
+    function automatic bit load_written();
+      string      lines [$];
+      logic [3:0] pair;
+
+      written.delete();
+      if (!read_lines("bits.txt", lines)) return 0;
+      foreach (lines[i]) begin
+        if ($sscanf(lines[i], "%h", pair) != 1 || pair > 3) begin
+          problem = $sformatf("bits.txt line %0d unreadable: %s", i, lines[i]);
+          return 0;
+        end
+        written.push_back(pair[1:0]);
+      end
+      if (written.size() != decisions.size()) begin
+        problem = $sformatf("bits.txt has %0d lines for %0d decisions", written.size(), decisions.size());
+        return 0;
+      end
+      return 1;
+    endfunction
+
+    // The first sector alone, followed by trailing valid pairs
+    function automatic bit keep_first_sector(int trailing);
+      int last;
+
+      if (sos_line.size() == 0) begin
+        problem = "no sector to keep";
+        return 0;
+      end
+      last = sos_line[0] + SECTOR_PAIRS + trailing;
+      if (last > samples.size() || decisions.size() < SECTOR_PAIRS || words.size() < FILL_WORDS) begin
+        problem = $sformatf("too short for one sector and %0d trailing pairs", trailing);
+        return 0;
+      end
+      while (samples.size() > last) void'(samples.pop_back());
+      for (int i = sos_line[0] + 1; i < last; i++) samples[i].sos = 1'b0;
+      while (decisions.size() > SECTOR_PAIRS) void'(decisions.pop_back());
+      while (written.size() > SECTOR_PAIRS) void'(written.pop_back());
+      while (words.size() > FILL_WORDS) void'(words.pop_back());
+      updates.delete();
+      scan_sectors(1);
+      if (sos_error || detected_line.size() != SECTOR_PAIRS) begin
+        problem = "the first sector alone does not frame as one sector";
         return 0;
       end
       return 1;
