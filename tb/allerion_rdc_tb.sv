@@ -1942,15 +1942,16 @@ module allerion_rdc_tb;
   // In an empty read every slot is free, so hist_ready stays high until the
   // read ends and its last high edge is the last edge of the read. A probe
   // read with stray words held on the port finds that edge, then single
-  // words are offered around it in further empty reads.
+  // words are offered around it in further empty reads. Edges count from the
+  // cycle in which the write that clears ENABLE is started, because the read
+  // can end before that write's response.
   localparam int STRAY_WORDS = 200;
 
   task automatic empty_read(input string what, output int reference);
     start_read(32'h1, what);
     axi.check_flags(0, 0, 0, {what, " at the start"});
     hist_ready_edge = -1;
-    axi.write_ok(CTRL, 32'h0, {what, ", ENABLE cleared"});
-    reference = cycle;
+    reference       = cycle;
   endtask
 
   task automatic close_empty_read(input string what);
@@ -1980,7 +1981,10 @@ module allerion_rdc_tb;
 
     // Probe read
     empty_read("stray probe read", reference);
-    start_history(stray);
+    fork
+      axi.write_ok(CTRL, 32'h0, "stray probe read, ENABLE cleared");
+      start_history(stray);
+    join
     close_empty_read("stray probe read end");
     if (hist_ready_edge <= reference) begin
       fail("stray probe read: hist_ready never high after ENABLE was cleared");
@@ -2003,8 +2007,13 @@ module allerion_rdc_tb;
 
       what = $sformatf("stray word offered %0d cycles after ENABLE was cleared", last_ready + shift);
       empty_read(what, reference);
-      while (cycle - reference < last_ready + shift - 1) tick();
-      start_history(single);
+      fork
+        axi.write_ok(CTRL, 32'h0, {what, ", ENABLE cleared"});
+        begin
+          while (cycle - reference < last_ready + shift - 1) tick();
+          start_history(single);
+        end
+      join
       close_empty_read(what);
       axi.read_ok(STATUS, status, what);
 
