@@ -255,7 +255,7 @@ $(RESULTS)/6_final.eco_last: $(RESULTS)/6_final.eco_buffers flow/eco_names.tcl f
 # SIGNOFF_FLAGS takes --record, which writes runs/signoff.csv from this run.
 SIGNOFF_FLAGS ?=
 SIGNOFF_OUT   := build/signoff/allerion_rdc
-FINAL_CHECKS  := scan-shift four-state four-state-netlist clock-check place-check
+FINAL_CHECKS  := scan-shift four-state four-state-netlist clock-check place-check reset-check
 
 # The own checks read the database only, so they run while sign-off does.
 signoff: eco

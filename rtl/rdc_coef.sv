@@ -43,21 +43,31 @@ module rdc_coef (
   // The detector stays at 0 while either domain is in reset, as the register
   // side's request toggle does, so no false edge is seen when a reset ends.
   //
-  // The toggle is registered before it is compared. A register reset can
-  // clear the toggle one edge before reg_reset_seen_n follows, and the extra
-  // edge lets reg_reset_seen_n stop the detector before that change is
-  // taken as a request.
-  logic handshake_run;
-  logic request_toggle;
-  logic request_seen;
-  logic request_new;
-  logic request_refused;
-  logic request_taken;
+  // The request is registered, toggle and fields together, before it is
+  // compared. A register reset can clear the toggle and fields one edge
+  // before reg_reset_seen_n follows. The extra edge lets reg_reset_seen_n
+  // stop the detector before that change is taken as a request, and a real
+  // request still uses the fields as they were before the reset.
+  logic        handshake_run;
+  logic        request_toggle;
+  logic        request_write;
+  logic [10:0] request_address;
+  logic [63:0] request_data;
+  logic        request_seen;
+  logic        request_new;
+  logic        request_refused;
+  logic        request_taken;
 
   assign handshake_run   = rst_n & reg_reset_seen_n;
   assign request_new     = request_toggle ^ request_seen;
-  assign request_refused = request_new & (read_active | (coef_req_address[9:8] == 2'd3));
+  assign request_refused = request_new & (read_active | (request_address[9:8] == 2'd3));
   assign request_taken   = request_new & ~request_refused;
+
+  always_ff @(posedge clk) begin
+    request_write   <= coef_req_write;
+    request_address <= coef_req_address;
+    request_data    <= coef_req_wdata;
+  end
 
   always_ff @(posedge clk) begin
     if (!handshake_run) begin
@@ -95,8 +105,8 @@ module rdc_coef (
       access_write  <= 1'b0;
       access_row    <= '0;
     end else if (request_taken) begin
-      access_write  <= coef_req_write;
-      access_row    <= coef_req_address[7:0];
+      access_write  <= request_write;
+      access_row    <= request_address[7:0];
     end
   end
 
@@ -141,8 +151,8 @@ module rdc_coef (
       access_copy   <= 1'b0;
       access_reader <= '0;
     end else if (handshake_run & request_taken) begin
-      access_copy   <= coef_req_address[10];
-      access_reader <= coef_req_address[9:8];
+      access_copy   <= request_address[10];
+      access_reader <= request_address[9:8];
     end
   end
 
@@ -194,7 +204,7 @@ module rdc_coef (
     .chip_enable  (chip_enable[0]),
     .write_enable (write_enable),
     .address      (address),
-    .write_data   (coef_req_wdata),
+    .write_data   (request_data),
     .read_data    (base0[63:0])
   );
 
@@ -203,7 +213,7 @@ module rdc_coef (
     .chip_enable  (chip_enable[1]),
     .write_enable (write_enable),
     .address      (address),
-    .write_data   (coef_req_wdata),
+    .write_data   (request_data),
     .read_data    (base0[127:64])
   );
 
@@ -212,7 +222,7 @@ module rdc_coef (
     .chip_enable  (chip_enable[2]),
     .write_enable (write_enable),
     .address      (address),
-    .write_data   (coef_req_wdata),
+    .write_data   (request_data),
     .read_data    (base0[191:128])
   );
 
@@ -225,7 +235,7 @@ module rdc_coef (
     .chip_enable  (chip_enable[3]),
     .write_enable (write_enable),
     .address      (address),
-    .write_data   (coef_req_wdata),
+    .write_data   (request_data),
     .read_data    (base1[63:0])
   );
 
@@ -234,7 +244,7 @@ module rdc_coef (
     .chip_enable  (chip_enable[4]),
     .write_enable (write_enable),
     .address      (address),
-    .write_data   (coef_req_wdata),
+    .write_data   (request_data),
     .read_data    (base1[127:64])
   );
 
@@ -243,7 +253,7 @@ module rdc_coef (
     .chip_enable  (chip_enable[5]),
     .write_enable (write_enable),
     .address      (address),
-    .write_data   (coef_req_wdata),
+    .write_data   (request_data),
     .read_data    (base1[191:128])
   );
 
