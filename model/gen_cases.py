@@ -92,6 +92,7 @@ class Case:
     gains: tuple = GAINS
     adapt_sectors: tuple = None
     linear_noise: float = None
+    skewed_tap: tuple = None
 
 
 CASES = [
@@ -107,7 +108,8 @@ CASES = [
     Case('histskip', 3, 2,  1, (150, 1000),  1, 1, seed=42, gap=1400, skip_fill=1),
     Case('frozen',   2, 9,  1, (500, 900),   0, 2, seed=51, gap=37),
     Case('gainsat',  1, 11, 1, (250, 17),    1, 3, seed=61, gains=SATURATED_GAINS),
-    Case('adaptmix', 3, 4,  3, (300, 900),   3, 1, seed=71, gap=21, adapt_sectors=(1, 0, 1)),
+    Case('adaptmix', 3, 4,  3, (300, 900),   3, 1, seed=71, gap=21, adapt_sectors=(1, 0, 1),
+         skewed_tap=(0, 1, -128)),
     Case('latehold', 4, 8,  3, (450, 1100),  3, 1, seed=81, late_fill=2),
     Case('softrel',  2, 3,  1, (377, 911),   0, 1, seed=91, gains=LINEAR_GAINS, linear_noise=5.0),
     Case('clean3',   3, 14, 3, (128, 1050),  3, 1, seed=92, gains=LINEAR_GAINS, linear_noise=1.0),
@@ -143,6 +145,9 @@ def case_settings(case, base, mean, pred):
     zones = [case.zone] + [case.zone ^ bit for bit in (1, 2, 4, 8)]
     coefficients = np.zeros((16, 16, 2, 3, TAPS), dtype=np.int64)
     coefficients[case.zone] = base
+    if case.skewed_tap is not None:
+        reader, tap, value = case.skewed_tap
+        coefficients[case.zone, :, :, reader, tap] = value
     for zone in zones[1:]:
         coefficients[zone] = rng.integers(-128, 128, size=(16, 2, 3, TAPS))
 
