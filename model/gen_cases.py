@@ -16,9 +16,9 @@ from pathlib import Path
 
 import numpy as np
 
-from channel import LOWER, OWN, UPPER, ChannelParameters, fill_words, make_layout, make_read
+from channel import OWN, ChannelParameters, TapChannel, fill_words, make_layout, make_read, make_tap_read, pattern_levels
 from equalizer import CURSOR, PHASES
-from frontend import align, apply_gain, pack_samples, unpack_samples
+from frontend import align, apply_gain, unpack_samples
 from rdc import FILL_WORDS, OFFSET_FRACTION, OFFSET_LOOP_DELAY, SECTOR_PAIRS, Settings, run_read
 from tables import design_coefficients, fit_mean, fit_pred
 from updates import observable_updates
@@ -51,8 +51,6 @@ HELD_CASE       = 'frozen'
 
 # Levels in LSB of reader 2 (own k, k-1, k-2, upper, lower) and of readers 0
 # and 1 (own, neighbor), for bits taken as +1 and -1
-LINEAR_LEVELS   = (12, 6, 3, 3, 5)
-LINEAR_READERS  = (6, 10)
 LINEAR_GAINS    = (16, 16, 16)
 LINEAR_BASE     = 32
 
@@ -127,11 +125,7 @@ def design_tables(gains=GAINS):
 def linear_tables():
     base = np.zeros((PHASES, 2, 3, TAPS), dtype=np.int64)
     base[:, :, 2, CURSOR] = LINEAR_BASE
-    mean = []
-    for index in range(32):
-        symbols = [2 * ((index >> bit) & 1) - 1 for bit in (4, 3, 2, 1, 0)]
-        mean.append(sum(level * symbol for level, symbol in zip(LINEAR_LEVELS, symbols)))
-    return base, mean, [0] * 32
+    return base, pattern_levels(TapChannel().responses[2]), [0] * 32
 
 
 def case_settings(case, base, mean, pred):
@@ -204,44 +198,14 @@ def junk_cycles(count, seed):
     return [(1, 0, int(value)) for value in rng.integers(0, 1 << 36, size=count)]
 
 
-def linear_read(layout, delays, noise, seed):
-    """Sample words and sector bits of the linear channel, with Gaussian noise in LSB."""
-    rng = np.random.default_rng(seed)
-    memory = len(LINEAR_LEVELS) - 3
-    positions = 2 * layout.pairs + max(delays)
-    tracks = rng.integers(0, 2, size=(3, positions + memory))
-    symbols = 2 * tracks - 1
-    own = symbols[OWN]
-    current = slice(memory, memory + positions)
-
-    analog = np.zeros((3, positions))
-    analog[0] = LINEAR_READERS[0] * own[current] + LINEAR_READERS[1] * symbols[UPPER, current]
-    analog[1] = LINEAR_READERS[0] * own[current] + LINEAR_READERS[1] * symbols[LOWER, current]
-    analog[2] = (LINEAR_LEVELS[3] * symbols[UPPER, current] + LINEAR_LEVELS[4] * symbols[LOWER, current])
-    for lag in range(3):
-        analog[2] += LINEAR_LEVELS[lag] * own[memory - lag:memory - lag + positions]
-    analog += noise * rng.standard_normal(analog.shape)
-    samples = np.clip(np.rint(analog), -32, 31).astype(np.int64)
-
-    stream_positions = 2 * layout.pairs
-    raw = np.stack([samples[0, delays[0]:delays[0] + stream_positions],
-                    samples[1, delays[1]:delays[1] + stream_positions],
-                    samples[2, :stream_positions]])
-
-    sector_bits = []
-    for start in layout.sector_starts:
-        first = memory + 2 * start
-        sector_bits.append(tracks[:, first:first + 2 * SECTOR_PAIRS])
-    return pack_samples(raw), sector_bits
-
-
 def stimulus(case, settings):
     layout = make_layout(case.lead_in, case.sectors, case.gap, case.trailing, SECTOR_PAIRS)
     profile = settings.profiles[case.zone]
     if case.linear_noise is None:
         words, bits = make_read(CHANNEL, layout, case.delays, profile, SECTOR_PAIRS, case.seed)
     else:
-        words, bits = linear_read(layout, case.delays, case.linear_noise, case.seed)
+        channel = TapChannel(noise=case.linear_noise)
+        words, bits = make_tap_read(channel, layout, case.delays, SECTOR_PAIRS, case.seed)
     starts = set(layout.sector_starts)
     cycles = [(1, 1 if pair in starts else 0, int(word)) for pair, word in enumerate(words)]
 
