@@ -147,3 +147,56 @@ R4   At +5.5 ps setup and +7.0 ps hold, a        medium    The ``ID`` change is 
      an incremental route moves neighbouring               sign-off's parasitics.                      its run record
      wires enough to reopen paths.
 ===  ==========================================  ========  ==========================================  =============================
+
+6. Review of release 1.2
+========================
+
+The plan of release 1.2 (specification, sections 2.6, 2.8 and 5.2 to 5.4,
+with the interface) was reviewed from the requirements and the plan alone,
+before the layout run. The findings below are settled as listed. The case of
+R6 that needs a reset edge inside a setup window cannot be shown by a
+zero-delay simulation, so its fix rests on the reasoning given and on the
+bench runs that reset each domain in every cycle of a transfer.
+
+===  ==========================================  ========  ==========================================  =============================
+No.  Failing case                                Severity  Fix                                         Covered by
+===  ==========================================  ========  ==========================================  =============================
+R5   ``CTRL.ENABLE`` cleared and set again       high      The core records ``CTRL.ENABLE`` low on     ``handshake`` and
+     inside a sector, or ``reg_rst_n`` in                  every edge after a core reset, during a     ``protocol``: ENABLE cleared
+     mid-sector followed by ENABLE 1: the low              read or not, and forgets it when a read     and set inside a sector, and
+     was seen before the read ended, so no                 starts (specification, section 5.3).        a register reset in
+     read ever starts again.                                                                           mid-sector
+R6   ``reg_rst_n`` falls in the setup window     high      The core registers the request toggle and   ``handshake``: each reset in
+     of a ``reg_clk`` edge: the request                    its fields together before comparing, so    every cycle of a coefficient
+     toggle and fields clear one edge before               ``reg_reset_seen_n`` stops the comparison   write and read, then every
+     ``reg_reset_seen_n`` follows, and the                 first, and a real request keeps its         word read back; ``reset-check``
+     core takes a cleared toggle as a request              fields. The core holds its acknowledge      for the core reset into the
+     with reset address and data.                          two edges after its own reset, so the       register side
+                                                           register side sees ``CORE_READY`` fall no
+                                                           later than the cleared acknowledge.
+R7   A coefficient access acknowledged just      medium    The outcome is stated as the register       ``handshake``: core reset in
+     before ``rst_n`` falls completes OKAY,                side sees it: SLVERR unless the             every cycle of a coefficient
+     while three statements promised SLVERR.               acknowledge was sampled before              read and write
+                                                           ``CORE_READY`` fell (specification 5.2,
+                                                           interface 5 and 6).
+R8   The last three bits of a sector always      medium    Not changed. No add-compare-select follows  Specification, section 2.6;
+     carry reliability 15, since no                        the last step, and a margin network for     model and RTL bit-exact on
+     add-compare-select follows the last                   three bits of 36,864 would cost about the   every drain
+     step.                                                 stage that the new rule removed. The
+                                                           specification states it.
+R9   ``smp_sos`` on the edge at which a read     medium    It starts no sector and sets no status      ``protocol``: ``smp_sos`` on
+     ends, or during the drain, has no stated              bit (specification 5.3, interface 5).       the ending edge and in the
+     outcome.                                                                                          drain
+R10  The area figures were those of release      medium    The specification gives release 1.2's       Run R17: synthesis, floorplan
+     1.0, and the new storage (reliabilities,              cell count, the new storage and the         and scan check, placement
+     gaps, survivor copy, offset fractions,                starting utilization at the frozen
+     about 950 flops) was not counted.                     outline.
+R11  The register table gave ``ID``              low       0x52444303 in the register table.           ``regs``
+     0x52444301, section 7 another value.
+R12  Three definitions contradicted the          low       Specification 1.1 and interface 3.2 and 6   ``core_reset``, ``protocol``
+     start rule: a read "from ENABLE rising",              rewritten to the rules of section 5.3.
+     "every port accepts transfers" after
+     ``rst_n``, and a held word said to set
+     HIST_ERROR when it is the next read's
+     own first word.
+===  ==========================================  ========  ==========================================  =============================
