@@ -97,7 +97,7 @@ def position_timing(params, layout, profile, positions, sector_pairs):
 
 def insert_tones(params, bits, rng):
     # Runs of alternating bits keep survivors apart for many steps, so the
-    # reliabilities leave 15 and depend on exact path metrics.
+    # decisions depend on the whole survivor depth.
     count = params.tone_runs * len(bits) // SECTOR_BITS
     for start in rng.integers(0, len(bits) - params.tone_length[1], size=count):
         length = int(rng.integers(params.tone_length[0], params.tone_length[1] + 1))

@@ -480,7 +480,7 @@ def check_late_hold(case, settings, cycles, history, result):
     # A hold gated where the offsets are used instead of by each pair's own
     # sector drops the previous sector's updates still in the loop and keeps
     # the late sector's last ones.
-    variants = [('release 1.0 rule', {'late_hold': False}),
+    variants = [('no hold', {'late_hold': False}),
                 ('hold where the offsets are used', {'held_pairs': set(range(first - OFFSET_LOOP_DELAY,
                                                                             end - OFFSET_LOOP_DELAY))}),
                 ('hold from the second pair', {'held_pairs': set(range(first + 1, end))}),

@@ -110,13 +110,13 @@ def run_read(settings, cycles, history_words, adapt_by_sector, late_fills=(), sk
     late_fills and skipped_fills name sectors detected with neighbor bits 0.
     A late fill is still in the history stream, a skipped one is not.
 
-    Late-sector hold (release 1.1). No pair of a sector detected with
-    neighbor bits 0 updates an offset, whatever the sector's adaptation
-    flag. The updates of earlier pairs still in the loop when that sector
-    starts are applied as usual, and J keeps its rule in every sector.
-    late_hold=False gives release 1.0, in which such a sector adapts like
-    any other. held_pairs, a set of detected pair indices, replaces the
-    late sectors as the pairs whose updates are dropped.
+    Late-sector hold. No pair of a sector detected with neighbor bits 0
+    updates an offset, whatever the sector's adaptation flag. The updates
+    of earlier pairs still in the loop when that sector starts are applied
+    as usual, and J keeps its rule in every sector. late_hold=False lets
+    such a sector adapt like any other. held_pairs, a set of detected pair
+    indices, replaces the late sectors as the pairs whose updates are
+    dropped.
 
     offsets, when given, and final_offsets hold each offset with its
     fraction, in units of 2^-offset_fraction LSB of C. offset_trace and
@@ -126,7 +126,7 @@ def run_read(settings, cycles, history_words, adapt_by_sector, late_fills=(), sk
     gain functions other than apply_gain, moved_offsets (offsets that the
     equalizer uses instead at the given pairs) and offset_fraction other
     than 4 exist for the self-checks and the checks of the vectors only.
-    offset_fraction=0 gives the rule of release 1.1, with no fraction.
+    offset_fraction=0 gives whole-LSB steps, with no fraction.
     """
     taps = settings.taps
 

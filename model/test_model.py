@@ -355,7 +355,7 @@ def replayed_decisions(detector, result, sector_pairs):
 
 
 class CurrentSurvivorsOnly(Detector):
-    """Least metric gap to a current survivor that disagrees, as in release 1.1."""
+    """Least metric gap to a current survivor that disagrees, without the discarded paths."""
 
     def deliver(self, index_first):
         word = self.survivors[self.best]
