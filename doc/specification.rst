@@ -544,7 +544,8 @@ at most 192, so it fits three 64-bit words and the macro count stays at 18.
 50,000. The first synthesis of the full RTL gave 98,241 cells at ``TAPS = 8``
 and 87,913 at ``TAPS = 6``, so ``TAPS`` is 6 and the planned size is corrected
 to about 88,000 cells at synthesis (Run record: first synthesis and TAPS,
-section 3).
+section 3). The soft-output reliabilities of section 2.6 bring the
+synthesized netlist to 96,052 cells (run R17), within the limit of 100,000.
 The design was neither padded nor cut to reach a count.
 
 7. Floorplan and clocking
@@ -573,7 +574,8 @@ pitches were halved.
 
 The core is 264.8 x 165.8 um (die 267.0 x 167.9 um), from 10,269 um2 of standard
 cells at synthesis, 487 um2 of hold buffers at the 1,336 macro inputs and
-11,798 um2 of macros. The north row of four history macros of each slot and
+11,798 um2 of macros. The current netlist has 11,896 um2 of standard cells,
+which start at 55.6% utilization in this outline (run R17). The north row of four history macros of each slot and
 the tops of both coefficient columns need 224.7 um of that width,
 including the pin and hold-buffer channels that the floorplan script derives
 from each macro edge's pin count.
@@ -624,6 +626,10 @@ Path metric spread                     2 steps x 2 x 255 = 1,020 < 2,048
 Candidate sum spread                   1,020 + 2 x 255 = 1,530 < 2,048
 Reliability registers                  8 states x 16 bits x 4 = 512 bits
                                        (bits 0 and 1 are always 15)
+Registers beside the ACS               8 states x (4 chosen + 4 x 4 gaps + 16
+                                       predecessor survivor bits) = 288
+Drain registers                        16 survivor bits + 14 x 4 reliability
+                                       bits = 72
 Macro area                             16 x 16.72 x 42.0 + 2 x 8.36 x 33.6
                                        = 11,800 um2
 =====================================  ========================================
