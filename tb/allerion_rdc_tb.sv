@@ -19,6 +19,7 @@ module allerion_rdc_tb;
   localparam int LOOK_AHEAD_PAIRS   = 2;
   localparam int CORE_RESET_CYCLES  = 8;
   localparam int REG_RESET_CYCLES   = 8;
+  localparam int DRAIN_CYCLES       = 40;
 
   // Both latencies are checked against these. The plusargs
   // +decision_latency and +adaptation_latency set another value, only to
@@ -171,6 +172,8 @@ module allerion_rdc_tb;
   bit      match_la14       = 0;
   int      line_edge [];
   bit      hist_idle_check  = 0;
+  int      dec_valid_seen   = 0;
+  int      dec_sos_seen     = 0;
 
   // Outcome of each witness decision of an offset update
   localparam int WITNESS_EXPECTED = 0;
@@ -306,6 +309,8 @@ module allerion_rdc_tb;
     if (hist_idle_check && hist_ready !== 1'b0) fail("hist_ready high outside a read");
 
     // Decisions
+    if (dec_valid === 1'b1) dec_valid_seen++;
+    if (dec_sos === 1'b1) dec_sos_seen++;
     if (dec_valid === 1'b1) begin
       if (!dec_armed) begin
         fail("dec_valid high where no decision is expected");
@@ -328,9 +333,13 @@ module allerion_rdc_tb;
   // --------------------------------------------------------------------------
 
   rdc_case smp_case;
-  bit      smp_run   = 0;
-  bit      smp_done  = 0;
-  int      smp_index = 0;
+  bit      smp_run        = 0;
+  bit      smp_done       = 0;
+  int      smp_index      = 0;
+
+  // smp_sos added to the pair captured at one of these edges
+  bit      smp_extra_sos [int];
+  int      smp_extra_sent = 0;
 
   initial begin
     forever begin
@@ -340,6 +349,10 @@ module allerion_rdc_tb;
         smp_sos              = smp_case.samples[smp_index].sos;
         smp_data             = smp_case.samples[smp_index].data;
         line_edge[smp_index] = cycle + 1;
+        if (smp_extra_sos.exists(cycle + 1) && smp_valid) begin
+          smp_sos = 1'b1;
+          smp_extra_sent++;
+        end
         smp_index++;
       end else begin
         smp_valid = 1'b0;
@@ -415,6 +428,58 @@ module allerion_rdc_tb;
       if (hist_ready === 1'b1) hist_ready_edge = cycle + 1;
     end
   end
+
+  // First gap in hist_ready once armed, as the first edge that samples it
+  // low and the first edge that samples it high again
+  bit ready_watch     = 0;
+  int ready_gap_start = -1;
+  int ready_gap_end   = -1;
+
+  initial begin
+    forever begin
+      @(negedge clk);
+      if (ready_watch) begin
+        if (ready_gap_start < 0 && hist_ready !== 1'b1) ready_gap_start = cycle + 1;
+        else if (ready_gap_start >= 0 && ready_gap_end < 0 && hist_ready === 1'b1) ready_gap_end = cycle + 1;
+      end
+    end
+  end
+
+  function automatic void watch_ready_gap(input string what);
+    if (hist_ready !== 1'b1) fail($sformatf("%s: hist_ready low before the read ends", what));
+    ready_gap_start = -1;
+    ready_gap_end   = -1;
+    ready_watch     = 1;
+  endfunction
+
+  // The next read starts on the edge after the drain and raises hist_ready on
+  // the edge after its start, so its first word is taken on the third edge
+  // after the drain.
+  function automatic int first_word_edge(input int end_edge);
+    return end_edge + DRAIN_CYCLES + 3;
+  endfunction
+
+  function automatic void check_ready_gap(input int end_edge, input bit restarted, input string what);
+    ready_watch = 0;
+    if (ready_gap_start < 0) begin
+      fail($sformatf("%s: hist_ready never fell after the read end on edge %0d", what, end_edge));
+      return;
+    end
+    if (ready_gap_end >= 0)
+      $display("NOTE %s: read end on edge %0d, hist_ready edges relative to it: last %0d, first again %0d (expected %0d)",
+               what, end_edge, ready_gap_start - 1 - end_edge, ready_gap_end - end_edge,
+               first_word_edge(end_edge) - end_edge);
+    else
+      $display("NOTE %s: read end on edge %0d, hist_ready edges relative to it: last %0d, low since", what, end_edge,
+               ready_gap_start - 1 - end_edge);
+    if (ready_gap_start - 1 != end_edge)
+      fail($sformatf("%s: last hist_ready edge %0d, expected the end edge %0d", what, ready_gap_start - 1, end_edge));
+    if (restarted && ready_gap_end != first_word_edge(end_edge))
+      fail($sformatf("%s: hist_ready high again on edge %0d (end + %0d), expected %0d (end + %0d)", what, ready_gap_end,
+                     ready_gap_end - end_edge, first_word_edge(end_edge), first_word_edge(end_edge) - end_edge));
+    if (!restarted && ready_gap_end >= 0)
+      fail($sformatf("%s: hist_ready high again on edge %0d with ENABLE low", what, ready_gap_end));
+  endfunction
 
   // --------------------------------------------------------------------------
   // Resets
@@ -1667,6 +1732,7 @@ module allerion_rdc_tb;
     if (outcome[1][1] != 0) fail("handshake: a register reset produced SLVERR");
 
     test_restart();
+    test_restart_in_sector();
   endtask
 
   // --------------------------------------------------------------------------
@@ -1776,6 +1842,94 @@ module allerion_rdc_tb;
   endtask
 
   // --------------------------------------------------------------------------
+  // Test: read ended and enabled again inside a sector
+  // --------------------------------------------------------------------------
+
+  localparam int IN_SECTOR_TRAILING = 100;
+
+  // ENABLE goes low inside the sector, from a write or from a register reset,
+  // and is written 1 again in the same sector. The read ends on the edge that
+  // captures the last pair and the next one starts by itself after the drain.
+  // Fill 0 of that read waits on the port from the edge after the end.
+  task automatic restart_in_sector(input bit reg_reset, input rdc_case c, input rdc_case next, input string what);
+    word_t       stream [$];
+    logic [31:0] status;
+    int          end_edge;
+
+    stream = c.words;
+    stream.push_front('{first: 1'b0, data: pattern64(reg_reset ? 931 : 930)});
+    start_read(32'h1, {what, ", start"});
+    stream_case(c, stream, 1 + FILL_WORDS);
+    axi.check_flags(0, 0, 1, {what, ", after the stray word"});
+    wait_line(c.sos_line[0] + 1000);
+
+    // ENABLE low, then high, both well inside the sector
+    if (reg_reset) begin
+      axi.reg_tick();
+      assert_reg_reset();
+      ticks(REG_RESET_CYCLES);
+      reg_rst_n = 1'b1;
+      axi.read_expect(CTRL, 32'h0, {what, ", CTRL after the register reset"});
+    end else begin
+      axi.write_ok(CTRL, 32'h0, {what, ", ENABLE cleared"});
+      wait_line(c.sos_line[0] + 2000);
+    end
+    axi.write_ok(CTRL, 32'h1, {what, ", ENABLE set"});
+    axi.read_ok(STATUS, status, what);
+    if (status[READ_ACTIVE] !== 1'b1 || status[HIST_ERROR] !== 1'b1)
+      fail($sformatf("%s: STATUS %h inside the sector after ENABLE was set, expected READ_ACTIVE 1 HIST_ERROR 1", what,
+                     status));
+    watch_ready_gap(what);
+
+    wait_line(c.detected_line[$]);
+    tick();
+    start_history(next.words);
+    finish_stream(c);
+    end_edge = line_edge[c.detected_line[$]];
+    check_ready_gap(end_edge, 1, what);
+    if (hist_accept_edge.size() == 0)
+      fail($sformatf("%s: no word of fill 0 taken after the restart", what));
+    else if (hist_accept_edge[0] != first_word_edge(end_edge))
+      fail($sformatf("%s: first word of fill 0 taken on edge %0d, %0d after the end, expected %0d", what,
+                     hist_accept_edge[0], hist_accept_edge[0] - end_edge, first_word_edge(end_edge) - end_edge));
+
+    // The new read cleared the HIST_ERROR of the stray word
+    axi.read_ok(STATUS, status, what);
+    $display("NOTE handshake: %s: first fill 0 word %0d edges after the end, STATUS %h %0d cycles after it", what,
+             hist_accept_edge.size() ? hist_accept_edge[0] - end_edge : -1, status, cycle - end_edge);
+    if (status[READ_ACTIVE] !== 1'b1 || status[HIST_ERROR:HIST_LATE] !== 3'b000)
+      fail($sformatf("%s: STATUS %h after the restart, expected READ_ACTIVE 1 and no flag", what, status));
+  endtask
+
+  task automatic test_restart_in_sector();
+    rdc_case c;
+    rdc_case next;
+    string   what;
+
+    c    = first_sector_case("frozen", IN_SECTOR_TRAILING);
+    next = first_sector_case("frozen", LOOK_AHEAD_PAIRS);
+    if (c == null || next == null) return;
+
+    // ENABLE written 0 and 1 inside the sector, then a sector in the new read
+    what = "ENABLE cleared and set inside a sector";
+    restart_in_sector(0, c, next, what);
+    arm_decisions(next);
+    wait_history(FILL_WORDS, 4 * FILL_WORDS, {what, ", fill 0 of the next read"});
+    start_samples(next);
+    finish_stream(next);
+    axi.check_flags(0, 0, 0, {what, ", next read at the end"});
+    end_read({what, ", next read"});
+
+    // The new read starts from register reset values, so its stream is not
+    // compared and the case is configured again after it.
+    what = "register reset inside a sector, ENABLE set";
+    restart_in_sector(1, c, next, what);
+    end_read({what, ", next read"});
+    axi.configure(c);
+    print_latency_figure();
+  endtask
+
+  // --------------------------------------------------------------------------
   // Test: port protocol errors
   // --------------------------------------------------------------------------
 
@@ -1870,6 +2024,7 @@ module allerion_rdc_tb;
     test_stray_at_end();
     print_latency_figure();
     test_fill_after_read();
+    test_sos_at_end();
   endtask
 
   // --------------------------------------------------------------------------
@@ -1933,6 +2088,117 @@ module allerion_rdc_tb;
     end
     end_read("fill after read end");
     print_latency_figure();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Test: smp_sos as a read ends
+  // --------------------------------------------------------------------------
+
+  localparam int END_SOS_CLEAR_LINE = 1000;
+  localparam int END_SOS_LINES      = 1400;
+
+  // The core acts on a write of CTRL on the clk edge after the reg_clk edge
+  // that accepts it. The accepting edge is the reg_clk edge after one with
+  // both valids and both readies high.
+  task automatic watch_ctrl_write(input logic [31:0] value, output int act_edge);
+    act_edge = -1;
+    repeat (4 * AXI_TIMEOUT) begin
+      tick();
+      #(DRIVE_DELAY);
+      if (reg_clk === 1'b1 && reg_bus.awvalid && reg_bus.wvalid && reg_bus.awready === 1'b1
+          && reg_bus.wready === 1'b1 && reg_bus.awaddr == CTRL && reg_bus.wdata == value) begin
+        act_edge = cycle + 3;
+        return;
+      end
+    end
+    fail($sformatf("no write of %h to CTRL accepted", value));
+  endtask
+
+  // ENABLE cleared in a read with no sector after 1,000 valid pairs, with
+  // smp_sos on the end edge and in the drain. The second pass writes ENABLE 1
+  // in the drain, so that the start of the next read times the drain.
+  task automatic test_sos_at_end();
+    rdc_case     c;
+    int          offsets [4] = '{0, 1, 20, DRAIN_CYCLES};
+    int          valid_pairs;
+    int          end_edge;
+    int          polls;
+    int          fell_at;
+    logic [31:0] status;
+    string       what;
+
+    c = load_case("frozen", 0);
+    if (c == null) return;
+    while (c.samples.size() > END_SOS_LINES) void'(c.samples.pop_back());
+    foreach (c.samples[i]) c.samples[i].sos = 1'b0;
+    c.scan_sectors(1);
+    c.name = "frozen without smp_sos";
+    valid_pairs = 0;
+    for (int i = 0; i < END_SOS_CLEAR_LINE; i++)
+      if (c.samples[i].valid === 1'b1) valid_pairs++;
+    if (valid_pairs < PREROLL_PAIRS || c.sos_line.size() != 0) begin
+      fail($sformatf("protocol: %0d valid pairs before ENABLE is cleared, at least %0d needed", valid_pairs,
+                     PREROLL_PAIRS));
+      return;
+    end
+
+    for (int restart = 0; restart < 2; restart++) begin
+      what = restart ? "smp_sos as a read ends, ENABLE set in the drain" : "smp_sos as a read ends";
+      start_read(32'h1, what);
+      axi.check_flags(0, 0, 0, {what, ", flags at the start"});
+      start_samples(c);
+      wait_line(END_SOS_CLEAR_LINE);
+      watch_ready_gap(what);
+      smp_extra_sos.delete();
+      smp_extra_sent = 0;
+      dec_valid_seen = 0;
+      dec_sos_seen   = 0;
+      fork
+        axi.write_ok(CTRL, 32'h0, {what, ", ENABLE cleared"});
+        begin
+          watch_ctrl_write(32'h0, end_edge);
+          if (end_edge >= 0)
+            foreach (offsets[i]) smp_extra_sos[end_edge + offsets[i]] = 1;
+        end
+      join
+      if (end_edge < 0) return;
+
+      // READ_ACTIVE must not fall before the drain has run
+      if (restart) begin
+        axi.write_ok(CTRL, 32'h1, {what, ", ENABLE set"});
+      end else begin
+        polls = 0;
+        do begin
+          axi.read_ok(STATUS, status, what);
+          polls++;
+          if (status[READ_ACTIVE] !== 1'b1 && cycle <= end_edge + DRAIN_CYCLES)
+            fail($sformatf("%s: READ_ACTIVE read 0 %0d cycles after the end, before the drain ended", what,
+                           cycle - end_edge));
+        end while (status[READ_ACTIVE] === 1'b1 && polls < 64);
+        fell_at = cycle - end_edge;
+        hist_idle_check = 1;
+      end
+      while (cycle < end_edge + DRAIN_CYCLES + 2 * DECISION_LATENCY) tick();
+
+      // Nothing detected, no flag
+      axi.read_ok(STATUS, status, what);
+      if (restart)
+        $display("NOTE protocol: %s: %0d of %0d smp_sos driven, %0d dec_valid, %0d dec_sos, STATUS %h", what,
+                 smp_extra_sent, $size(offsets), dec_valid_seen, dec_sos_seen, status);
+      else
+        $display("NOTE protocol: %s: %0d of %0d smp_sos driven, %0d dec_valid, %0d dec_sos, READ_ACTIVE 0 read back %0d cycles after the end, STATUS %h",
+                 what, smp_extra_sent, $size(offsets), dec_valid_seen, dec_sos_seen, fell_at, status);
+      if (smp_extra_sent != $size(offsets))
+        fail($sformatf("%s: %0d of %0d smp_sos driven on valid pairs", what, smp_extra_sent, $size(offsets)));
+      if (dec_valid_seen != 0 || dec_sos_seen != 0)
+        fail($sformatf("%s: %0d dec_valid and %0d dec_sos after the read end", what, dec_valid_seen, dec_sos_seen));
+      if (status !== (restart ? 32'h3 : 32'h1))
+        fail($sformatf("%s: STATUS %h, expected %h", what, status, restart ? 32'h3 : 32'h1));
+      check_ready_gap(end_edge, restart, what);
+      smp_extra_sos.delete();
+      if (restart) end_read({what, ", next read"});
+      smp_run = 0;
+    end
   endtask
 
   // --------------------------------------------------------------------------
@@ -2266,7 +2532,7 @@ module allerion_rdc_tb;
       "core_reset":  watchdog_cycles = 110000;
       "reg_reset":   watchdog_cycles = 60000;
       "both_resets": watchdog_cycles = 90000;
-      "handshake":   watchdog_cycles = 120000;
+      "handshake":   watchdog_cycles = 200000;
       "protocol":    watchdog_cycles = 200000;
       "gain_adapt":  watchdog_cycles = 360000;
       "test_mode":   watchdog_cycles = 5000;
