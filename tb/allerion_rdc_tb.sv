@@ -474,7 +474,10 @@ module allerion_rdc_tb;
                ready_gap_start - 1 - end_edge);
     if (ready_gap_start - 1 != end_edge)
       fail($sformatf("%s: last hist_ready edge %0d, expected the end edge %0d", what, ready_gap_start - 1, end_edge));
-    if (restarted && ready_gap_end != first_word_edge(end_edge))
+    if (restarted && ready_gap_end < 0)
+      fail($sformatf("%s: hist_ready not high again after the read end on edge %0d, expected on edge %0d (end + %0d)",
+                     what, end_edge, first_word_edge(end_edge), first_word_edge(end_edge) - end_edge));
+    else if (restarted && ready_gap_end != first_word_edge(end_edge))
       fail($sformatf("%s: hist_ready high again on edge %0d (end + %0d), expected %0d (end + %0d)", what, ready_gap_end,
                      ready_gap_end - end_edge, first_word_edge(end_edge), first_word_edge(end_edge) - end_edge));
     if (!restarted && ready_gap_end >= 0)
