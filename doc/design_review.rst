@@ -12,7 +12,8 @@ fault is listed only where a failing case shows it. The cases of section 3
 were added in a second pass over the plan and the requirements. Each row names
 the fix now in the specification and the testbench run or flow run that covers
 it. Runs are named as in the Allerion-RDC Testbench (section 4), in the form
-``+test=NAME``.
+``+test=NAME``. Sections 4 and 5 hold the reviews of the plans of releases
+1.1 and 1.2.
 
 2. Findings on the plan
 =======================
@@ -94,24 +95,7 @@ No.  Failing case                                Severity  Fix                  
                                                            sector.
 ===  ==========================================  ========  ==========================================  =============================
 
-4. Findings from verification
-=============================
-
-The finding below came from analysing the mutants that the bench did not
-catch.
-
-===  ==========================================  ========  ==========================================  =============================
-No.  Failing case                                Severity  Fix                                         Covered by
-===  ==========================================  ========  ==========================================  =============================
-14   A history word without ``hist_first``       low       ``hist_ready`` is low from the cycle after  ``protocol``: stray words at
-     taken on the edge at which READ_ACTIVE                the edge at which the read ends, so the     the end of a read, each
-     falls is dropped without HIST_ERROR,                  last word is taken at least 40 edges        accepted one must set
-     because the flag is clocked by the                    before READ_ACTIVE falls, and its flag is   HIST_ERROR
-     datapath clock, whose gate has closed                 set while the drain still runs the
-     by the next edge.                                     datapath clock.
-===  ==========================================  ========  ==========================================  =============================
-
-5. Review of release 1.1
+4. Review of release 1.1
 ========================
 
 The plan of release 1.1 (the late-sector rule of specification, section 2.8)
@@ -148,7 +132,7 @@ R4   At +5.5 ps setup and +7.0 ps hold, a        medium    The ``ID`` change is 
      wires enough to reopen paths.
 ===  ==========================================  ========  ==========================================  =============================
 
-6. Review of release 1.2
+5. Review of release 1.2
 ========================
 
 The plan of release 1.2 (specification, sections 2.6, 2.8 and 5.2 to 5.4,

@@ -583,11 +583,9 @@ from each macro edge's pin count.
 7.1 Freeze
 ----------
 
-The RTL is frozen at the state built by run R9. It differs from the RTL of
-runs R5 to R8 only in the enable of the datapath clock gate (Allerion-RDC
-Design Review, section 4, finding 14). The outline and the south-edge pin
-order are frozen with it. The table gives the frozen outline, as written by
-the floorplan script for runs R8 and R9.
+The outline and the south-edge pin order were frozen with the RTL of run R9
+and are kept for every later RTL. The table gives the frozen outline, as
+written by the floorplan script for runs R8 and R9.
 
 ==============  =====================================  ==============
 Item            Value                                  Area

@@ -1,0 +1,120 @@
+==========================================
+Run record: release 1.2, new layout (R17)
+==========================================
+
+1. Purpose
+==========
+
+Release 1.2 mends five defects of release 1.1 and reads ``ID`` 0x52444303.
+Two of the mends change the architecture (the reliabilities and the offset
+arithmetic), and one adds flops between the clock domains, so release 1.2 is
+a new layout run from its RTL, not an ECO. The outline, the pin file and the
+south-edge pin order are kept as frozen. This record gives each defect with
+the test that shows it, the choices made in the model, the size of the new
+RTL and run R17, which built and signed off the layout.
+
+2. Defects and their tests
+==========================
+
+Each defect was reproduced on release 1.1's RTL by a test written for it, and
+the same test passes on release 1.2. The release 1.1 figures come from the
+testbench at release 1.1's RTL with its own model's vectors for the new cases
+(the bench compared them bit-exact there, so only the new checks failed), and
+the release 1.2 figures from the testbench at commit b2f557d.
+
+===  ===========================  ==========================================  =========================================
+No.  Defect and test              Release 1.1                                 Release 1.2
+===  ===========================  ==========================================  =========================================
+1    A read enabled again within  gaps 0 to 30 cycles and both sector cases   all 15 restarts start a read
+     40 cycles of its end never   start no read (STATUS 0x11); gaps 38, 40
+     starts (``handshake``)       and 44 do
+2    ``hist_ready`` high after    38 words taken before the next read, 621    no word taken, sector 0 bit-exact,
+     the end of a read            decisions of sector 0 wrong, STATUS 0x17    STATUS 0x03
+     (``protocol``)
+3    Reliabilities carry no       392 wrong bits at mean 15.000 (all at 15),  392 wrong bits at mean 0.878 (none at
+     information (``workload``,   73,336 right bits at mean 14.999            15), right bits at mean 10.011
+     case ``softrel``)
+4    ``ADAPT_STEP`` 2 and 3 lose  18,419, 18,176 and 18,440 errors per        0, 0 and 0 at both steps
+     lock on a clean channel      sector at step 3; 18,360, 18,378 and
+     (``gain_adapt``, cases       18,447 at step 2
+     ``clean3`` and ``clean2``)
+5    The core reset reaches the   FAIL, 69 state elements reached by the      PASS, only ``u_regs.core_ready``
+     register side's access       other domain's reset (``u_regs.state``,
+     state (``make reset-check``) the responses, read data, saved words,
+                                  request toggle and every register written
+                                  by an access)
+===  ===========================  ==========================================  =========================================
+
+The causes were these. The core recorded ``CTRL.ENABLE`` low only while
+``READ_ACTIVE`` was low, and ``READ_ACTIVE`` stays high for the 40-cycle drain
+after a read ends (1). ``hist_ready`` was gated by ``READ_ACTIVE``, so the
+drain took words for a read that had ended (2). The reliability was the least
+path-metric gap to a current survivor that disagrees at the delivered bit,
+and after eight radix-4 steps the survivors have nearly always merged there
+(3). Every offset moved by 1, 2, 4 or 8 LSB of ``C`` at every pair, and with
+the 13-pair loop delay the larger steps walked further than the error signs
+could pull back (4). The register side decided its next state from the core
+synchronizer's output, which ``rst_n`` clears asynchronously, as well as from
+the exported flop (5).
+
+The mends are the rules of the specification: sections 5.3 (read start and
+end, ``hist_ready``), 2.6 (reliability), 2.8 (offsets with four fraction
+bits) and 5.2 (resets). The design review of the release 1.2 plan (Design
+Review, section 5) added two further mends before the layout run: a low
+``CTRL.ENABLE`` now counts during the whole read, since a clear and set inside
+a sector hung the channel in the same way, and the core registers a
+coefficient request with its fields before comparing its toggle, since a
+register reset inside a setup window could clear the toggle one edge before
+the exported flop followed.
+
+3. Choices in the model
+=======================
+
+The reliability differences are quantized as ``min(15, difference >> 2)``.
+Over three channels of defect 3 (two sectors each, noise 4.3 to 5.9 LSB,
+221,184 bits, 1,555 of them wrong) the shift was chosen by how well the bit
+error rate falls across the reliability bins.
+
+=====  ==================  ======================  ======================  =============================
+Shift  Wrong bits at 15    Mean of wrong bits      Mean of right bits      Bins with a lower error rate
+                                                                           than the bin below
+=====  ==================  ======================  ======================  =============================
+old    100%                15.00                   15.00                   n/a
+2      0%                  1.30                    10.08                   12 of 15
+3      0%                  0.46                    4.91                    6 of 15
+4      0%                  0.11                    2.21                    4 of 8
+=====  ==================  ======================  ======================  =============================
+
+The offsets carry ``K`` fraction bits below the 10-bit offset. ``K`` was
+chosen as the smallest width at which every ``ADAPT_STEP`` holds the clean,
+exactly equalized channel of defect 4 at its error count without adaptation
+(0 per sector), also with reader gains of 31 and 39, and at which
+``ADAPT_STEP`` 0 still converges a main tap started at 0.625 of unity within
+the first sector. The figures are bit errors per sector over four seeds and
+three sectors.
+
+====  ==========  ==========  ==============  ==============  ==================  ==================
+K     Step 0      Step 1      Step 2          Step 3          Step 0, gains       Step 3, gains
+                                                              31 and 39           31 and 39
+====  ==========  ==========  ==============  ==============  ==================  ==================
+0     0 to 1      137 to 188  17,997 to       18,014 to       21 to 58            18,158 to 18,604
+                              18,608          18,626
+3     0           0           0               0 to 1          0                   21 to 58
+4     0           0           0               0               0                   0
+5     0           0           0               0               0                   0
+====  ==========  ==========  ==============  ==============  ==================  ==================
+
+``K`` is 4. With it, ``ADAPT_STEP`` 0 brings the main tap from 0.625 of unity
+to within 4 LSB by pair 1,686 to 1,912 (3 to 4 errors in the first sector, 0
+after), against 636 to 730 errors per sector without adaptation.
+
+4. Size
+=======
+
+The synthesized netlist grows from 80,907 cells (release 1.1's RTL, same
+flow) to 96,052 (R17). Nearly all of it is the detector: 128 reliability
+slices with a minimum of four 4-bit values each, 512 reliability flops, and
+the chosen candidates, quantized differences and predecessor survivors that
+the add-compare-select registers for them. The offsets grow from 10 to 14
+bits (144 flops). At the frozen outline the starting utilization rises from
+51.7% to 55.6% (floorplan script, standard cells 11,895.8 um2).
