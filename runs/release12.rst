@@ -118,3 +118,70 @@ the chosen candidates, quantized differences and predecessor survivors that
 the add-compare-select registers for them. The offsets grow from 10 to 14
 bits (144 flops). At the frozen outline the starting utilization rises from
 51.7% to 55.6% (floorplan script, standard cells 11,895.8 um2).
+
+5. Run R17
+==========
+
+R17 built commit b2f557d from a clean clone under ``/var/cache``, beside the
+locked limits, with ``build`` linked to an empty folder, by ``make signoff
+NUM_CORES=11 SIGNOFF_JOBS=11 SIGNOFF_FLAGS=--record`` (08:05 to 10:40 UTC).
+No RTL, constraint, flow or vector file changed after that commit. The
+stages ran as below, each figure from the stage's own report.
+
+=====================  =========  ============================================
+Stage                  Time       Result
+=====================  =========  ============================================
+synthesis              4 min      96,052 cells
+floorplan              1 min      frozen outline, 55.6% at start
+placement              13 min     56% (floorplan check 55.9%), worst slack
+                                  +34.1 ps with ideal clocks
+clock tree             6 min      setup +0.7 ps, hold +13.8 ps, 6,193 hold
+                                  buffers, 58% utilization
+global routing         77 min     overflow 0, 920,320 um; setup repaired to
+                                  +0.2 ps, then hold repair stopped at
+                                  -53.3 ps (RSZ-0064) after 57 minutes;
+                                  setup -33.6 ps, hold -50.4 ps after it
+detailed routing       30 min     0 violations
+final report           7 min      setup -33.6 ps, hold -50.4 ps
+ECO, setup swaps       4 min      -63.5 to +3.5 ps with 441 cells; 26 slew
+                                  misses, worst 500.5 ps
+ECO, hold swaps        5 min      1,477 cells, worst hold -66.8 ps at FF
+ECO, buffer step       failed     26 slew misses mended; hold repair stopped
+                                  at its cap of 1% of the instances (1,126
+                                  buffers, RSZ-0060) with 953 endpoints under
+                                  10 ps and the worst at -52.6 ps
+=====================  =========  ============================================
+
+Both the hold misses and the slew misses come from the clock tree's routed
+nets. The worst slews were at the inputs of the ``clk_regs`` leaf buffers
+east of the coefficient column (500 ps against the limit of 320 ps). Their
+driver stands west of the column, and the net ``clknet_3_7_0_clk_regs``
+(nine leaves over 41 x 46 um) was routed in 262 um of M4 and M5, with about
+6.3 kOhm of resistance in its segments. Global routing had already given it
+that length (its guides hold 149 um of M4 and 194 um of M5), so the detour is
+visible at global route. With the routed parasitics the worst hold path at
+FF runs from a coefficient read register on that branch, whose leaf buffer
+alone took 182.6 ps, into a history write register on the gated
+``clk_hist`` branch, where ``delaybuf_3_clk`` took 92.3 ps. Release 1.0's
+ECO met 21 such slew misses (339 ps) with its buffer step. In release 1.2
+the routed wire grows from 654,138 um (R13) to about 920,000 um at global
+route, the detector's reliability update adding most of the wiring, and the
+clock nets that cross the macro column take longer detours.
+
+A trial at global route compared clock routing on M4 to M7 (R17's setting)
+with M5 to M7, on R17's clock-tree database before any repair
+(``global_route``, then ``estimate_parasitics -global_routing``, four
+threads each). It was not carried further.
+
+====================================  ==================  ==================
+Figure before repair                  Clock on M4 to M7   Clock on M5 to M7
+====================================  ==================  ==================
+wire length                           920,320 um          917,961 um
+worst setup, SS                       -344.9 ps           -362.7 ps
+worst hold, FF                        -153.7 ps           -85.5 ps
+delay of ``clkbuf_leaf_22_clk_regs``  174.8 ps            116.4 ps
+(worst hold path, FF)
+====================================  ==================  ==================
+
+The upper layers shorten the crossing but do not remove it, so the next run
+needs the clock tree itself to keep its nets from spanning the column.
