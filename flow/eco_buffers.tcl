@@ -215,8 +215,11 @@ repair_timing -setup -setup_margin $setup_target -max_buffer_percent 1 \
 # Hold
 # ----------------------------------------------------------------------------
 
+# Release 1.2's first layout left about a thousand hold endpoints under the
+# margin, and the repair stopped at 1% of the instances (RSZ-0060), so it may
+# take 3%.
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_guard \
-  -max_buffer_percent 1 -verbose
+  -max_buffer_percent 3 -verbose
 
 # The resizer can leave a few endpoints (RSZ-0064), so each of them gets one
 # delay cell at its pin per round.
