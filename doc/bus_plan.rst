@@ -37,10 +37,9 @@ Run R17 is the first layout of release 1.2. It is a new layout of release
 commit b2f557d with the ECO buffer step of commit 991687d, which lets the hold
 repair take up to 3% of the instances as buffers.
 
-Four of the 37 measured stages keep less than 20 ps in R17, the least of them
-14.6 ps, and none fails. Section 5 gives the cause of each. The two stages of
-the coefficient write word were not measured in R17 (section 3.4). Sign-off's
-setup check of R17 passes. Its slew check fails at one pin, which lies on the
+Five of the 40 measured stages keep less than 20 ps in R17, the least of them
+9.9 ps (the coefficient write word into copy 1), and none fails. Section 5
+gives the cause of each. Sign-off's setup check of R17 passes. Its slew check fails at one pin, which lies on the
 history write word (section 3.7).
 
 Stages that start or end at a macro rest on the kit's typical-only SRAM
@@ -270,10 +269,20 @@ but they are timed as single-cycle paths. The write word crosses from
 ``reg_clk`` to ``clk`` at ``request_data``, and the read-back crosses from
 ``clk`` to ``reg_clk`` at ``s_axi_rdata``.
 
-The report's two write stages (``coef-write``) start at the ``rdc_regs``
-registers, which reach only ``request_data``. No timed path joins them to the
-macro pins in R17, so the report fails on both stages and the write word has
-no figure here. The read-back stage of R17 is:
+The write word has three stages in R17: into ``request_data`` and from there
+to each copy's macros. Every macro input carries the hold buffers of the
+macro's 50 ps hold time, so the long stage into copy 1 keeps the least slack
+of all buses (section 5). The stages of R17 are:
+
+==================  ====  ============================  ============================  =====  =====  =======  =====  =======
+Stage               Bits  Source (x, y)                 Sink (x, y)                   Dist   Rep/b  Spacing  PSeg   Slack
+==================  ====  ============================  ============================  =====  =====  =======  =====  =======
+to-core             64    ``rdc_regs`` (68, 68)         ``request_data`` (80, 69)     12.6   1.00   6.3      17.8   526.6
+to-copy0            64    ``request_data`` (80, 69)     copy 0 macros (117, 111)      78.6   6.34   10.7     40.5   27.0
+to-copy1            64    ``request_data`` (80, 69)     copy 1 macros (150, 111)      112.0  6.34   15.2     65.3   9.9
+==================  ====  ============================  ============================  =====  =====  =======  =====  =======
+
+The read-back stage of R17 is:
 
 ==================  ====  ============================  ============================  =====  =====  =======  =====  =======
 Stage               Bits  Source (x, y)                 Sink (x, y)                   Dist   Rep/b  Spacing  PSeg   Slack
@@ -416,8 +425,15 @@ any stage (the macro outputs of coefficient copy 0).
 =====================
 
 The following causes are read from the full worst path of each stage that
-``scripts/bus_report.tcl`` writes for R17. The coefficient write word was not
-measured (section 3.4) and is not among them.
+``scripts/bus_report.tcl`` writes for R17.
+
+* **Coefficient write word into copy 1 (9.9 ps).** ``request_data`` reaches
+  the ``wd_in`` pins of copy 1 through 17 hold buffers, an inverter and a
+  buffer, about 670 ps, which the macro's hold time at the fast corner needs,
+  and then drives the wire across the coefficient column through two
+  repeaters, about 130 ps.
+  The path is used only while the core is idle, but it is timed as a
+  single-cycle path.
 
 * **Samples to gain (15.9 ps).** The trailing pair passes two hold buffers and
   two buffers, about 130 ps, before about 510 ps of gain multiply and
@@ -451,10 +467,9 @@ folder, whose path is shown as ``R17_FOLDER``::
 
     make bus-report BUS_RUN=R17_FOLDER BUS_BUILD=build/bus BUS_THREADS=2
 
-It measured every stage except the two coefficient write stages, on which it
-failed, so it ended with a non-zero exit. The same command with ``BUS_NAMES``
-set to the other thirteen buses printed the same rows without the failures and
-wrote the worst paths that section 5 reads. Every figure in sections 3 to 5
+The write word's rows come from the same command with ``BUS_NAMES`` set to
+``coef-write``, run once its stages start at ``request_data``, the register
+that release 1.2 adds between ``rdc_regs`` and the macros. Every figure in sections 3 to 5
 is taken from these two runs, except the slew of section 3.7, which is
 sign-off's.
 
@@ -590,5 +605,25 @@ sign-off's.
     axi-data    write           715.2  s_axi_wdata[17] -> u_regs.access_data[17]$_SDFFE_PN0P_/D
     axi-data    read            828.2  u_regs.s_axi_rdata[21]$_SDFFE_PN0P_/QN -> s_axi_rdata[21]
 
-    FAIL coef-write to-copy0: no timed path between the groups
-    FAIL coef-write to-copy1: no timed path between the groups
+The write word's stages, from ``make bus-report`` with ``BUS_NAMES=coef-write``
+on the same folder::
+
+    Bus         Stage         Edges   Source       Sink          Bits  Ends   Slack   Dist From      To
+                                      station      station                       ps     um x,y um    x,y um
+    -----------------------------------------------------------------------------------------------------------
+    coef-write  to-core       idle    coef_request request_data    64    64   526.6   12.6 68,68     80,69
+    coef-write  to-copy0      idle    request_data sram            64   192    27.0   78.6 80,69     117,111
+    coef-write  to-copy1      idle    request_data sram            64   192     9.9  112.0 80,69     150,111
+
+    Wires
+    Bus         Stage           Rep  Hold Rep/b Spacing Longest  PRep PHold  PWire   PSeg  Layers
+                                                     um      um                 um     um  % of length
+    -----------------------------------------------------------------------------------------------------------
+    coef-write  to-core          64   235  1.00     6.3    22.7     1     3   35.9   17.8  M2:27 M3:22 M4:50
+    coef-write  to-copy0        406  1106  6.34    10.7    94.3     3    15  109.1   40.5  M2:4 M3:17 M4:18 M5:28 M6:18 M7:14
+    coef-write  to-copy1        406  1106  6.34    15.2    94.3     4    17  215.4   65.3  M2:4 M3:17 M4:18 M5:28 M6:18 M7:14
+
+    Worst path of each stage
+    coef-write  to-core         526.6  u_regs.coef_wdata_low[12]$_SDFFE_PN0P_/QN -> u_coef.request_data[12]$_DFF_P_/D
+    coef-write  to-copy0         27.0  u_coef.request_data[27]$_DFF_P_/QN -> u_coef.u_copy0_reader0.u_sram/wd_in[27]
+    coef-write  to-copy1          9.9  u_coef.request_data[57]$_DFF_P_/QN -> u_coef.u_copy1_reader2.u_sram/wd_in[57]

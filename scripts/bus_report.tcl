@@ -103,11 +103,14 @@ set stages {
      {{cells u_coef.u_copy1_reader*.read_data*}}
      {{cells u_fir1.coefficient*}}}
 
-  {coef-write  to-copy0      idle    coef_request sram
+  {coef-write  to-core       idle    coef_request request_data
      {{cells u_regs.coef_request_high*} {cells u_regs.coef_wdata_low*}}
+     {{cells u_coef.request_data*}}}
+  {coef-write  to-copy0      idle    request_data sram
+     {{cells u_coef.request_data*}}
      {{pins u_coef.u_copy0_reader*.u_sram/wd_in*}}}
-  {coef-write  to-copy1      idle    coef_request sram
-     {{cells u_regs.coef_request_high*} {cells u_regs.coef_wdata_low*}}
+  {coef-write  to-copy1      idle    request_data sram
+     {{cells u_coef.request_data*}}
      {{pins u_coef.u_copy1_reader*.u_sram/wd_in*}}}
   {coef-back   to-regs       idle    wrapper      rdata
      {{cells u_coef.u_copy*_reader*.read_data*}}
