@@ -29,6 +29,7 @@ R13  make signoff    6         +5.5 ps      0           +7.0 ps    0           0
 R14  make signoff    6         +5.5 ps      0           +7.0 ps    0           0         55.2%   ``release.rst``
 R15  ECO, sign-off   6         +5.1 ps      0           +6.6 ps    0           0         55.5%   ``eco1.rst``
 R16  both releases   6         +5.1 ps      0           +6.6 ps    0           0         55.5%   ``eco1.rst``
+R17  make signoff    6         +5.9 ps      0           +1.8 ps    0           0         59.2%   ``release12.rst``
 ===  ==============  ========  ===========  ==========  =========  ==========  ========  ======  ==========================
 
 Cell areas are given in the records. R5 is the placement of the RTL at commit
@@ -36,7 +37,7 @@ Cell areas are given in the records. R5 is the placement of the RTL at commit
 placement carried to GDS and judged by the whole ``signoff run``; its timing
 columns are sign-off's (SS setup, FF hold in mode ``func``), as are R7's. The
 DRC column is the router's count for R6 to R16; sign-off's own DRC deck
-passed on R6, R7, R9, R10, R11, R12, R13, R14, R15 and R16. R8 to R13 are
+passed on R6, R7, R9, R10, R11, R12, R13, R14, R15, R16 and R17. R8 to R13 are
 sign-off's figures (SS setup, worst hold of all modes and corners) after the ECO; R11's
 utilization is the flow's final report, R12's and R13's sign-off's. R12 is
 R11's layout with a new ECO, and the first run that ended in SIGNOFF PASS.
@@ -46,4 +47,7 @@ R13's machine. R15 is release 1.1, the ECO on R13's final database, with
 sign-off's figures after the ECO's last round. R16 built release 1.0 and
 release 1.1 from one clean checkout of 6f9dff4; its row gives release 1.1's
 figures, and its release 1.0 figures equal R13's, the mutants figure
-aside (run record ``eco1.rst``, section 6).
+aside (run record ``eco1.rst``, section 6). R17 is release 1.2's first
+layout, a new run of its own RTL at the frozen outline and pin order, with
+sign-off's figures. Its sign-off failed on the clock port skew (98.0 ps) and
+on one slew pin (389.7 ps) (run record ``release12.rst``).

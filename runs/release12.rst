@@ -11,7 +11,7 @@ arithmetic), and one adds flops between the clock domains, so release 1.2 is
 a new layout run from its RTL, not an ECO. The outline, the pin file and the
 south-edge pin order are kept as frozen. This record gives each defect with
 the test that shows it, the choices made in the model, the size of the new
-RTL and run R17, which built and signed off the layout.
+RTL and run R17, the first layout, which did not sign off.
 
 2. Defects and their tests
 ==========================
@@ -40,7 +40,7 @@ No.  Defect and test              Release 1.1                                 Re
      ``clean3`` and ``clean2``)
 5    The core reset reaches the   FAIL, 69 state elements reached by the      PASS, only ``u_regs.core_ready``
      register side's access       other domain's reset (``u_regs.state``,
-     state (``make reset-check``) the responses, read data, saved words,
+     state (``reset-check``)      the responses, read data, saved words,
                                   request toggle and every register written
                                   by an access)
 ===  ===========================  ==========================================  =========================================
@@ -168,6 +168,59 @@ the routed wire grows from 654,138 um (R13) to about 920,000 um at global
 route, the detector's reliability update adding most of the wiring, and the
 clock nets that cross the macro column take longer detours.
 
+The hold repair of the buffer step may take 3% of the instances since
+commit 991687d. With that change in R17's checkout (uncommitted there, the
+same lines), ``make signoff`` ran the ECO again from the final stage's
+database (10:52 to 11:51 UTC): the setup swaps ended at +5.2 ps (72 cells),
+the hold swaps left -66.8 ps, and the buffer step mended the 26 slew misses,
+added 1,178 hold buffers and rerouted with 0 violations, its own view reading
++0.85 ps setup and +10.0 ps hold at FF with no slew miss. The last round,
+on sign-off's extraction, read -13.2 ps and ended at +5.9 ps setup (43 swaps)
+and +2.1 ps hold (12 swaps). Every own check passed (scan shift, four-state
+on RTL and netlist, clock check, floorplan and scan check at 59.2%, reset
+check), ``make views VIEW_RUN=R17`` wrote the views and ``make
+abstract-check`` passed, with an abstract byte-identical to release 1.1's.
+Sign-off ended in SIGNOFF FAIL with 26 checks passed:
+
+.. code-block:: text
+
+   FAIL  electrical   7 of 13 items passed
+   FAIL  clocks       13 of 16 items passed
+   slew/func/SS: 1 pins over; worst eco_split_buffer29177/A 0.3897 ns (at most 0.32)
+   port_skew/func/SS/clk: 0.098002 ns (at most 0.04445),
+     u_history.word_data[2]$_SDFF_PN0_/CLK at 0.5751, mean 0.4771; 163 of 191 port registers over
+   SIGNOFF FAIL allerion_rdc (not signed off): 26 passed; failed: clocks, electrical
+
+The slew miss is the input of a buffer that the buffer step split off at the
+far loads of a long net. The step places such a buffer at the centre of the
+far loads, so the long wire across the coefficient column stays on its input
+net (126 um, 390 ps at the buffer). The port skew comes from the gated
+``clk_hist`` branch, whose history port registers are clocked 98 ps after
+the mean of the ``clk`` port registers at SS, behind ``delaybuf_3_clk``
+(92 ps) and the other long clock nets of the tree. Both misses stand in
+``signoff/pending``. The other figures of this run are below, against
+release 1.0 (R13) and release 1.1 (R15).
+
+===============================  =================  ==================  ==================
+Figure                           R17 (release 1.2)  R15 (release 1.1)   R13 (release 1.0)
+===============================  =================  ==================  ==================
+setup, func, SS                  +5.9 ps            +5.1 ps             +5.5 ps
+hold, worst mode and corner      +1.8 ps (FF)       +6.6 ps             +7.0 ps
+slew, worst pin                  389.7 ps, 1 over   319.3 ps            318.6 ps
+port skew, clk, SS               98.0 ps            37.5 ps             37.3 ps
+clock-pin slew, TT               33.4 ps            27.7 ps             27.7 ps
+IR drop, VDD                     1.21%              1.24%               1.24%
+power, TT, workload              150.8 mW           151.9 mW            151.9 mW
+placed cells                     108,390            n/a                 92,847
+utilization                      59.2%              55.5%               55.2%
+routed wire length               749,788 um         657,690 um          654,138 um
+DRC (drawn windows), LVS         pass               pass                pass
+router violations                0                  0                   0
+gate-level runs                  24 of 24           24 of 24            24 of 24
+mutants, all / control           90% / 95%          90% / 95%           90% / 95%
+coverage, lines / branches       99.6% / 99.3%      99.6% / 99.3%       99.5% / 99.0%
+===============================  =================  ==================  ==================
+
 A trial at global route compared clock routing on M4 to M7 (R17's setting)
 with M5 to M7, on R17's clock-tree database before any repair
 (``global_route``, then ``estimate_parasitics -global_routing``, four
@@ -185,3 +238,12 @@ delay of ``clkbuf_leaf_22_clk_regs``  174.8 ps            116.4 ps
 
 The upper layers shorten the crossing but do not remove it, so the next run
 needs the clock tree itself to keep its nets from spanning the column.
+
+6. Not done
+===========
+
+Release 1.2 is not signed off. No release run was made, and the views of R17
+are not a hand-off. The DRC deck ran on sign-off's own draw of windows only.
+The slew fix (a split buffer placed between the driver and the far loads)
+and a clock tree whose nets do not span the coefficient column have not been
+tried. The trial of clock routing layers stopped at global routing.
