@@ -14,22 +14,20 @@ ports lie on the south edge on M5, and the register port, clocks, resets and
 scan ports on the west edge on M4. The supplies enter on M9.
 
 Every measured figure below names the run that made it. The current figures
-are those of the deciding run R12 (Run record: stitched scan and whole
-sign-off runs, section 6), whose ``make signoff`` ended in SIGNOFF PASS (28
-checks passed, none failed, and frozen, antenna, rebuilt, levels, faults and
-record not applicable). The project's own checks in that run (scan shift,
-four-state simulation of the RTL and the netlist, clock check and floorplan
-check) passed as well, so the block is signed off at 1.125 GHz. Its worst
-setup slack is +5.5 ps (mode ``func``, SS), its worst hold slack +7.0 ps (FF,
-both modes) and its worst slew 318.6 ps against the limit of 320 ps. R12
-carried the routed layout of R11 through a new ECO, so its floorplan, pins,
-power grid and scan chains were built in R11's stages. The figures below read
-them from R12's final database. Run R13, the clean-checkout build of
-release 1.0 at 39341e0 (same run record, section 7), repeated R12 exactly:
-its DEF, netlist, parasitics, abstract, Liberty and SDC views are
-byte-identical to R12's, and its GDS differs only in date fields. Every R12
-figure below is therefore also R13's. Figures taken from the constraints or
-the specification carry no run.
+are those of run R17, the first layout of release 1.2 (Run record: release
+1.2, new layout (R17)). R17 was built from a clean checkout of commit
+b2f557d, with the hold repair of the ECO buffer step allowed 3% of the
+instances as buffers (the change of commit 991687d). Its ``make signoff``
+ended in SIGNOFF FAIL (26 checks passed, clocks and electrical failed, and
+frozen, antenna, rebuilt, levels, faults and record not applicable), so
+release 1.2 is not signed off. The clocks check failed on the port skew of
+``clk`` in mode ``func`` (section 2). The electrical check failed on one pin,
+the input of ``eco_split_buffer29177``, whose slew of 389.7 ps at SS exceeds
+the limit of 320 ps. The project's own checks in that run (scan shift,
+four-state simulation of the RTL and the netlist, clock check, floorplan
+check and reset check) passed. The worst setup slack of R17 is +5.9 ps (mode
+``func``, SS) and its worst hold slack +1.8 ps (FF, both modes). Figures
+taken from the constraints or the specification carry no run.
 
 2. Clocks
 =========
@@ -40,7 +38,7 @@ coincide with every second rising edge of ``clk``. No clock is asynchronous to
 the other.
 
 =============  ==========  ===============  ===============  ==================
-Port           Pin y, R12  Mode ``func``    Mode ``shift``   Domain
+Port           Pin y, R17  Mode ``func``    Mode ``shift``   Domain
 =============  ==========  ===============  ===============  ==================
 ``clk``        18.348 um   889 ps           10 ns            core, history,
                                                              samples, decisions
@@ -59,15 +57,25 @@ condition on the parent.
 
 Each clock is distributed by the block's own tree. The table gives the mean
 arrival of each clock at the block's registers, counted from the edge at its
-pin (R12, mode ``func``). The port budgets of section 4 count from this
-arrival.
+pin, as sign-off's clocks check measured it (R17, mode ``func``). The port
+budgets of section 4 count from this arrival.
 
 =============  ==========  ==========  ==========  ==================================
-Clock          SS          TT          FF          Port registers at SS (R12)
+Clock          SS          TT          FF          Port registers at SS (R17)
 =============  ==========  ==========  ==========  ==================================
-``clk``        467.9 ps    360.1 ps    299.4 ps    191, within 37.3 ps of the mean
-``reg_clk``    414.8 ps    309.7 ps    250.8 ps    91, within 3.6 ps of the mean
+``clk``        477.1 ps    372.8 ps    313.1 ps    191, within 98.0 ps of the mean
+``reg_clk``    420.7 ps    313.0 ps    252.4 ps    91, within 9.7 ps of the mean
 =============  ==========  ==========  ==========  ==================================
+
+Sign-off allows the port registers of each clock 5% of its period from the
+mean (44.45 ps for ``clk``). In R17, 163 of the 191 port registers of
+``clk`` lie beyond it at every corner, and the latest, at 575.1 ps at SS, is
+``u_history.word_data[2]``. The report of ``scripts/clock_report.tcl``, run
+on R17's final database with sign-off's parasitics, places the 75 port
+registers of the history port at a mean late arrival of 597.1 ps at SS,
+against 442.6 ps for the samples and 512.6 ps for the decisions. Sign-off
+times the port paths with these arrivals, so the slacks of section 1 include
+them.
 
 The Liberty views of section 10 carry these arrivals in their arcs, so a
 parent timed with them needs no latency of its own for the block.
@@ -128,9 +136,9 @@ output delay is the share that the neighbor needs after it. The block keeps the
 rest of the period, including the clock uncertainty. Every minimum delay is 0,
 so an input must hold until the edge, and an output does not change before it.
 A neighbor clocked without that arrival sees it as a hold requirement at the
-block's inputs. The typical Liberty view written from the R12 database, for
-example, asks ``hist_first`` to hold for 243 ps after the edge at the ``clk``
-pin.
+block's inputs. The typical Liberty view written from the R17 database, for
+example, asks ``hist_first`` to hold for 254.7 ps after the edge at the
+``clk`` pin.
 
 The budgets of mode ``func`` are listed below by interface (Allerion-RDC
 Interface, section 2). They are the same at every corner.
@@ -184,7 +192,7 @@ The south edge holds, from west to east, the samples, the history port and
 the decisions. The order of every bit is frozen with the outline and is the
 order of the committed pin file. Its placed coordinates are listed bit by bit
 in the Allerion-RDC South-Edge Pin Table, section 2, which is generated from
-a run's database. The table below summarizes it (R12).
+a run's database. The table below summarizes it (R17).
 
 ===========  ====  ================  ================  =========
 Group        Pins  First x (west)    Last x (east)     Pitch
@@ -196,7 +204,7 @@ decisions    12    194.412 um        204.972 um        0.960 um
 
 Each south pin is a 0.024 x 0.084 um rectangle on M5 whose lower edge lies on
 the die's south edge. Every pin is centered on an M5 track, at 0.012 + n x
-0.048 um from the die's lower-left corner (R12). The parent must place the
+0.048 um from the die's lower-left corner (R17). The parent must place the
 block in orientation R0, at an offset that puts the block's M4 and M5 tracks
 on its own, so that the channel wires meet the pins on track.
 
@@ -213,18 +221,18 @@ table is made again from the clone in which that run was built
 The script writes the file only once the table is complete, and without
 ``--output`` it prints the table. The current table came from::
 
-    scripts/pin_table.py --run R13 --output doc/pin_table.rst R13_FOLDER
+    scripts/pin_table.py --run R17 --output doc/pin_table.rst R17_FOLDER
 
 5.2 West edge
 -------------
 
 The west edge holds 158 pins on M4 at a pitch of 0.480 um, from ``scan_en`` at
-y = 1.548 um to ``s_axi_rresp[1]`` at y = 76.908 um (R12). They stay below the
+y = 1.548 um to ``s_axi_rresp[1]`` at y = 76.908 um (R17). They stay below the
 fifth history macro of slot 0. The groups are given below from south to
 north.
 
 ============  ====  =================================================  =============
-Group         Pins  Order                                              First y (R12)
+Group         Pins  Order                                              First y (R17)
 ============  ====  =================================================  =============
 scan          34    ``scan_en``, ``test_mode``, then ``scan_in[k]``,    1.548 um
                     ``scan_out[k]`` for k from 0 to 15
@@ -242,7 +250,7 @@ The block has one supply pair, ``VDD`` and ``VSS``. Its pins are the M9
 straps, which run north to south over the whole core height. The parent must
 connect every M9 strap of both nets, since the IR analysis of section 6.2
 feeds the block over all of them. The table gives the top two levels of the
-grid (``flow/pdn.tcl``, R12 placed shapes).
+grid (``flow/pdn.tcl``, R17 placed shapes).
 
 =====  ========  ========  ========  =======  ====================================
 Layer  Net       Straps    Width     Pitch    Centers (um from the die origin)
@@ -263,17 +271,17 @@ to M7 and clock wires M4 to M7.
 ------------------
 
 The specification allows a static drop of 3% on each rail, and the drops of
-the hierarchy levels add. The block uses the share below (R12, sign-off's
+the hierarchy levels add. The block uses the share below (R17, sign-off's
 static analysis at TT, 0.70 V, with the power of section 6.3 and ideal supplies
 on the 25 M9 pin straps of each net). The parent's grid may drop the rest,
 measured from its supply to the block's M9 pins.
 
 =====  ===============  ==============================  ====================
-Rail   Block (R12)      Worst point                     Left for the parent
+Rail   Block (R17)      Worst point                     Left for the parent
 =====  ===============  ==============================  ====================
-VDD    1.24%, 8.69 mV   ``u_align0`` register file,     1.76%, 12.3 mV
+VDD    1.21%, 8.45 mV   ``u_align0`` register file,     1.79%, 12.5 mV
                         (63.104, 28.848) um
-VSS    1.14%, 7.96 mV   ``u_align0`` register file,     1.86%, 13.0 mV
+VSS    1.11%, 7.74 mV   ``u_align0`` register file,     1.89%, 13.3 mV
                         (63.104, 28.464) um
 =====  ===============  ==============================  ====================
 
@@ -284,20 +292,20 @@ Sign-off adds the specification's figures, 3 mW for each 256x64 macro and
 4 mW for each 1R1W register file at full rate, to the internal power that each
 instance's Liberty view gives at the activity of the testbench workload. The
 power and the IR drop of section 6.2 use both, so they err on the high side.
-The table gives the power of each instance (R12, TT).
+The table gives the power of each instance (R17, TT).
 
 ===========================  =========  ========  ==========  ==========
 Macro                        Instances  Liberty   Added       Used
 ===========================  =========  ========  ==========  ==========
 ``fakeram_256x64``,          6          3.16 mW   3.0 mW      6.16 mW
 coefficients
-``fakeram_256x64``,          10         2.67 mW   3.0 mW      5.67 mW
+``fakeram_256x64``,          10         2.56 mW   3.0 mW      5.56 mW
 history
-``fakeregfile_128x64``,      2          5.23 mW   4.0 mW      9.23 mW
+``fakeregfile_128x64``,      2          5.00 mW   4.0 mW      9.00 mW
 delay buffers
 ===========================  =========  ========  ==========  ==========
 
-The macros take 112.1 mW of the block's 151.9 mW (R12, TT, mode ``func``,
+The macros take 110.5 mW of the block's 150.8 mW (R17, TT, mode ``func``,
 workload activity).
 
 7. Keep-outs and halos
@@ -306,7 +314,7 @@ workload activity).
 The block needs no halo in the parent. A neighbor can abut the outline, and
 the pins reach its edge. Inside, the core is inset from the die so that no
 cell or row comes near the edge. Around each macro the floorplan keeps the
-space listed below (R12 floorplan).
+space listed below (R17 floorplan).
 
 ============================  ============================================
 Keep-out                      Size
@@ -321,7 +329,7 @@ channel beside each           26.776 um
 coefficient column
 ============================  ============================================
 
-The abstract written from the R12 database blocks M1 to M7 over the whole
+The abstract written from the R17 database blocks M1 to M7 over the whole
 outline, so the parent routes no signal across the block below M8. On M4 and
 M5 the blockage stops 0.024 um short of each signal pin, the layer's
 spacing, within a strip of 0.108 um along the west and south edges, so every
@@ -352,25 +360,25 @@ Port           Dir   Use
 
 The chains are stitched after global placement by ``flow/scan_stitch.tcl``,
 each within one clock domain, and the stitch writes the chain file
-``scan_chains.txt`` beside the database. The chain lengths of R12 are given
+``scan_chains.txt`` beside the database. The chain lengths of R17 are given
 below.
 
 ==========  =========  =============  =================
 Chains      Clock      Flops each     Output
 ==========  =========  =============  =================
-0 to 11     clk        585            inverted
-12          clk        584            true
+0 to 8      clk        639            inverted
+9 to 12     clk        638            true
 13, 14      reg_clk    587            inverted
 15          reg_clk    586            true
 ==========  =========  =============  =================
 
-The 16 chains hold 9,364 flops (7,604 on ``clk`` and 1,760 on ``reg_clk``),
-so 587 shift cycles load every chain. The two synchronizer flops of each
+The 16 chains hold 10,063 flops (8,303 on ``clk`` and 1,760 on ``reg_clk``),
+so 639 shift cycles load every chain. The two synchronizer flops of each
 reset are not scan flops. Each link runs from the inverted output of one flop
 to the scan input of the next, so a chain inverts its data once per flop.
 A chain of odd length delivers the complement of what was shifted in, as the
 last column shows. The scan shift check of ``make signoff`` shifted a pattern
-through all 16 chains of the R12 netlist and found each intact.
+through all 16 chains of R17's final database and found each intact.
 
 9. Estimates
 ============
@@ -380,18 +388,18 @@ and FF analyses use them with a derate of 10%, twice that of the cells. The
 following figures rest on them and are therefore estimates:
 
 * every setup and hold slack of a path that starts or ends at a macro, at
-  worst +16.6 ps for setup at SS and +7.4 ps for hold at FF in R12,
+  worst +8.9 ps for setup at SS and +11.6 ps for hold at FF in R17,
 * the stage slacks of the Allerion-RDC Bus Plan that start or end at a macro,
-* the power of section 6.3 and with it the block's 151.9 mW (R12),
+* the power of section 6.3 and with it the block's 150.8 mW (R17),
 * the static IR drop of section 6.2,
 * the area that the floorplan reserves for hold buffers at the macro inputs
   (five buffers per input, for 50 ps of macro hold at FF).
 
-The worst macro paths of R12 end at the write data of
-``u_coef.u_copy0_reader0`` (setup) and ``u_history.u_slot0_macro1`` (hold).
+The worst macro paths of R17 end at the address inputs of
+``u_coef.u_copy1_reader0`` (setup) and ``u_history.u_slot0_macro2`` (hold).
 The block's worst paths, given in section 1, touch no macro.
 
-The kit also has no layout for either macro. Sign-off's DRC and LVS of R12
+The kit also has no layout for either macro. Sign-off's DRC and LVS of R17
 ran with both macro cells empty, so neither checked the inside of a macro.
 
 10. Hand-off views
@@ -402,7 +410,7 @@ ran with both macro cells empty, so neither checked the inside of a macro.
 
 The views are built from the database after the last ECO step by::
 
-    make views VIEW_RUN=R12
+    make views VIEW_RUN=R17
 
 The target runs the flow and the ECO first where they are not up to date,
 then sign-off's own export of the final database (its netlist and its
@@ -416,18 +424,17 @@ with the frozen pin table (section 5).
 10.2 View set
 -------------
 
-The views of R12 were built with ``make views VIEW_RUN=R12`` from the final
-database of that run, the one that signed off, and those of release 1.0 with
-``make views VIEW_RUN=R13`` from R13's, with equal contents. The view set is
-given below with the sizes of the R12 files.
+The views of release 1.2 were built with ``make views VIEW_RUN=R17`` from
+the final database of run R17. The view set is given below with the sizes of
+the R17 files.
 
 ==============================  ==============  ==============================================
-File                            Size (R12)      Content
+File                            Size (R17)      Content
 ==============================  ==============  ==============================================
-``allerion_rdc.gds``            123.4 MB        layout after the ECO, with the macro cells
+``allerion_rdc.gds``            143.8 MB        layout after the ECO, with the macro cells
                                                 ``fakeram_256x64`` and ``fakeregfile_128x64``
                                                 empty
-``allerion_rdc.v``              10.9 MB         final netlist, the one that sign-off's
+``allerion_rdc.v``              12.7 MB         final netlist, the one that sign-off's
                                                 equivalence and gate-level checks judge
 ``allerion_rdc.lef``            55.1 kB         abstract with the signal pins in the frozen
                                                 order on M4 and M5, the VDD and VSS pins on M8
@@ -435,10 +442,10 @@ File                            Size (R12)      Content
 ``allerion_rdc_SS.lib``         175.5 kB        timing model at SS (0.63 V, 100 C)
 ``allerion_rdc_TT.lib``         175.4 kB        timing model at TT (0.70 V, 25 C)
 ``allerion_rdc_FF.lib``         175.3 kB        timing model at FF (0.77 V, 0 C)
-``allerion_rdc_SS.spef``,       142.7 MB each   sign-off's parasitics of the final layout, one
+``allerion_rdc_SS.spef``,       172.1 MB each   sign-off's parasitics of the final layout, one
 ``allerion_rdc_TT.spef``,                       file per corner
 ``allerion_rdc_FF.spef``
-``allerion_rdc_func.sdc``       7.8 kB          constraints of mode ``func``
+``allerion_rdc_func.sdc``       7.5 kB          constraints of mode ``func``
 ``allerion_rdc_shift.sdc``      4.7 kB          constraints of mode ``shift``
 ==============================  ==============  ==============================================
 
@@ -454,116 +461,41 @@ without their driving cell, which would otherwise enter every arc. The kit
 has one set of extraction rules, so the three SPEF files are
 byte-identical.
 
-The committed constraints place the port budgets at the mean clock arrival
-of each clock's registers, which the sign-off command's SDC procedures find
-on the layout they are read with. The hand-off SDC files need no file
-outside the view set: each names, as a fixed reference pin, the register
-whose arrival is nearest to that mean on the final layout, chosen over the
-three corners together. Sign-off picks the register at each corner, so the
-hand-off budgets lie up to 2.7 ps (func) and 8.8 ps (shift) from its own on
-R12's layout. Both files still hold the
-``SIGNOFF_MODE`` and ``clock_tree_built`` switches of the committed
-constraints, which the parent must set as the flow does.
+The committed constraints place the port budgets at the mean clock arrival of
+each clock's registers, which the sign-off command's SDC procedures find on
+the layout they are read with. The hand-off SDC files need no file outside the
+view set: each names, as a fixed reference pin, the register whose arrival is
+nearest to that mean on the final layout, chosen over the three corners
+together. Sign-off picks the register at each corner, so the hand-off budgets
+lie up to 0.2 ps (func) and 5.9 ps (shift) from its own on R17's layout. Both
+files still hold the ``SIGNOFF_MODE`` and ``clock_tree_built`` switches of the
+committed constraints, which the parent must set as the flow does.
 
 Read with the kit's Liberty in OpenSTA, the shift SDC leaves untimed the
 registers behind the clock gates. The SDC holds ``test_mode`` high, which
 holds each gate's SE pin at 1, and OpenSTA passes no rising edge through an
-ICG cell whose SE or ENA is held at 1. In a session on R13's views at FF,
-mode ``shift`` timed 4,950 hold endpoints (2,156 scan inputs), against 20,121
+ICG cell whose SE or ENA is held at 1. In a session on R13's views at FF, mode
+``shift`` timed 4,950 hold endpoints (2,156 scan inputs), against 20,121
 (9,364 scan inputs) in mode ``func``. Sign-off reads its own copies of the
-kit's sequential Liberty, without those conditions on the gate cells. A parent that times the shift mode with OpenSTA must give the
-gate cells a Liberty view without the condition on SE, or time the gated
-registers from the gate outputs.
+kit's sequential Liberty, without those conditions on the gate cells. A parent
+that times the shift mode with OpenSTA must give the gate cells a Liberty view
+without the condition on SE, or time the gated registers from the gate
+outputs.
 
+11. Releases
+============
 
-11. Release 1.1
-===============
+Release 1.2 is a new layout of its own RTL, built as run R17 at the frozen
+outline, pins and pin order. It contains no spare cells. Its abstract keeps
+every pin shape of the earlier releases. In R17's final database each of the
+275 signal pins lies on the layer and in the order of the pin file, the 117
+south pins have the coordinates of the South-Edge Pin Table of release 1.0
+(run R13), and the 158 west pins lie at release 1.0's positions, from y =
+1.548 um to 76.908 um at a pitch of 0.480 um. The abstract check of section
+10.1 passes on R17's abstract. The timing models and SDC files are written
+from the new layout, so parent timing must be read again with the release 1.2
+views. The ``ID`` register reads 0x52444303.
 
-Release 1.1 is an ECO on release 1.0's final database (specification,
-section 9). Its ports, pins, pin order, outline and the place of every
-release 1.0 cell are unchanged, which its sign-off checks (``frozen``). The
-views are built and named as in section 10, from the ECO's own folder, by::
-
-    make views-eco1 VIEW_RUN=R15
-
-11.1 What changes at the boundary
----------------------------------
-
-The abstract keeps every pin shape of release 1.0. The timing models and
-the SDC files are written again from the ECO's database, and their figures
-move by the amounts of the ECO's run record. Parent timing must be read again
-with the release 1.1 views. The ``ID`` register reads 0x52444302.
-
-11.2 Spare cells
-----------------
-
-The ECO places spare cells for a later metal-only change. Their number is
-about 1% of the logic cells of release 1.0 (92,713), in clusters that cover
-the logic. The clusters are chosen over 10 um bins, each new one at the bin
-that brings the most uncovered logic cells within 25 um. Each then moves to
-the bin of that one and its eight neighbours with the most free row area,
-because clusters packed into the densest logic made the router rip up and
-lose a neighbouring pin. On release 1.0's placement this gives 43 clusters,
-and every logic cell lies within 34 um of a spare cell (section 11.3). Each
-cluster holds the 23 cells below, so the set is 989 cells (1.07%). The mix
-follows the usual repairs of a metal change: inverters and buffers for
-polarity and drive, NAND2 and NOR2 for any two-input function with the
-inverters, AOI and OAI cells for a mux or an added term, XOR2 for a
-compare, and scan flops for a state bit or a pipeline stage.
-
-=======================  =====  ===========================================
-Cell                     Count  Use
-=======================  =====  ===========================================
-``INVx2_ASAP7_75t_R``    4      polarity, small drive
-``BUFx2_ASAP7_75t_R``    3      drive, delay for a hold repair
-``NAND2x1_ASAP7_75t_R``  3      two-input functions
-``NOR2x1_ASAP7_75t_R``   3      two-input functions
-``AOI21x1_ASAP7_75t_R``  2      mux, added term
-``OAI21x1_ASAP7_75t_R``  2      mux, added term
-``AOI22x1_ASAP7_75t_R``  1      2:1 mux
-``OAI22x1_ASAP7_75t_R``  1      2:1 mux
-``XOR2x1_ASAP7_75t_R``   2      compare, parity
-``SDFHx1_ASAP7_75t_L``   2      state bit, pipeline stage
-=======================  =====  ===========================================
-
-The cells of a cluster start on a grid around its centre (six columns 2.7 um
-apart, rows 0.81 um apart), and detailed placement moves them, with every
-release 1.0 cell locked, to the nearest free sites.
-
-Every input of a spare cell is tied low by a ``TIELOx1_ASAP7_75t_R`` of its
-cluster, one for each 8 input pins, and every output is open. The spare
-cells and their tie cells are named ``eco1_spare_*`` and are marked
-dont_touch. The spare flops take part in no scan chain: their clock, data,
-scan input and scan enable are tied low, and the floorplan and scan check
-names them as unstitched with that reason. A metal change that uses a spare
-flop must connect its clock to a clock leaf and either stitch it into a
-chain or add it to that list.
-
-The cell that the ECO releases (the NOR2 that drove the changed register
-before) keeps its place with its inputs tied low, as a further spare.
-
-11.3 Reach of the spare cells
------------------------------
-
-The distance from the farthest logic cell of each unit to the nearest spare
-cluster is given below, as the ECO stage of run R15 printed it (a cluster's
-position is the mean of its cells' places).
-
-=====================  ========
-Unit                   Farthest
-=====================  ========
-``u_adapt``            32.1 um
-``u_align0``           27.1 um
-``u_align1``           24.8 um
-``u_coef``             26.3 um
-``u_detector``         33.3 um
-``u_fir0``             31.8 um
-``u_fir1``             32.7 um
-``u_gain``             24.7 um
-``u_history``          33.2 um
-``u_phase``            17.5 um
-``u_regs``             30.1 um
-``u_sample_in``        24.5 um
-gates, synchronizers   26.4 um
-other cells            33.9 um
-=====================  ========
+Release 1.1 is an ECO with spare cells on release 1.0's final database. Its
+ECO, spare cells and views are built at commit ba271af and are described in
+the integration notes of that commit.
