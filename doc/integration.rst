@@ -492,7 +492,8 @@ every pin shape of the earlier releases. In R17's final database each of the
 south pins have the coordinates of the South-Edge Pin Table of release 1.0
 (run R13), and the 158 west pins lie at release 1.0's positions, from y =
 1.548 um to 76.908 um at a pitch of 0.480 um. The abstract check of section
-10.1 passes on R17's abstract. The timing models and SDC files are written
+10.1 passes on R17's abstract, which is byte-identical to the abstract of
+releases 1.0 and 1.1 (SHA-256 f564783f...). The timing models and SDC files are written
 from the new layout, so parent timing must be read again with the release 1.2
 views. The ``ID`` register reads 0x52444303.
 
