@@ -237,7 +237,15 @@ delay of ``clkbuf_leaf_22_clk_regs``  174.8 ps            116.4 ps
 ====================================  ==================  ==================
 
 The upper layers shorten the crossing but do not remove it, so the next run
-needs the clock tree itself to keep its nets from spanning the column.
+needs the clock tree itself to keep its nets from spanning the column. In
+R17's final database the tree crosses the coefficient column (x = 115 to
+149 um) twice on the way to the history port registers. The root buffers
+stand east of it (``clkbuf_0_clk`` at x = 151.4 um, ``delaybuf_2_clk`` at
+151.4 um), the history fill gate and the delay buffer before it west of it
+(``u_gate_hist.u_icg`` and ``delaybuf_3_clk`` at 114.6 and 114.7 um), and
+the gate's leaf drivers east again (``clkbuf_4_14__f_clk_hist`` at
+153.0 um). The placer puts each clock gate near its registers' centre, and
+the tree builder does not see the macros between them.
 
 6. Not done
 ===========
@@ -245,5 +253,7 @@ needs the clock tree itself to keep its nets from spanning the column.
 Release 1.2 is not signed off. No release run was made, and the views of R17
 are not a hand-off. The DRC deck ran on sign-off's own draw of windows only.
 The slew fix (a split buffer placed between the driver and the far loads)
-and a clock tree whose nets do not span the coefficient column have not been
-tried. The trial of clock routing layers stopped at global routing.
+and a clock tree whose nets do not span the coefficient column (the clock
+gates placed on the side of the root and of their registers before the tree
+is built) have not been tried. The trial of clock routing layers stopped at
+global routing.
