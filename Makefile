@@ -62,7 +62,7 @@ $(eval $(call input_sum,pdn,flow/pdn.tcl))
 $(eval $(call input_sum,global_place,flow/global_place.tcl flow/port_registers.tcl \
 	flow/place_port_registers.tcl flow/scan_stitch.tcl flow/scan_enable_tree.tcl flow/cluster.tcl $(FLOW_CONFIG)))
 $(eval $(call input_sum,place,flow/check_grid.tcl))
-$(eval $(call input_sum,cts,flow/cts.mk flow/cts.tcl flow/post_cts.tcl flow/stage_report.tcl \
+$(eval $(call input_sum,cts,flow/cts.mk flow/cts.tcl flow/post_cts.tcl flow/clock_sides.tcl flow/stage_report.tcl \
 	flow/port_registers.tcl flow/cluster.tcl $(FUNC_SDC)))
 $(eval $(call input_sum,grt,flow/global_route.tcl flow/post_global_route.tcl))
 $(eval $(call input_sum,final,flow/final.tcl flow/post_final.tcl))

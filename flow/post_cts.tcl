@@ -210,6 +210,9 @@ proc hang_registers_on_leaves {} {
 
 hang_registers_on_leaves
 
+# Tree cells move to the side of the coefficient column that they serve.
+source [file join [file dirname [info script]] clock_sides.tcl]
+
 # ----------------------------------------------------------------------------
 # SRAM clock hookup
 # ----------------------------------------------------------------------------
