@@ -145,8 +145,8 @@ global_route -start_incremental
 # of run R11 in place. They are long wires around the central macro column,
 # and its estimate of a net does not see the detour. A weak driver gets a
 # strong buffer beside it. Behind a strong driver, or on a clock net, the far
-# loads (over 80% of the limit) move to a new buffer of the driver's type at
-# their centre.
+# loads (over 80% of the limit) move to a new buffer of the driver's type
+# halfway between the driver and their centre.
 set strong_buffer    BUFx16f_ASAP7_75t_SL
 set split_threshold  [expr {0.8 * 320.0}]
 set slew_buffers     0
@@ -191,8 +191,12 @@ dict for {pin entry} [slew_misses] {
     puts "net $net_name: no load over the split threshold"
     continue
   }
-  set x [ord::dbu_to_microns [expr {round($x / [llength $far])}]]
-  set y [ord::dbu_to_microns [expr {round($y / [llength $far])}]]
+  # Halfway between the driver and the far loads' centre, so that the long
+  # wire is split in two. In run R17 the buffer stood at the far loads, and
+  # its input, which kept the whole wire, reached 389.7 ps.
+  lassign [pin_centre $driver] driver_x driver_y
+  set x [expr {([ord::dbu_to_microns [expr {round($x / [llength $far])}]] + $driver_x) / 2.0}]
+  set y [expr {([ord::dbu_to_microns [expr {round($y / [llength $far])}]] + $driver_y) / 2.0}]
   insert_buffer -buffer_cell $driver_cell -load_pins $far -location [list $x $y] \
     -buffer_name eco_split_buffer -net_name eco_split_net
   puts [format "net %s: %d far loads on a new %s at (%.1f, %.1f)" $net_name [llength $far] \
