@@ -261,12 +261,18 @@ abstract-check-selftest:
 
 CLOCK_MODES := func shift
 
-# One session per mode and corner, on the extracted final layout.
+# One session per mode and corner, on the extracted final layout. Once the
+# ECO has run, its last extraction by sign-off (the same wires as the final
+# database) stands in for the flow's, which predates the ECO's buffers.
 clock-check: $(RESULTS)/6_final.odb
 	mkdir -p $(FLOW_DIR)/clock
 	status=0; \
 	for mode in $(CLOCK_MODES); do for corner in $(VIEW_CORNERS); do \
+	    case $$corner in slow) named=SS;; fast) named=FF;; typical) named=TT;; esac; \
+	    parasitics=$(RESULTS)/6_final.spef; \
+	    if [ -e $(RESULTS)/6_final.eco_last ]; then parasitics=$(CURDIR)/$(ECO_LAST)/$$named.spef; fi; \
 	    $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/clock_report.tcl RUN_LOG_NAME_STEM=clock_$${mode}_$$corner \
+	        CLOCK_DATABASE=$(RESULTS)/6_final.odb CLOCK_PARASITICS=$$parasitics \
 	        CLOCK_MODE=$$mode CLOCK_CORNER=$$corner CLOCK_SDC=$(CURDIR)/constraints/allerion_rdc_$$mode.sdc \
 	        CLOCK_REPORT=$(FLOW_DIR)/clock/$${mode}_$$corner.txt > /dev/null || status=1; \
 	    cat $(FLOW_DIR)/clock/$${mode}_$$corner.txt || status=1; \

@@ -279,6 +279,8 @@ foreach kind [lsort [dict keys $worst]] {
 # ----------------------------------------------------------------------------
 
 lappend lines ""
+lappend lines "Database: $database"
+lappend lines "Parasitics: $parasitics"
 if {$path_slew_limit eq ""} {
   lappend lines "The SDC sets no clock-path slew limit."
 } else {
