@@ -45,3 +45,30 @@ path-report:
 	} > $(PATH_OUTPUT).new
 	mv $(PATH_OUTPUT).new $(PATH_OUTPUT)
 	@echo "path-report: $(PATH_OUTPUT) written"
+
+# ----------------------------------------------------------------------------
+# Route trial
+# ----------------------------------------------------------------------------
+
+# Global route of a clock-tree database without repair (scripts/
+# route_trial.tcl). TRIAL_RESULTS is the results folder that holds
+# 4_cts.odb, this checkout's by default; the trial writes nothing there.
+TRIAL_RESULTS ?= $(RESULTS)
+TRIAL_BUILD   ?= $(CURDIR)/build/route-trial
+TRIAL_THREADS ?= 4
+
+.PHONY: route-trial
+
+route-trial:
+	mkdir -p $(TRIAL_BUILD)
+	$(MAKE) --no-print-directory -C $(FLOW_HOME) \
+	    DESIGN_CONFIG=$(FLOW_CONFIG) \
+	    WORK_HOME=$(TRIAL_BUILD) \
+	    NUM_CORES=$(TRIAL_THREADS) \
+	    DONT_USE_CELLS='$(DONT_USE_CELLS)' \
+	    RESULTS_DIR=$(abspath $(TRIAL_RESULTS)) \
+	    run RUN_SCRIPT=$(CURDIR)/scripts/route_trial.tcl RUN_LOG_NAME_STEM=route_trial \
+	    TRIAL_DIR=$(TRIAL_BUILD) > $(TRIAL_BUILD)/run.log 2>&1 || \
+	    { tail -20 $(TRIAL_BUILD)/logs/asap7/allerion_rdc/base/route_trial.log; exit 1; }
+	grep -A2 '^worst slack\|^tns' $(TRIAL_BUILD)/logs/asap7/allerion_rdc/base/route_trial.log
+	grep '^route_trial:' $(TRIAL_BUILD)/logs/asap7/allerion_rdc/base/route_trial.log
