@@ -55,29 +55,42 @@ proc swap_to_slvt {inst_name} {
   return 1
 }
 
-# Setup misses, worst path first
+# Setup misses, worst path first (path slacks in ps, the SDC's unit). A path
+# whose cells are all SLVT already is passed over for the next one and left
+# to the buffer step's repair. In run R18 the worst path after five rounds
+# (u_fir0.z[2], -34.0 ps) had no cell left to swap, which stopped the ECO.
 set swapped 0
+set passed_over {}
 for {set round 0} {$round < 60} {incr round} {
   set worst [sta::worst_slack_cmd max]
   puts [format "round %d: worst setup slack %.1f ps" $round [expr {$worst * 1e12}]]
   if {$worst * 1e12 >= $margin} {
     break
   }
-  set path [lindex [find_timing_paths -path_delay max -sort_by_slack -group_path_count 1] 0]
   set changed 0
-  foreach point [get_property $path points] {
-    set pin [get_property $point pin]
-    if {[get_property $pin direction] ne "output"} {
-      continue
+  foreach path [find_timing_paths -path_delay max -sort_by_slack -group_path_count 100 -endpoint_path_count 1] {
+    if {[get_property $path slack] >= $margin} {
+      break
     }
-    set inst [get_full_name [get_cells -of_objects $pin]]
-    incr changed [swap_to_slvt $inst]
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin direction] ne "output"} {
+        continue
+      }
+      incr changed [swap_to_slvt [get_full_name [get_cells -of_objects $pin]]]
+    }
+    if {$changed > 0} {
+      break
+    }
+    dict set passed_over [get_full_name [get_property $path endpoint]] [get_property $path slack]
   }
   if {$changed == 0} {
-    puts "ERROR: no cell left to swap on the worst path"
-    exit 1
+    break
   }
   incr swapped $changed
+}
+dict for {endpoint slack} $passed_over {
+  puts [format "no cell left to swap before %s (%.1f ps when passed over)" $endpoint $slack]
 }
 
 # Driver swaps for slew misses
