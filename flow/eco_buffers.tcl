@@ -215,6 +215,57 @@ report_slew "slew repair"
 repair_timing -setup -setup_margin $setup_target -max_buffer_percent 1 \
   -skip_buffer_removal -skip_pin_swap -skip_gate_cloning -verbose
 
+# A register whose setup miss outlives the repair, with room on every path
+# that it launches, is clocked later through tree buffers at its clock pin,
+# one for each 20 ps of the miss and the setup target. In run R18 the FIR's
+# saturated outputs (u_fir0.z) kept -18 ps here on paths that were SLVT
+# from end to end, and their clock arrived 22 ps before that of the
+# registers launching those paths. Port registers keep their clock, since
+# their skew is bounded.
+source [file join [file dirname [info script]] port_registers.tcl]
+set port_names {}
+foreach {interface names} [port_register_groups] {
+  foreach name $names {
+    dict set port_names $name 1
+  }
+}
+
+set skew_cell BUFx12_ASAP7_75t_L
+set skew_ps   20.0
+set skewed    0
+foreach path [find_timing_paths -path_delay max -sort_by_slack -group_path_count 50 -endpoint_path_count 1] {
+  set slack [get_property $path slack]
+  if {$slack >= $setup_target} {
+    break
+  }
+  set register [get_cells -of_objects [get_property $path endpoint]]
+  set name [get_full_name $register]
+  set clock_pin [get_pins -quiet $name/CLK]
+  if {$clock_pin eq "" || [dict exists $port_names $name]} {
+    continue
+  }
+  set count [expr {int(ceil(($setup_target - $slack) / $skew_ps))}]
+  set room ""
+  foreach output [get_pins -of_objects $register -filter "direction==output"] {
+    set output_slack [get_property $output slack_max]
+    if {[string is double -strict $output_slack] && ($room eq "" || $output_slack < $room)} {
+      set room $output_slack
+    }
+  }
+  if {$room ne "" && $room < $setup_target + ($count + 1) * $skew_ps} {
+    puts [format "register %s: %.1f ps, only %.1f ps after it" $name $slack $room]
+    continue
+  }
+  for {set step 0} {$step < $count} {incr step} {
+    insert_buffer -buffer_cell $skew_cell -load_pins $clock_pin -location [pin_centre $clock_pin] \
+      -buffer_name eco_skew_buffer -net_name eco_skew_net
+  }
+  puts [format "register %s: %.1f ps, clocked later through %d %s" $name $slack $count $skew_cell]
+  incr skewed
+}
+puts "registers clocked later: $skewed"
+report_hold "useful skew" $hold_margin
+
 # ----------------------------------------------------------------------------
 # Hold
 # ----------------------------------------------------------------------------
