@@ -206,6 +206,78 @@ dict for {pin entry} [slew_misses] {
 report_slew "slew repair"
 
 # ----------------------------------------------------------------------------
+# Port register groups
+# ----------------------------------------------------------------------------
+
+# The tree step balanced each interface's port registers on placement
+# estimates. On sign-off's extraction of run R18 the groups behind the gated
+# branches (history, decisions) arrived up to 88 ps after the samples group,
+# against a window of 44.45 ps about the mean. Each group that arrives more
+# than 10 ps before the latest group of its clock gets tree buffers ahead of
+# its group buffer, one for each 22 ps.
+source [file join [file dirname [info script]] port_registers.tcl]
+
+set group_stage_ps 22.0
+set group_means    {}
+foreach inst [$block getInsts] {
+  if {![regexp {^port_clock_.*_group_buffer$} [$inst getName]]} {
+    continue
+  }
+  set arrivals {}
+  set clock ""
+  foreach leaf_input [[[$inst findITerm Y] getNet] getITerms] {
+    if {[$leaf_input getIoType] ne "INPUT"} {
+      continue
+    }
+    foreach sink [[[[$leaf_input getInst] findITerm Y] getNet] getITerms] {
+      if {[$sink getIoType] ne "INPUT"} {
+        continue
+      }
+      set pin [get_pins -quiet "[[$sink getInst] getName]/[[$sink getMTerm] getName]"]
+      if {$pin eq ""} {
+        continue
+      }
+      set arrival [get_property $pin arrival_max_rise]
+      if {![string is double -strict $arrival]} {
+        continue
+      }
+      lappend arrivals $arrival
+      set clock [get_property [lindex [get_property $pin clocks] 0] name]
+    }
+  }
+  if {[llength $arrivals] == 0} {
+    error "port group [$inst getName] has no timed register"
+  }
+  set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+  dict set group_means [$inst getName] [list $clock $mean [llength $arrivals]]
+}
+
+set latest {}
+dict for {name entry} $group_means {
+  lassign $entry clock mean
+  if {![dict exists $latest $clock] || $mean > [dict get $latest $clock]} {
+    dict set latest $clock $mean
+  }
+}
+set group_buffers 0
+dict for {name entry} $group_means {
+  lassign $entry clock mean registers
+  set count [expr {int(round(([dict get $latest $clock] - $mean) / $group_stage_ps))}]
+  if {[dict get $latest $clock] - $mean <= 10.0} {
+    set count 0
+  }
+  puts [format "port group %-36s %-7s %3d registers, mean %6.1f ps, latest %6.1f ps, %d buffers" \
+    $name $clock $registers $mean [dict get $latest $clock] $count]
+  set input [get_pins $name/A]
+  for {set step 0} {$step < $count} {incr step} {
+    insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -load_pins $input -location [pin_centre $input] \
+      -buffer_name eco_port_buffer -net_name eco_port_net
+    incr group_buffers
+  }
+}
+puts "buffers ahead of port groups: $group_buffers"
+
+# ----------------------------------------------------------------------------
 # Setup
 # ----------------------------------------------------------------------------
 
@@ -222,7 +294,6 @@ repair_timing -setup -setup_margin $setup_target -max_buffer_percent 1 \
 # from end to end, and their clock arrived 22 ps before that of the
 # registers launching those paths. Port registers keep their clock, since
 # their skew is bounded.
-source [file join [file dirname [info script]] port_registers.tcl]
 set port_names {}
 foreach {interface names} [port_register_groups] {
   foreach name $names {
@@ -230,16 +301,23 @@ foreach {interface names} [port_register_groups] {
   }
 }
 
-set skew_cell BUFx12_ASAP7_75t_L
-set skew_ps   20.0
-set skewed    0
+# The misses are listed before any buffer goes in, since an insertion frees
+# the timing paths found before it.
+set misses {}
 foreach path [find_timing_paths -path_delay max -sort_by_slack -group_path_count 50 -endpoint_path_count 1] {
   set slack [get_property $path slack]
   if {$slack >= $setup_target} {
     break
   }
-  set register [get_cells -of_objects [get_property $path endpoint]]
-  set name [get_full_name $register]
+  lappend misses [list [get_full_name [get_cells -of_objects [get_property $path endpoint]]] $slack]
+}
+
+set skew_cell BUFx12_ASAP7_75t_L
+set skew_ps   20.0
+set skewed    0
+foreach entry $misses {
+  lassign $entry name slack
+  set register [get_cells $name]
   set clock_pin [get_pins -quiet $name/CLK]
   if {$clock_pin eq "" || [dict exists $port_names $name]} {
     continue
