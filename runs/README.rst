@@ -30,6 +30,7 @@ R14  make signoff    6         +5.5 ps      0           +7.0 ps    0           0
 R15  ECO, sign-off   6         +5.1 ps      0           +6.6 ps    0           0         55.5%   ``eco1.rst``
 R16  both releases   6         +5.1 ps      0           +6.6 ps    0           0         55.5%   ``eco1.rst``
 R17  make signoff    6         +5.9 ps      0           +1.8 ps    0           0         59.2%   ``release12.rst``
+R18  make signoff    6         -18.7 ps     -133 ps     +2.6 ps    0           0         59.1%   ``release12.rst``
 ===  ==============  ========  ===========  ==========  =========  ==========  ========  ======  ==========================
 
 Cell areas are given in the records. R5 is the placement of the RTL at commit
@@ -37,7 +38,7 @@ Cell areas are given in the records. R5 is the placement of the RTL at commit
 placement carried to GDS and judged by the whole ``signoff run``; its timing
 columns are sign-off's (SS setup, FF hold in mode ``func``), as are R7's. The
 DRC column is the router's count for R6 to R16; sign-off's own DRC deck
-passed on R6, R7, R9, R10, R11, R12, R13, R14, R15, R16 and R17. R8 to R13 are
+passed on R6, R7, R9, R10, R11, R12, R13, R14, R15, R16, R17 and R18. R8 to R13 are
 sign-off's figures (SS setup, worst hold of all modes and corners) after the ECO; R11's
 utilization is the flow's final report, R12's and R13's sign-off's. R12 is
 R11's layout with a new ECO, and the first run that ended in SIGNOFF PASS.
@@ -50,4 +51,7 @@ figures, and its release 1.0 figures equal R13's, the mutants figure
 aside (run record ``eco1.rst``, section 6). R17 is release 1.2's first
 layout, a new run of its own RTL at the frozen outline and pin order, with
 sign-off's figures. Its sign-off failed on the clock port skew (98.0 ps) and
-on one slew pin (389.7 ps) (run record ``release12.rst``).
+on one slew pin (389.7 ps) (run record ``release12.rst``). R18 is the same
+RTL with a clock-tree step that keeps tree cells on the side of the
+coefficient column they serve. Its sign-off failed on setup (-18.7 ps), port
+skew (54.5 ps) and two slew pins (322.2 ps).

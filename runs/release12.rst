@@ -1,6 +1,6 @@
-==========================================
-Run record: release 1.2, new layout (R17)
-==========================================
+================================================
+Run record: release 1.2, new layout (R17 to R19)
+================================================
 
 1. Purpose
 ==========
@@ -11,7 +11,8 @@ arithmetic), and one adds flops between the clock domains, so release 1.2 is
 a new layout run from its RTL, not an ECO. The outline, the pin file and the
 south-edge pin order are kept as frozen. This record gives each defect with
 the test that shows it, the choices made in the model, the size of the new
-RTL and run R17, the first layout, which did not sign off.
+RTL and the layout runs: R17, the first, and R18 and R19, which change the
+clock tree and the ECO.
 
 2. Defects and their tests
 ==========================
@@ -247,13 +248,184 @@ the gate's leaf drivers east again (``clkbuf_4_14__f_clk_hist`` at
 153.0 um). The placer puts each clock gate near its registers' centre, and
 the tree builder does not see the macros between them.
 
-6. Not done
+6. Run R18
+==========
+
+R18 carries two changes against R17's causes. After the tree builder,
+``flow/clock_sides.tcl`` (commit 880cc39) moves each chain of tree cells
+whose sinks north of the coefficient column's foot lie on one side to that
+side, takes a chain that serves both sides across where that cuts the
+sink-weighted wire by a tenth, moves a one-side branch under a cell on the
+other side to a cell of the same gate and depth on its own side, and hangs
+the loads still across the column on a buffer below its foot. On this
+release's placed design it moved seven chains (among them the history gate
+with its four delay buffers and root buffer, and the ``clk_regs`` branch
+buffers that R17 had on the west edge), moved three ``clk_adapt`` leaves and
+added six buffers at the foot. The ECO buffer step places a split buffer
+halfway between the driver and its far loads (commit 9e55134).
+
+``make route-trial`` (commit 8b95257) judged the tree before the routing
+stage: the flow's global routing of the clock-tree database, without repair,
+with four threads.
+
+===============================  =====================  =====================
+Figure before repair             R17's tree (2007f18)   R18's tree (6aafada)
+===============================  =====================  =====================
+setup, SS                        -385.0 ps              -279.9 ps
+setup TNS                        -68,662.6 ps           -28,843.0 ps
+hold                             -100.8 ps              -11.0 ps
+clk port registers about mean    -33.5 to +47.5 ps      -3.4 to +10.6 ps
+history port registers           -31.4 to +47.5 ps      -3.4 to +10.6 ps
+===============================  =====================  =====================
+
+R18 started in a clean clone of 2007f18 under ``/var/cache`` with ``build``
+linked to an empty folder, which built synthesis, floorplan and placement
+(12:21 to 12:46 UTC). The clone was then fast-forwarded to 6aafada and
+``make signoff NUM_CORES=11 SIGNOFF_JOBS=11 SIGNOFF_FLAGS=--record`` redid
+the stages from the clock tree, since no input of the earlier stages had
+changed.
+
+=====================  =========  ============================================
+Stage                  Time       Result
+=====================  =========  ============================================
+clock tree             7 min      setup -0.7 ps, hold -1.7 ps, 7,385 hold
+                                  buffers, 58% utilization
+global routing         58 min     overflow 0, 910,251 um; setup repaired to
+                                  -37.1 ps, hold repair 3,425 buffers; setup
+                                  -38.5 ps, hold +14.4 ps after it
+detailed routing       27 min     0 violations, 741,009 um
+final report           7 min      setup -52.9 ps, hold -21.3 ps
+ECO, setup swaps       stopped    -52.9 to -34.0 ps in five rounds, then no
+                                  cell left to swap on the worst path
+=====================  =========  ============================================
+
+Global routing spent 58 minutes against R17's 77, and ended with hold met
+(+14.4 ps against -50.4 ps). The worst setup path, from
+``u_fir0.total_sum[3]`` to ``u_fir0.z[2]``, was SLVT from end to end after
+the routing stage's repair, so the setup swaps of the ECO stopped. Commit
+034f6f9 lets them pass over such a path and leave it to the buffer step.
+With it the ECO ran from the final database (15:13 to 15:50 UTC): the swaps
+ended at -34.6 ps with 373 cells, the hold swaps at -12.9 ps, and the buffer
+step mended six slew misses, inserted 48 setup and 1,406 hold buffers and
+rerouted 3,061 nets with 0 violations. Its setup repair stopped at -18.25 ps
+on the FIR's saturated outputs (``u_fir0.z``), and the last round on
+sign-off's extraction read -18.7 ps with no cell left to swap. Every own
+check passed. Sign-off ended in SIGNOFF FAIL with 25 checks passed:
+
+.. code-block:: text
+
+   FAIL  slack        41 of 42 items passed
+   setup/func/SS: -0.018704 ns, u_fir0.total_sum[3]$_DFF_P_/QN to u_fir0.z[2]$_DFF_P_/D;
+     9 of 21469 endpoints miss, by 0.133 ns in all
+   OPEN  clocks       13 of 16 items passed
+   port_skew/func/SS/clk: 0.054518 ns (at most 0.04445),
+     u_sample_in.pair_data[2]$_SDFFE_PN0P_/CLK at 0.4548, mean 0.5093; 97 of 191 port registers over
+   OPEN  electrical   11 of 13 items passed
+   slew/func/SS: 2 pins over; worst _135437_/B 0.3222 ns (at most 0.32)
+   SIGNOFF FAIL allerion_rdc (not signed off): 25 passed; failed: slack; open: clocks, electrical
+
+The port skew fell from 98.0 ps to 54.5 ps, and the worst slew from
+389.7 ps to 322.2 ps. The extraction shows why the skew stays over. Read
+in an OpenSTA session (not committed) on R18's final database with
+sign-off's SS parasitics, the samples port registers (on ``clk_regs``,
+below no foot buffer) are clocked at 485.1 ps
+and the history registers on ``clk_hist`` at 572.9 ps, 88 ps later, while
+the tree step had balanced both groups to within 6 ps on placement
+estimates. The gated branches run through the new buffers below the
+column's foot, on nets of about 140 um whose routed delay the estimates do
+not reach.
+
+7. Run R19
+==========
+
+R19 carries R18's routed database through a new ECO. The database up to
+detailed routing was copied from R18's build to a second clone, the final
+stage's results were removed, and ``make signoff NUM_CORES=11
+SIGNOFF_JOBS=11 SIGNOFF_FLAGS=--record`` ran the final stage, the ECO and
+sign-off at commit 1844980 (16:18 to 17:45 UTC). No input of the stages up
+to routing differs between 6aafada and 1844980. Two changes were made to the
+buffer step on R18's figures, both judged on sign-off's extraction:
+
+* Port register groups. Each port group more than 10 ps ahead of the latest
+  group of its clock gets BUFx12 stages ahead of its group buffer, one for
+  each 22 ps. The step read the groups as below and added ten buffers.
+* Useful skew. A register whose setup miss outlives the repair, with room on
+  every path it launches, is clocked later through one or two BUFx12 at its
+  clock pin. Eleven registers were delayed, the seven ``u_fir0.z`` bits among
+  them, and the step's own setup rose from -18.25 ps to +5.07 ps.
+
+==============================  ========  =========  ==========  =======
+Port group (SS, sign-off RC)    Clock     Registers  Mean        Buffers
+==============================  ========  =========  ==========  =======
+``port_clock_samples_0``        clk       92         485.2 ps    4
+``port_clock_history_1``        clk       3          491.8 ps    4
+``port_clock_decisions_4``      clk       12         539.7 ps    2
+``port_clock_history_2``        clk       3          566.9 ps    0
+``port_clock_history_3``        clk       68         573.3 ps    0
+``port_clock_register_5``       reg_clk   89         485.1 ps    0
+==============================  ========  =========  ==========  =======
+
+The setup swaps gave R18's figures again (-34.6 ps, 373 cells), and the
+buffer step added 1,329 buffers, resized 141 cells and rerouted 2,960 nets
+with 0 router violations. In its own view it ended at +5.10 ps setup and
++10.05 ps hold. The last round on sign-off's extraction read -30.8 ps setup
+and ended at +5.1 ps with 54 swaps, but its hold swaps stopped at -9.2 ps,
+finding no slower cell with setup room on the paths into the history port
+registers (``u_history.word_data``) and into several scan inputs. Every own
+check passed (scan shift, four-state on RTL and netlist, clock check on
+sign-off's last extraction, floorplan and scan check at 59.1% and 10.1%
+SLVT, reset check). Sign-off ended in SIGNOFF FAIL with 25 checks passed:
+
+.. code-block:: text
+
+   FAIL  slack        40 of 42 items passed
+   hold/func/FF: -0.011305 ns, scan_in[6] to u_detector.u_branch.error1[23]$_DFF_P_/SI;
+     73 of 21467 endpoints miss, by 0.4513 ns in all
+   OPEN  clocks       14 of 16 items passed
+   port_skew/func/SS/clk: 0.051043 ns (at most 0.04445),
+     u_align0.line[1][13]$_SDFFCE_PN0P_/CLK at 0.5613, mean 0.5103; 2 of 191 port registers over
+   port_skew/func/TT/clk: 0.044939 ns, 1 of 191 port registers over
+   OPEN  electrical   11 of 13 items passed
+   slew/func/SS: 2 pins over; worst _135437_/B 0.3218 ns (at most 0.32)
+   SIGNOFF FAIL allerion_rdc (not signed off): 25 passed; failed: slack; open: clocks, electrical
+
+Setup now passes (+5.1 ps), and port skew is within the window for 189 of
+the 191 port registers. The hold miss comes from the port group step
+itself. Sign-off's port budgets count from a register at the clock's mean
+register latency (``u_detector.u_branch.residual1[116]``, 302 ps at FF in
+the worst path's report), while the step set every port group to the latest
+one, the history group at 374 ps at FF. An input that reaches a history
+register through five hold buffers then arrives 9.2 ps too early. The two
+registers over the port-skew window are align registers that sign-off counts
+as port registers and the flow's groups leave out. The three misses stand in
+``signoff/pending``.
+
+===============================  ==============  ==============  ==============
+Figure                           R17             R18             R19
+===============================  ==============  ==============  ==============
+setup, func, SS                  +5.9 ps         -18.7 ps        +5.1 ps
+hold, worst mode and corner      +1.8 ps         +2.6 ps         -11.3 ps (FF)
+port skew, clk, SS               98.0 ps         54.5 ps         51.0 ps
+port registers over, SS          163 of 191      97 of 191       2 of 191
+slew, worst pin                  389.7 ps        322.2 ps        321.8 ps
+clock-pin slew, TT               33.4 ps         33.0 ps         33.0 ps
+IR drop, VDD                     1.21%           1.21%           1.21%
+power, TT                        150.8 mW        150.84 mW       150.99 mW
+wire length                      749,788 um      742,240 um      741,780 um
+utilization, routed              59.2%           59.1%           59.1%
+global routing time              77 min          58 min          (R18's)
+===============================  ==============  ==============  ==============
+
+8. Not done
 ===========
 
-Release 1.2 is not signed off. No release run was made, and the views of R17
-are not a hand-off. The DRC deck ran on sign-off's own draw of windows only.
-The slew fix (a split buffer placed between the driver and the far loads)
-and a clock tree whose nets do not span the coefficient column (the clock
-gates placed on the side of the root and of their registers before the tree
-is built) have not been tried. The trial of clock routing layers stopped at
-global routing.
+Release 1.2 is not signed off, no release run was made, and no view of R17
+to R19 is a hand-off (the views of R17 were written, those of R18 and R19
+were not). The next layout keeps R18's tree and R19's ECO and changes the
+port group step to set each group to the clock's mean register latency on
+the extraction, bringing late groups forward by a higher tap, and to take
+the align registers that sign-off counts as port registers into a group of
+their own. ``flow/eco_hold.tcl`` should read the SDC in the functional mode
+so that its setup guard does not see the scan shift paths. The DRC deck ran
+on sign-off's own draw of windows only. The trial of clock routing layers of
+section 5 stopped at global routing.
