@@ -31,6 +31,7 @@ R15  ECO, sign-off   6         +5.1 ps      0           +6.6 ps    0           0
 R16  both releases   6         +5.1 ps      0           +6.6 ps    0           0         55.5%   ``eco1.rst``
 R17  make signoff    6         +5.9 ps      0           +1.8 ps    0           0         59.2%   ``release12.rst``
 R18  make signoff    6         -18.7 ps     -133 ps     +2.6 ps    0           0         59.1%   ``release12.rst``
+R19  ECO, sign-off   6         +5.1 ps      0           -11.3 ps   0           0         59.1%   ``release12.rst``
 ===  ==============  ========  ===========  ==========  =========  ==========  ========  ======  ==========================
 
 Cell areas are given in the records. R5 is the placement of the RTL at commit
@@ -38,7 +39,7 @@ Cell areas are given in the records. R5 is the placement of the RTL at commit
 placement carried to GDS and judged by the whole ``signoff run``; its timing
 columns are sign-off's (SS setup, FF hold in mode ``func``), as are R7's. The
 DRC column is the router's count for R6 to R16; sign-off's own DRC deck
-passed on R6, R7, R9, R10, R11, R12, R13, R14, R15, R16, R17 and R18. R8 to R13 are
+passed on R6, R7, R9, R10, R11, R12, R13, R14, R15, R16, R17, R18 and R19. R8 to R13 are
 sign-off's figures (SS setup, worst hold of all modes and corners) after the ECO; R11's
 utilization is the flow's final report, R12's and R13's sign-off's. R12 is
 R11's layout with a new ECO, and the first run that ended in SIGNOFF PASS.
@@ -54,4 +55,7 @@ sign-off's figures. Its sign-off failed on the clock port skew (98.0 ps) and
 on one slew pin (389.7 ps) (run record ``release12.rst``). R18 is the same
 RTL with a clock-tree step that keeps tree cells on the side of the
 coefficient column they serve. Its sign-off failed on setup (-18.7 ps), port
-skew (54.5 ps) and two slew pins (322.2 ps).
+skew (54.5 ps) and two slew pins (322.2 ps). R19 is R18's routed database
+with a new ECO (port groups balanced on sign-off's extraction, useful skew),
+with sign-off's figures. Its sign-off failed on hold (-11.3 ps at FF), port
+skew (51.0 ps, 2 of 191 registers) and two slew pins (321.8 ps).
