@@ -55,6 +55,12 @@ set ::clock_tree_built 1
 read_sdc $::env(ECO_SDC)
 read_parasitics
 
+# Slew is mended to a target under the Liberty limit of 320 ps, since the
+# extraction after this step moves the rerouted nets. In run R19 a register
+# output at 308.8 ps in this view's terms came out at 321.8 ps at two loads.
+set slew_target [margin ECO_SLEW_TARGET_PS 300.0]
+set_max_transition $slew_target [current_design]
+
 # ----------------------------------------------------------------------------
 # Hold misses
 # ----------------------------------------------------------------------------
@@ -117,7 +123,8 @@ proc report_slew {label} {
   dict for {pin entry} $misses {
     set worst [expr {max($worst, [lindex $entry 0])}]
   }
-  puts [format "%s: %d slew misses at the slow corner, worst %.1f ps" $label [dict size $misses] $worst]
+  puts [format "%s: %d slew misses over %.0f ps at the slow corner, worst %.1f ps" $label [dict size $misses] \
+    $::slew_target $worst]
 }
 
 # Centre of a pin in microns
@@ -148,7 +155,7 @@ global_route -start_incremental
 # loads (over 80% of the limit) move to a new buffer of the driver's type
 # halfway between the driver and their centre.
 set strong_buffer    BUFx16f_ASAP7_75t_SL
-set split_threshold  [expr {0.8 * 320.0}]
+set split_threshold  [expr {0.8 * $slew_target}]
 set slew_buffers     0
 set mended_nets      {}
 
@@ -206,76 +213,68 @@ dict for {pin entry} [slew_misses] {
 report_slew "slew repair"
 
 # ----------------------------------------------------------------------------
-# Port register groups
+# Port registers
 # ----------------------------------------------------------------------------
 
-# The tree step balanced each interface's port registers on placement
-# estimates. On sign-off's extraction of run R18 the groups behind the gated
-# branches (history, decisions) arrived up to 88 ps after the samples group,
-# against a window of 44.45 ps about the mean. Each group that arrives more
-# than 10 ps before the latest group of its clock gets tree buffers ahead of
-# its group buffer, one for each 22 ps.
+# The port budgets count from the mean clock arrival of all registers, and
+# the port registers must stay within 44.45 ps of it. In run R18 the samples
+# group arrived 54.5 ps early at the slow corner; in run R19 this step set
+# every group to the latest group instead, which moved the decisions group
+# with the reference register of the budgets 30 ps later in this view only,
+# and sign-off then found 73 input hold misses at the fast corner. The ends
+# of the scan chains are port registers too (the scan data ports are
+# budgeted in this mode), clocked wherever the chain starts or ends; two of
+# them were 46.7 and 51.0 ps late in run R19. See flow/eco_port_clocks.tcl.
 source [file join [file dirname [info script]] port_registers.tcl]
+source [file join [file dirname [info script]] eco_port_clocks.tcl]
 
-set group_stage_ps 22.0
-set group_means    {}
+set port_threshold_ps [margin ECO_PORT_THRESHOLD_PS 30.0]
+set clock_means [port_clocks::means]
+dict for {clock corners} $clock_means {
+  puts "clock $clock mean register arrival: [join [lmap {corner ps} $corners {format "%s %.1f ps" $corner $ps}] ", "]"
+}
+set reference_arrivals {}
+foreach key [array names ::clock_arrival::chosen] {
+  set pin $::clock_arrival::chosen($key)
+  dict set reference_arrivals $key [get_property $pin arrival_min_rise]
+  puts "reference register of the port budgets: $key, fast early arrival [format %.1f [dict get $reference_arrivals $key]] ps"
+}
+
+# Port registers: the interfaces of the pin plan and the scan chain ends
+set port_names {}
+foreach {interface names} [port_register_groups] {
+  foreach name $names {
+    dict set port_names $name 1
+  }
+}
+foreach bterm [$block getBTerms] {
+  if {[string match scan_in* [$bterm getName]] || [string match scan_out* [$bterm getName]]} {
+    foreach name [port_path_registers $bterm] {
+      dict set port_names $name 1
+    }
+  }
+}
+set grouped {}
 foreach inst [$block getInsts] {
-  if {![regexp {^port_clock_.*_group_buffer$} [$inst getName]]} {
-    continue
-  }
-  set arrivals {}
-  set clock ""
-  foreach leaf_input [[[$inst findITerm Y] getNet] getITerms] {
-    if {[$leaf_input getIoType] ne "INPUT"} {
-      continue
-    }
-    foreach sink [[[[$leaf_input getInst] findITerm Y] getNet] getITerms] {
-      if {[$sink getIoType] ne "INPUT"} {
-        continue
-      }
-      set pin [get_pins -quiet "[[$sink getInst] getName]/[[$sink getMTerm] getName]"]
-      if {$pin eq ""} {
-        continue
-      }
-      set arrival [get_property $pin arrival_max_rise]
-      if {![string is double -strict $arrival]} {
-        continue
-      }
-      lappend arrivals $arrival
-      set clock [get_property [lindex [get_property $pin clocks] 0] name]
+  if {[regexp {^port_clock_.*_group_buffer$} [$inst getName]]} {
+    foreach pin [port_clocks::group_pins $inst] {
+      dict set grouped [get_full_name [$pin instance]] 1
     }
   }
-  if {[llength $arrivals] == 0} {
-    error "port group [$inst getName] has no timed register"
-  }
-  set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
-  dict set group_means [$inst getName] [list $clock $mean [llength $arrivals]]
 }
+set ungrouped {}
+foreach name [dict keys $port_names] {
+  if {![dict exists $grouped $name]} {
+    lappend ungrouped $name
+  }
+}
+puts "port registers: [dict size $port_names], [dict size $grouped] of them behind group buffers"
 
-set latest {}
-dict for {name entry} $group_means {
-  lassign $entry clock mean
-  if {![dict exists $latest $clock] || $mean > [dict get $latest $clock]} {
-    dict set latest $clock $mean
-  }
-}
-set group_buffers 0
-dict for {name entry} $group_means {
-  lassign $entry clock mean registers
-  set count [expr {int(round(([dict get $latest $clock] - $mean) / $group_stage_ps))}]
-  if {[dict get $latest $clock] - $mean <= 10.0} {
-    set count 0
-  }
-  puts [format "port group %-36s %-7s %3d registers, mean %6.1f ps, latest %6.1f ps, %d buffers" \
-    $name $clock $registers $mean [dict get $latest $clock] $count]
-  set input [get_pins $name/A]
-  for {set step 0} {$step < $count} {incr step} {
-    insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -load_pins $input -location [pin_centre $input] \
-      -buffer_name eco_port_buffer -net_name eco_port_net
-    incr group_buffers
-  }
-}
-puts "buffers ahead of port groups: $group_buffers"
+set group_buffers [port_clocks::align_groups $clock_means]
+lassign [port_clocks::align_registers $ungrouped $clock_means $port_threshold_ps $setup_target] \
+  register_buffers registers_moved rewired
+puts "port clock buffers: $group_buffers ahead of groups, $register_buffers at register clock pins;\
+ registers moved nearer the root: $registers_moved"
 
 # ----------------------------------------------------------------------------
 # Setup
@@ -293,13 +292,8 @@ repair_timing -setup -setup_margin $setup_target -max_buffer_percent 1 \
 # saturated outputs (u_fir0.z) kept -18 ps here on paths that were SLVT
 # from end to end, and their clock arrived 22 ps before that of the
 # registers launching those paths. Port registers keep their clock, since
-# their skew is bounded.
-set port_names {}
-foreach {interface names} [port_register_groups] {
-  foreach name $names {
-    dict set port_names $name 1
-  }
-}
+# their skew is bounded, and so do the reference registers of the budgets.
+set references [port_clocks::reference_registers]
 
 # The misses are listed before any buffer goes in, since an insertion frees
 # the timing paths found before it.
@@ -319,7 +313,7 @@ foreach entry $misses {
   lassign $entry name slack
   set register [get_cells $name]
   set clock_pin [get_pins -quiet $name/CLK]
-  if {$clock_pin eq "" || [dict exists $port_names $name]} {
+  if {$clock_pin eq "" || [dict exists $port_names $name] || [dict exists $references $name]} {
     continue
   }
   set count [expr {int(ceil(($setup_target - $slack) / $skew_ps))}]
@@ -342,6 +336,20 @@ foreach entry $misses {
   incr skewed
 }
 puts "registers clocked later: $skewed"
+
+# The port budgets took their reference registers when the constraints were
+# read. Should a step above have moved one, this view's input and output
+# paths are off by that much, so the hold margin takes the shift.
+set reference_shift 0.0
+dict for {key before} $reference_arrivals {
+  set now [get_property $::clock_arrival::chosen($key) arrival_min_rise]
+  puts [format "reference register %s: fast early arrival %.1f ps, was %.1f ps" $key $now $before]
+  set reference_shift [expr {max($reference_shift, $now - $before)}]
+}
+if {$reference_shift > 0.5} {
+  set hold_margin [expr {$hold_margin + $reference_shift}]
+  puts [format "hold margin raised by the reference shift to %.1f ps" $hold_margin]
+}
 report_hold "useful skew" $hold_margin
 
 # ----------------------------------------------------------------------------
@@ -434,6 +442,11 @@ foreach inst [$block getInsts] {
 }
 set buffers [tcl::mathop::+ 0 {*}[dict values $added]]
 puts "buffers added: $buffers ($slew_buffers for slew, $padded at endpoint pins, $shift_padded for mode shift), cells resized: [expr {[dict size $changed] - $buffers}]"
+# Instances on the clock nets that the port step rewired get their nets
+# routed again too.
+dict for {name inst} $rewired {
+  dict set changed $name $inst
+}
 dict for {master count} $added {
   puts [format "  %-24s %d" $master $count]
 }

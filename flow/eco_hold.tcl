@@ -29,12 +29,17 @@ foreach {corner kit_corner} {slow SS fast FF} {
 }
 
 # The parasitics go in ahead of the constraints, whose port budgets take
-# the clock arrival at the time they are read. The constraints leave scan_en
-# free, as in the flow, so that the shift paths into SI are judged too.
+# the clock arrival at the time they are read. The constraints are read as
+# sign-off reads them in mode func, with scan_en held low. Read as the flow
+# reads them, with scan_en free, the view timed the shift paths at the
+# functional period (worst setup -1,144 ps in run R19), and the setup
+# guard then refused swaps on them. The hold paths into SI are timed in
+# both readings; mode shift has flow/eco_shift_hold.tcl.
 read_db $database
 read_spef -corner slow $::env(ECO_SPEF_SLOW)
 read_spef -corner fast $::env(ECO_SPEF_FAST)
 set ::clock_tree_built 1
+set ::env(SIGNOFF_MODE) func
 read_sdc constraints/allerion_rdc_func.sdc
 
 # ----------------------------------------------------------------------------

@@ -225,7 +225,7 @@ $(RESULTS)/6_final.eco_hold: $(RESULTS)/6_final.eco_timing flow/eco_hold.tcl flo
 
 # The flow runs the script from its own folder, so every path is absolute.
 $(RESULTS)/6_final.eco_buffers: $(RESULTS)/6_final.eco_hold flow/eco_buffers.tcl \
-		flow/eco_shift_hold.tcl flow/eco_endpoints.tcl
+		flow/eco_port_clocks.tcl flow/port_registers.tcl flow/eco_shift_hold.tcl flow/eco_endpoints.tcl
 	ECO_DATABASE=$(RESULTS)/6_final.odb ECO_SPEF_FAST=$(ECO_PARASITICS)/FF.spef \
 	    ECO_SHIFT_HOLD=$(RESULTS)/6_final.eco_shift_hold \
 	    $(OPENROAD) -exit -no_splash -threads $(NUM_CORES) flow/eco_shift_hold.tcl > $@.log
