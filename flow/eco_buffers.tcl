@@ -221,10 +221,10 @@ report_slew "slew repair"
 # group arrived 54.5 ps early at the slow corner; in run R19 this step set
 # every group to the latest group instead, which moved the decisions group
 # with the reference register of the budgets 30 ps later in this view only,
-# and sign-off then found 73 input hold misses at the fast corner. The ends
-# of the scan chains are port registers too (the scan data ports are
-# budgeted in this mode), clocked wherever the chain starts or ends; two of
-# them were 46.7 and 51.0 ps late in run R19. See flow/eco_port_clocks.tcl.
+# and sign-off then found 73 input hold misses at the fast corner. The heads
+# of the scan chains are port registers too (the scan data inputs are
+# budgeted in this mode), clocked wherever the chain starts; two of them
+# were 46.7 and 51.0 ps late in run R19. See flow/eco_port_clocks.tcl.
 source [file join [file dirname [info script]] port_registers.tcl]
 source [file join [file dirname [info script]] eco_port_clocks.tcl]
 
@@ -240,17 +240,20 @@ foreach key [array names ::clock_arrival::chosen] {
   puts "reference register of the port budgets: $key, fast early arrival [format %.1f [dict get $reference_arrivals $key]] ps"
 }
 
-# Port registers: the interfaces of the pin plan and the scan chain ends
+# Port registers: the interfaces of the pin plan and the scan chain heads.
+# The chain tails reach scan_out only in mode shift.
+# Names are compared without the escapes before brackets, which the
+# database keeps and the timer's patterns do without.
 set port_names {}
 foreach {interface names} [port_register_groups] {
   foreach name $names {
-    dict set port_names $name 1
+    dict set port_names [port_clocks::plain $name] $name
   }
 }
 foreach bterm [$block getBTerms] {
-  if {[string match scan_in* [$bterm getName]] || [string match scan_out* [$bterm getName]]} {
+  if {[string match scan_in* [$bterm getName]]} {
     foreach name [port_path_registers $bterm] {
-      dict set port_names $name 1
+      dict set port_names [port_clocks::plain $name] $name
     }
   }
 }
@@ -258,13 +261,13 @@ set grouped {}
 foreach inst [$block getInsts] {
   if {[regexp {^port_clock_.*_group_buffer$} [$inst getName]]} {
     foreach pin [port_clocks::group_pins $inst] {
-      dict set grouped [get_full_name [$pin instance]] 1
+      dict set grouped [port_clocks::plain [get_full_name [$pin instance]]] 1
     }
   }
 }
 set ungrouped {}
-foreach name [dict keys $port_names] {
-  if {![dict exists $grouped $name]} {
+dict for {plain name} $port_names {
+  if {![dict exists $grouped $plain]} {
     lappend ungrouped $name
   }
 }
@@ -303,7 +306,7 @@ foreach path [find_timing_paths -path_delay max -sort_by_slack -group_path_count
   if {$slack >= $setup_target} {
     break
   }
-  lappend misses [list [get_full_name [get_cells -of_objects [get_property $path endpoint]]] $slack]
+  lappend misses [list [port_clocks::plain [get_full_name [get_cells -of_objects [get_property $path endpoint]]]] $slack]
 }
 
 set skew_cell BUFx12_ASAP7_75t_L

@@ -13,7 +13,7 @@
 #   - a port register group (the registers behind one port_clock_*
 #     group buffer of the clock tree) that arrives early gets tree buffers
 #     ahead of its group buffer;
-#   - a port register outside the groups (the ends of the scan chains)
+#   - a port register outside the groups (the heads of the scan chains)
 #     that arrives early gets tree buffers at its clock pin, and one that
 #     arrives late is moved to the input net of the tree buffer that drives
 #     it, which is one stage nearer the root within the same gated clock.
@@ -24,6 +24,12 @@ namespace eval port_clocks {
   variable stage_slow_ps 22.5
   variable stage_fast_ps 14.0
   variable buffer_cell   BUFx12_ASAP7_75t_L
+}
+
+# A timer name as the database writes it, without the escapes before
+# brackets, so that both kinds of name compare equal
+proc port_clocks::plain {name} {
+  return [string map [list "\\" ""] $name]
 }
 
 # {clock {corner mean_ps}} for every clock that reaches a register
@@ -61,6 +67,7 @@ proc port_clocks::latency {pin} {
 # {clock {corner offset_ps}}: mean offset of a list of register clock pins
 # from their clock's mean
 proc port_clocks::offset {pins means} {
+  sta::worst_slack_cmd max
   set sums {}
   set counts {}
   foreach pin $pins {
@@ -126,8 +133,8 @@ proc port_clocks::delay_count {corners} {
 proc port_clocks::reference_registers {} {
   set names {}
   foreach key [array names ::clock_arrival::chosen] {
-    set pin [lindex [split $key ,] 1]
-    dict set names [file dirname $pin] 1
+    set pin [plain [lindex [split $key ,] 1]]
+    dict set names [string range $pin 0 [expr {[string last / $pin] - 1}]] 1
   }
   return $names
 }
@@ -175,7 +182,7 @@ proc port_clocks::align_groups {means} {
     set clock [lindex [dict keys $offsets] 0]
     set count [delay_count [dict get $offsets $clock]]
     foreach pin $pins {
-      if {[dict exists $references [get_full_name [$pin instance]]]} {
+      if {[dict exists $references [plain [get_full_name [$pin instance]]]]} {
         set count 0
         puts "port group $name holds the reference register [get_full_name $pin] and keeps its clock"
         break
@@ -191,6 +198,20 @@ proc port_clocks::align_groups {means} {
       [text $offsets] $count [expr {$count ? ", then [text [offset $pins $means]]" : ""}]]
   }
   return $added
+}
+
+# Whether the timer has a path from a data input port to the register, or
+# from the register to an output port: the registers that the port skew
+# limit covers in this mode
+proc port_clocks::on_port_path {name} {
+  set data [concat [get_pins -quiet $name/D] [get_pins -quiet $name/SI]]
+  if {[llength $data] && [llength [find_timing_paths -path_delay max -from [all_inputs -no_clocks] \
+                                      -to $data -group_path_count 1]]} {
+    return 1
+  }
+  set clock_pin [get_pins -quiet $name/CLK]
+  return [expr {[llength $clock_pin] && [llength [find_timing_paths -path_delay max -from $clock_pin \
+                                                     -to [all_outputs] -group_path_count 1]]}]
 }
 
 # The smallest setup slack in ps at a register's data pins
@@ -234,7 +255,11 @@ proc port_clocks::align_registers {names means threshold setup_target} {
     if {abs($worst) <= $threshold} {
       continue
     }
-    if {[dict exists $references $name]} {
+    if {![on_port_path $name]} {
+      puts "port register $name: [text $offsets]; no timed port path in this mode, kept"
+      continue
+    }
+    if {[dict exists $references [plain $name]]} {
       puts "port register $name: [text $offsets], the reference register, kept"
       continue
     }
