@@ -288,8 +288,18 @@ proc port_clocks::align_registers {names means threshold setup_target} {
     }
     set upper [[[$driver getInst] findITerm A] getNet]
     set leaf [$driver getInst]
+    set lower [$clock_iterm getNet]
     $clock_iterm disconnect
     $clock_iterm connect $upper
+    set after [offset [list $pin] $means]
+    set slack [data_slack $name]
+    if {$slack < $setup_target} {
+      $clock_iterm disconnect
+      $clock_iterm connect $lower
+      puts [format "port register %s: %s; moved nearer the root it would keep %.1f ps of setup slack at its data pins (%.1f before), kept" \
+        $name [text $offsets] $slack $room]
+      continue
+    }
     dict set rewired $name [$clock_iterm getInst]
     incr moved
     dict set rewired [$leaf getName] $leaf
@@ -297,7 +307,8 @@ proc port_clocks::align_registers {names means threshold setup_target} {
     if {$upper_driver ne "NULL"} {
       dict set rewired [[$upper_driver getInst] getName] [$upper_driver getInst]
     }
-    puts "port register $name: [text $offsets]; moved from [$leaf getName] to its input net [$upper getName], then [text [offset [list $pin] $means]]"
+    puts [format "port register %s: %s; moved from %s to its input net %s, then %s; setup slack at its data pins %.1f ps (%.1f before)" \
+      $name [text $offsets] [$leaf getName] [$upper getName] [text $after] $slack $room]
   }
   return [list $added $moved $rewired]
 }
