@@ -403,6 +403,34 @@ for {set round 0} {$round < 3} {incr round} {
   }
 }
 
+# A register moved nearer the root by the port step hangs on a clock wire
+# that this view only estimates. In run R20a, the first with this step,
+# the input hold of the two scan chain heads of the detector that it moved
+# read 1.2 and 5.7 ps on the final database and extraction, against at
+# least 10.0 ps in this view. The data pins of the moved registers
+# therefore keep a further margin, with up to two delay cells each.
+set moved_margin [expr {$hold_margin + [margin ECO_MOVED_HOLD_PS 10.0]}]
+set moved_padded 0
+dict for {name inst} $rewired {
+  if {![sequential_master [$inst getMaster]]} {
+    continue
+  }
+  foreach pin [concat [get_pins -quiet $name/D] [get_pins -quiet $name/SI]] {
+    for {set step 0} {$step < 2} {incr step} {
+      set slack [get_property $pin slack_min]
+      if {![string is double -strict $slack] || $slack >= $moved_margin} {
+        break
+      }
+      if {![pad_endpoint $pin [format " (moved register, hold %.1f ps)" $slack]]} {
+        break
+      }
+      puts [format "moved register pin %s: hold %.1f ps, one delay cell" [get_full_name $pin] $slack]
+      incr moved_padded
+    }
+  }
+}
+puts "delay cells at the data pins of moved registers: $moved_padded"
+
 # Endpoints that only mode shift times, listed by flow/eco_shift_hold.tcl
 # with their slack at the fast corner, get one delay cell each where their
 # func setup slack allows it.
@@ -444,7 +472,7 @@ foreach inst [$block getInsts] {
   }
 }
 set buffers [tcl::mathop::+ 0 {*}[dict values $added]]
-puts "buffers added: $buffers ($slew_buffers for slew, $padded at endpoint pins, $shift_padded for mode shift), cells resized: [expr {[dict size $changed] - $buffers}]"
+puts "buffers added: $buffers ($slew_buffers for slew, $padded at endpoint pins, $moved_padded at moved registers, $shift_padded for mode shift), cells resized: [expr {[dict size $changed] - $buffers}]"
 # Instances on the clock nets that the port step rewired get their nets
 # routed again too.
 dict for {name inst} $rewired {
