@@ -55,9 +55,8 @@ set ::clock_tree_built 1
 read_sdc $::env(ECO_SDC)
 read_parasitics
 
-# Slew is mended to a target under the Liberty limit of 320 ps, since the
-# extraction after this step moves the rerouted nets. In run R19 a register
-# output at 308.8 ps in this view's terms came out at 321.8 ps at two loads.
+# Slew is mended to 300 ps, under the Liberty limit of 320 ps, because the
+# extraction after this step moves the rerouted nets by up to 13 ps.
 set slew_target [margin ECO_SLEW_TARGET_PS 300.0]
 set_max_transition $slew_target [current_design]
 
@@ -216,15 +215,10 @@ report_slew "slew repair"
 # Port registers
 # ----------------------------------------------------------------------------
 
-# The port budgets count from the mean clock arrival of all registers, and
-# the port registers must stay within 44.45 ps of it. In run R18 the samples
-# group arrived 54.5 ps early at the slow corner; in run R19 this step set
-# every group to the latest group instead, which moved the decisions group
-# with the reference register of the budgets 30 ps later in this view only,
-# and sign-off then found 73 input hold misses at the fast corner. The heads
-# of the scan chains are port registers too (the scan data inputs are
-# budgeted in this mode), clocked wherever the chain starts; two of them
-# were 46.7 and 51.0 ps late in run R19. See flow/eco_port_clocks.tcl.
+# The port registers must stay within 44.45 ps of the clock's mean register
+# arrival, which the port budgets count from. The heads of the scan chains
+# count as port registers, since the scan data inputs are budgeted in this
+# mode.
 source [file join [file dirname [info script]] port_registers.tcl]
 source [file join [file dirname [info script]] eco_port_clocks.tcl]
 
@@ -240,10 +234,9 @@ foreach key [array names ::clock_arrival::chosen] {
   puts "reference register of the port budgets: $key, fast early arrival [format %.1f [dict get $reference_arrivals $key]] ps"
 }
 
-# Port registers: the interfaces of the pin plan and the scan chain heads.
-# The chain tails reach scan_out only in mode shift.
 # Names are compared without the escapes before brackets, which the
-# database keeps and the timer's patterns do without.
+# database keeps and the timer's patterns do without. The chain tails reach
+# scan_out only in mode shift.
 set port_names {}
 foreach {interface names} [port_register_groups] {
   foreach name $names {
@@ -403,12 +396,9 @@ for {set round 0} {$round < 3} {incr round} {
   }
 }
 
-# A register moved nearer the root by the port step hangs on a clock wire
-# that this view only estimates. In run R20a, the first with this step,
-# the input hold of the two scan chain heads of the detector that it moved
-# read 1.2 and 5.7 ps on the final database and extraction, against at
-# least 10.0 ps in this view. The data pins of the moved registers
-# therefore keep a further margin, with up to two delay cells each.
+# A register moved nearer the root hangs on a clock wire that this view
+# only estimates, and its input hold has come out up to 9 ps under this
+# view's figure after extraction. Its data pins keep 10 ps more margin.
 set moved_margin [expr {$hold_margin + [margin ECO_MOVED_HOLD_PS 10.0]}]
 set moved_padded 0
 dict for {name inst} $rewired {

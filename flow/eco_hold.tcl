@@ -30,11 +30,9 @@ foreach {corner kit_corner} {slow SS fast FF} {
 
 # The parasitics go in ahead of the constraints, whose port budgets take
 # the clock arrival at the time they are read. The constraints are read as
-# sign-off reads them in mode func, with scan_en held low. Read as the flow
-# reads them, with scan_en free, the view timed the shift paths at the
-# functional period (worst setup -1,144 ps in run R19), and the setup
-# guard then refused swaps on them. The hold paths into SI are timed in
-# both readings; mode shift has flow/eco_shift_hold.tcl.
+# sign-off reads them in mode func, with scan_en held low, so that the setup
+# guard does not see the shift paths at the functional period. Mode shift
+# has flow/eco_shift_hold.tcl.
 read_db $database
 read_spef -corner slow $::env(ECO_SPEF_SLOW)
 read_spef -corner fast $::env(ECO_SPEF_FAST)

@@ -2,23 +2,11 @@
 # eco_port_clocks.tcl
 # Clock arrival of the port registers against the clock's mean
 # ============================================================================
-#
-# Sourced by flow/eco_buffers.tcl after the constraints, which source the
-# sign-off's port budget procedures (::clock_arrival). The port budgets
-# count from the mean clock arrival of all registers of a clock, taken
-# midway between early and late, and the registers on port paths must stay
-# within 5% of the period of that mean at every corner. These procedures
-# measure the same offsets in this view and move the port registers
-# towards the mean:
-#   - a port register group (the registers behind one port_clock_*
-#     group buffer of the clock tree) that arrives early gets tree buffers
-#     ahead of its group buffer;
-#   - a port register outside the groups (the heads of the scan chains)
-#     that arrives early gets tree buffers at its clock pin, and one that
-#     arrives late is moved to the input net of the tree buffer that drives
-#     it, which is one stage nearer the root within the same gated clock.
-# No group is moved later than the mean, and the clock of a register that
-# the port budgets use as reference pin is not changed here.
+
+# Offsets are taken as the port budgets take them (::clock_arrival, which
+# the constraints source), midway between early and late. A register that
+# the budgets use as reference keeps its clock, since the budgets were fixed
+# to its arrival when the constraints were read.
 
 namespace eval port_clocks {
   variable stage_slow_ps 22.5
