@@ -203,8 +203,10 @@ $(VIEWS)/allerion_rdc.lef: $(VIEW_STAMP) flow/views_abstract.py
 # reference register of each clock on the layout it is read with. The
 # hand-off copy names the register that they pick on the final layout.
 $(VIEWS)/allerion_rdc_%.sdc: constraints/allerion_rdc_%.sdc flow/views_sdc.tcl $(VIEWS)/allerion_rdc.v
+	mkdir -p $(VIEW_WORK)
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/views_sdc.tcl RUN_LOG_NAME_STEM=views_sdc_$* \
-	    VIEW_MODE=$* VIEW_SDC_SOURCE=$(CURDIR)/$< VIEW_SDC=$@ VIEWS_DIR=$(VIEWS) > /dev/null
+	    VIEW_MODE=$* VIEW_SDC_SOURCE=$(CURDIR)/$< VIEW_SDC=$@ VIEWS_DIR=$(VIEWS) \
+	    VIEW_MEANS=$(VIEW_WORK)/means_func.txt > /dev/null
 	grep '^views_sdc:' $(VIEW_LOGS)/views_sdc_$*.log
 
 # Each corner is written in a session of its own. With several corners
@@ -216,6 +218,9 @@ $(VIEWS)/allerion_rdc_%.lib: $(VIEWS)/allerion_rdc_func.sdc $(VIEWS)/allerion_rd
 	    VIEW_CORNER=$* VIEW_SDC=$(VIEW_WORK)/timing_$*.sdc VIEW_SPEF=$(VIEWS)/allerion_rdc_$*.spef \
 	    VIEW_LIBERTY=$@ > /dev/null
 	grep '^views:' $(VIEW_LOGS)/views_$*.log
+
+# Mode shift takes the means that mode func measured.
+$(VIEWS)/allerion_rdc_shift.sdc: $(VIEWS)/allerion_rdc_func.sdc
 
 # Each mode's SDC is read with the hand-off netlist and parasitics and the
 # kit's views alone, as chip integration reads them.
