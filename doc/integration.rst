@@ -14,20 +14,23 @@ ports lie on the south edge on M5, and the register port, clocks, resets and
 scan ports on the west edge on M4. The supplies enter on M9.
 
 Every measured figure below names the run that made it. The current figures
-are those of run R17, the first layout of release 1.2 (Run record: release
-1.2, new layout (R17)). R17 was built from a clean checkout of commit
-b2f557d, with the hold repair of the ECO buffer step allowed 3% of the
-instances as buffers (the change of commit 991687d). Its ``make signoff``
-ended in SIGNOFF FAIL (26 checks passed, clocks and electrical failed, and
-frozen, antenna, rebuilt, levels, faults and record not applicable), so
-release 1.2 is not signed off. The clocks check failed on the port skew of
-``clk`` in mode ``func`` (section 2). The electrical check failed on one pin,
-the input of ``eco_split_buffer29177``, whose slew of 389.7 ps at SS exceeds
-the limit of 320 ps. The project's own checks in that run (scan shift,
-four-state simulation of the RTL and the netlist, clock check, floorplan
-check and reset check) passed. The worst setup slack of R17 is +5.9 ps (mode
-``func``, SS) and its worst hold slack +1.8 ps (FF, both modes). Figures
-taken from the constraints or the specification carry no run.
+are those of run R20, release 1.2's signed-off layout, built in a clean clone
+with the ECO and sign-off at commit 9a5b72b. Its clock tree keeps each clock-tree cell on the side of the
+central coefficient column that it serves, and the loads across the column
+hang on buffers below its foot (``flow/clock_sides.tcl``). Its ECO places
+each split buffer between the driver and its far loads, passes over
+all-SLVT paths in the setup swaps, sets the port register groups and the scan
+chain heads towards the clock's mean register arrival on sign-off's
+extraction, clocks later the registers whose setup miss survives the repair,
+and mends slew to 300 ps. Its ``make signoff`` ended in SIGNOFF PASS (28
+checks passed, and frozen, antenna, rebuilt, levels, faults and record not
+applicable), and the release run that followed (``signoff run --release``)
+in SIGNOFF PASS with 29 checks passed. The project's own checks in that run (scan shift, four-state
+simulation of the RTL and the netlist, clock check on sign-off's extraction
+after the ECO's buffer step, floorplan check and reset check) passed. The
+worst setup slack of R20 is +2.8 ps (mode ``func``, SS) and its worst hold
+slack +2.3 ps (FF, both modes). Figures taken from the constraints or the
+specification carry no run.
 
 2. Clocks
 =========
@@ -38,7 +41,7 @@ coincide with every second rising edge of ``clk``. No clock is asynchronous to
 the other.
 
 =============  ==========  ===============  ===============  ==================
-Port           Pin y, R17  Mode ``func``    Mode ``shift``   Domain
+Port           Pin y, R20  Mode ``func``    Mode ``shift``   Domain
 =============  ==========  ===============  ===============  ==================
 ``clk``        18.348 um   889 ps           10 ns            core, history,
                                                              samples, decisions
@@ -57,25 +60,25 @@ condition on the parent.
 
 Each clock is distributed by the block's own tree. The table gives the mean
 arrival of each clock at the block's registers, counted from the edge at its
-pin, as sign-off's clocks check measured it (R17, mode ``func``). The port
+pin, as sign-off's clocks check measured it (R20, mode ``func``). The port
 budgets of section 4 count from this arrival.
 
 =============  ==========  ==========  ==========  ==================================
-Clock          SS          TT          FF          Port registers at SS (R17)
+Clock          SS          TT          FF          Port registers at SS (R20)
 =============  ==========  ==========  ==========  ==================================
-``clk``        477.1 ps    372.8 ps    313.1 ps    191, within 98.0 ps of the mean
-``reg_clk``    420.7 ps    313.0 ps    252.4 ps    91, within 9.7 ps of the mean
+``clk``        509.2 ps    393.2 ps    327.0 ps    191, within 30.3 ps of the mean
+``reg_clk``    465.2 ps    346.2 ps    279.1 ps    91, within 9.3 ps of the mean
 =============  ==========  ==========  ==========  ==================================
 
 Sign-off allows the port registers of each clock 5% of its period from the
-mean (44.45 ps for ``clk``). In R17, 163 of the 191 port registers of
-``clk`` lie beyond it at every corner, and the latest, at 575.1 ps at SS, is
+mean (44.45 ps for ``clk``). In R20 every port register of both clocks lies
+within it at every corner. The latest of ``clk``, at 539.6 ps at SS, is
 ``u_history.word_data[2]``. The report of ``scripts/clock_report.tcl``, run
-on R17's final database with sign-off's parasitics, places the 75 port
-registers of the history port at a mean late arrival of 597.1 ps at SS,
-against 442.6 ps for the samples and 512.6 ps for the decisions. Sign-off
-times the port paths with these arrivals, so the slacks of section 1 include
-them.
+by the clock check on R20's final database with sign-off's extraction after
+the ECO's buffer step, places the 75 port registers of the history port at a
+mean late arrival of 570.8 ps at SS, against 557.0 ps for the samples and
+537.9 ps for the decisions. Sign-off times the port paths with these
+arrivals, so the slacks of section 1 include them.
 
 The Liberty views of section 10 carry these arrivals in their arcs, so a
 parent timed with them needs no latency of its own for the block.
@@ -136,8 +139,8 @@ output delay is the share that the neighbor needs after it. The block keeps the
 rest of the period, including the clock uncertainty. Every minimum delay is 0,
 so an input must hold until the edge, and an output does not change before it.
 A neighbor clocked without that arrival sees it as a hold requirement at the
-block's inputs. The typical Liberty view written from the R17 database, for
-example, asks ``hist_first`` to hold for 254.7 ps after the edge at the
+block's inputs. The typical Liberty view written from the R20 database, for
+example, asks ``hist_first`` to hold for 282.4 ps after the edge at the
 ``clk`` pin.
 
 The budgets of mode ``func`` are listed below by interface (Allerion-RDC
@@ -192,7 +195,7 @@ The south edge holds, from west to east, the samples, the history port and
 the decisions. The order of every bit is frozen with the outline and is the
 order of the committed pin file. Its placed coordinates are listed bit by bit
 in the Allerion-RDC South-Edge Pin Table, section 2, which is generated from
-a run's database. The table below summarizes it (R17).
+a run's database. The table below summarizes it (R20).
 
 ===========  ====  ================  ================  =========
 Group        Pins  First x (west)    Last x (east)     Pitch
@@ -204,7 +207,7 @@ decisions    12    194.412 um        204.972 um        0.960 um
 
 Each south pin is a 0.024 x 0.084 um rectangle on M5 whose lower edge lies on
 the die's south edge. Every pin is centered on an M5 track, at 0.012 + n x
-0.048 um from the die's lower-left corner (R17). The parent must place the
+0.048 um from the die's lower-left corner (R20). The parent must place the
 block in orientation R0, at an offset that puts the block's M4 and M5 tracks
 on its own, so that the channel wires meet the pins on track.
 
@@ -221,18 +224,18 @@ table is made again from the clone in which that run was built
 The script writes the file only once the table is complete, and without
 ``--output`` it prints the table. The current table came from::
 
-    scripts/pin_table.py --run R17 --output doc/pin_table.rst R17_FOLDER
+    scripts/pin_table.py --run R20 --output doc/pin_table.rst R20_FOLDER
 
 5.2 West edge
 -------------
 
 The west edge holds 158 pins on M4 at a pitch of 0.480 um, from ``scan_en`` at
-y = 1.548 um to ``s_axi_rresp[1]`` at y = 76.908 um (R17). They stay below the
+y = 1.548 um to ``s_axi_rresp[1]`` at y = 76.908 um (R20). They stay below the
 fifth history macro of slot 0. The groups are given below from south to
 north.
 
 ============  ====  =================================================  =============
-Group         Pins  Order                                              First y (R17)
+Group         Pins  Order                                              First y (R20)
 ============  ====  =================================================  =============
 scan          34    ``scan_en``, ``test_mode``, then ``scan_in[k]``,    1.548 um
                     ``scan_out[k]`` for k from 0 to 15
@@ -250,7 +253,7 @@ The block has one supply pair, ``VDD`` and ``VSS``. Its pins are the M9
 straps, which run north to south over the whole core height. The parent must
 connect every M9 strap of both nets, since the IR analysis of section 6.2
 feeds the block over all of them. The table gives the top two levels of the
-grid (``flow/pdn.tcl``, R17 placed shapes).
+grid (``flow/pdn.tcl``, R20 placed shapes).
 
 =====  ========  ========  ========  =======  ====================================
 Layer  Net       Straps    Width     Pitch    Centers (um from the die origin)
@@ -271,13 +274,13 @@ to M7 and clock wires M4 to M7.
 ------------------
 
 The specification allows a static drop of 3% on each rail, and the drops of
-the hierarchy levels add. The block uses the share below (R17, sign-off's
+the hierarchy levels add. The block uses the share below (R20, sign-off's
 static analysis at TT, 0.70 V, with the power of section 6.3 and ideal supplies
 on the 25 M9 pin straps of each net). The parent's grid may drop the rest,
 measured from its supply to the block's M9 pins.
 
 =====  ===============  ==============================  ====================
-Rail   Block (R17)      Worst point                     Left for the parent
+Rail   Block (R20)      Worst point                     Left for the parent
 =====  ===============  ==============================  ====================
 VDD    1.21%, 8.45 mV   ``u_align0`` register file,     1.79%, 12.5 mV
                         (63.104, 28.848) um
@@ -292,7 +295,7 @@ Sign-off adds the specification's figures, 3 mW for each 256x64 macro and
 4 mW for each 1R1W register file at full rate, to the internal power that each
 instance's Liberty view gives at the activity of the testbench workload. The
 power and the IR drop of section 6.2 use both, so they err on the high side.
-The table gives the power of each instance (R17, TT).
+The table gives the power of each instance (R20, TT).
 
 ===========================  =========  ========  ==========  ==========
 Macro                        Instances  Liberty   Added       Used
@@ -305,7 +308,7 @@ history
 delay buffers
 ===========================  =========  ========  ==========  ==========
 
-The macros take 110.5 mW of the block's 150.8 mW (R17, TT, mode ``func``,
+The macros take 110.5 mW of the block's 151.0 mW (R20, TT, mode ``func``,
 workload activity).
 
 7. Keep-outs and halos
@@ -314,7 +317,7 @@ workload activity).
 The block needs no halo in the parent. A neighbor can abut the outline, and
 the pins reach its edge. Inside, the core is inset from the die so that no
 cell or row comes near the edge. Around each macro the floorplan keeps the
-space listed below (R17 floorplan).
+space listed below (R20 floorplan).
 
 ============================  ============================================
 Keep-out                      Size
@@ -329,7 +332,7 @@ channel beside each           26.776 um
 coefficient column
 ============================  ============================================
 
-The abstract written from the R17 database blocks M1 to M7 over the whole
+The abstract written from the R20 database blocks M1 to M7 over the whole
 outline, so the parent routes no signal across the block below M8. On M4 and
 M5 the blockage stops 0.024 um short of each signal pin, the layer's
 spacing, within a strip of 0.108 um along the west and south edges, so every
@@ -360,7 +363,7 @@ Port           Dir   Use
 
 The chains are stitched after global placement by ``flow/scan_stitch.tcl``,
 each within one clock domain, and the stitch writes the chain file
-``scan_chains.txt`` beside the database. The chain lengths of R17 are given
+``scan_chains.txt`` beside the database. The chain lengths of R20 are given
 below.
 
 ==========  =========  =============  =================
@@ -378,7 +381,7 @@ reset are not scan flops. Each link runs from the inverted output of one flop
 to the scan input of the next, so a chain inverts its data once per flop.
 A chain of odd length delivers the complement of what was shifted in, as the
 last column shows. The scan shift check of ``make signoff`` shifted a pattern
-through all 16 chains of R17's final database and found each intact.
+through all 16 chains of R20's final database and found each intact.
 
 9. Estimates
 ============
@@ -388,18 +391,19 @@ and FF analyses use them with a derate of 10%, twice that of the cells. The
 following figures rest on them and are therefore estimates:
 
 * every setup and hold slack of a path that starts or ends at a macro, at
-  worst +8.9 ps for setup at SS and +11.6 ps for hold at FF in R17,
+  worst +77.7 ps for setup at SS and +11.0 ps for hold at FF in R20,
 * the stage slacks of the Allerion-RDC Bus Plan that start or end at a macro,
-* the power of section 6.3 and with it the block's 150.8 mW (R17),
+* the power of section 6.3 and with it the block's 151.0 mW (R20),
 * the static IR drop of section 6.2,
 * the area that the floorplan reserves for hold buffers at the macro inputs
   (five buffers per input, for 50 ps of macro hold at FF).
 
-The worst macro paths of R17 end at the address inputs of
-``u_coef.u_copy1_reader0`` (setup) and ``u_history.u_slot0_macro2`` (hold).
+The worst macro paths of R20 end at an address input of
+``u_history.u_slot1_macro1`` (setup) and a write data input of
+``u_coef.u_copy1_reader2`` (hold).
 The block's worst paths, given in section 1, touch no macro.
 
-The kit also has no layout for either macro. Sign-off's DRC and LVS of R17
+The kit also has no layout for either macro. Sign-off's DRC and LVS of R20
 ran with both macro cells empty, so neither checked the inside of a macro.
 
 10. Hand-off views
@@ -410,7 +414,7 @@ ran with both macro cells empty, so neither checked the inside of a macro.
 
 The views are built from the database after the last ECO step by::
 
-    make views VIEW_RUN=R17
+    make views VIEW_RUN=R20
 
 The target runs the flow and the ECO first where they are not up to date,
 then sign-off's own export of the final database (its netlist and its
@@ -424,14 +428,14 @@ with the frozen pin table (section 5).
 10.2 View set
 -------------
 
-The views of release 1.2 were built with ``make views VIEW_RUN=R17`` from
-the final database of run R17. The view set is given below with the sizes of
-the R17 files.
+The views of release 1.2 were built with ``make views VIEW_RUN=R20`` from
+the final database of run R20. The view set is given below with the sizes of
+the R20 files.
 
 ==============================  ==============  ==============================================
-File                            Size (R17)      Content
+File                            Size (R20)      Content
 ==============================  ==============  ==============================================
-``allerion_rdc.gds``            143.8 MB        layout after the ECO, with the macro cells
+``allerion_rdc.gds``            143.0 MB        layout after the ECO, with the macro cells
                                                 ``fakeram_256x64`` and ``fakeregfile_128x64``
                                                 empty
 ``allerion_rdc.v``              12.7 MB         final netlist, the one that sign-off's
@@ -442,7 +446,7 @@ File                            Size (R17)      Content
 ``allerion_rdc_SS.lib``         175.5 kB        timing model at SS (0.63 V, 100 C)
 ``allerion_rdc_TT.lib``         175.4 kB        timing model at TT (0.70 V, 25 C)
 ``allerion_rdc_FF.lib``         175.3 kB        timing model at FF (0.77 V, 0 C)
-``allerion_rdc_SS.spef``,       172.1 MB each   sign-off's parasitics of the final layout, one
+``allerion_rdc_SS.spef``,       170.5 MB each   sign-off's parasitics of the final layout, one
 ``allerion_rdc_TT.spef``,                       file per corner
 ``allerion_rdc_FF.spef``
 ``allerion_rdc_func.sdc``       7.5 kB          constraints of mode ``func``
@@ -466,10 +470,14 @@ each clock's registers, which the sign-off command's SDC procedures find on
 the layout they are read with. The hand-off SDC files need no file outside the
 view set: each names, as a fixed reference pin, the register whose arrival is
 nearest to that mean on the final layout, chosen over the three corners
-together. Sign-off picks the register at each corner, so the hand-off budgets
-lie up to 0.2 ps (func) and 5.9 ps (shift) from its own on R17's layout. Both
-files still hold the ``SIGNOFF_MODE`` and ``clock_tree_built`` switches of the
-committed constraints, which the parent must set as the flow does.
+together. Sign-off picks the register at each corner instead. In mode shift
+the register is chosen among those that OpenSTA times in that mode (see
+below) against the means of mode func, since both modes share the clock
+tree. On R20's layout the hand-off reference registers lie up to 4.0 ps
+(func) and 6.8 ps (shift) from the mean arrival, as ``make views`` reports
+them. Both files still hold
+the ``SIGNOFF_MODE`` and ``clock_tree_built`` switches of the committed
+constraints, which the parent must set as the flow does.
 
 Read with the kit's Liberty in OpenSTA, the shift SDC leaves untimed the
 registers behind the clock gates. The SDC holds ``test_mode`` high, which
@@ -485,14 +493,14 @@ outputs.
 11. Releases
 ============
 
-Release 1.2 is a new layout of its own RTL, built as run R17 at the frozen
+Release 1.2 is a new layout of its own RTL, built as run R20 at the frozen
 outline, pins and pin order. It contains no spare cells. Its abstract keeps
-every pin shape of the earlier releases. In R17's final database each of the
+every pin shape of the earlier releases. In R20's final database each of the
 275 signal pins lies on the layer and in the order of the pin file, the 117
 south pins have the coordinates of the South-Edge Pin Table of release 1.0
 (run R13), and the 158 west pins lie at release 1.0's positions, from y =
 1.548 um to 76.908 um at a pitch of 0.480 um. The abstract check of section
-10.1 passes on R17's abstract, which is byte-identical to the abstract of
+10.1 passes on R20's abstract, which is byte-identical to the abstract of
 releases 1.0 and 1.1 (SHA-256 f564783f...). The timing models and SDC files are written
 from the new layout, so parent timing must be read again with the release 1.2
 views. The ``ID`` register reads 0x52444303.

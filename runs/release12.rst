@@ -1,5 +1,5 @@
 ================================================
-Run record: release 1.2, new layout (R17 to R19)
+Run record: release 1.2, new layout (R17 to R20)
 ================================================
 
 1. Purpose
@@ -396,8 +396,9 @@ register latency (``u_detector.u_branch.residual1[116]``, 302 ps at FF in
 the worst path's report), while the step set every port group to the latest
 one, the history group at 374 ps at FF. An input that reaches a history
 register through five hold buffers then arrives 9.2 ps too early. The two
-registers over the port-skew window are align registers that sign-off counts
-as port registers and the flow's groups leave out. The three misses stand in
+registers over the port-skew window are heads of scan chains, which sign-off
+counts as port registers since the scan data inputs are budgeted, and which
+the flow's groups leave out. The three misses stand in
 ``signoff/pending``.
 
 ===============================  ==============  ==============  ==============
@@ -416,16 +417,188 @@ utilization, routed              59.2%           59.1%           59.1%
 global routing time              77 min          58 min          (R18's)
 ===============================  ==============  ==============  ==============
 
-8. Not done
+8. Runs R20a and R20
+====================
+
+R19's three misses had two causes in the ECO's port step, both found on
+R19's final database and sign-off's extraction, read in an OpenSTA session
+with the ECO's corners and constraints (not committed):
+
+* The budgets' reference register moved. The functional SDC takes, when it
+  is read, the register nearest the clock's mean arrival as the reference
+  of every port budget. On R18's routed database that register was
+  ``u_detector.u_reliability.dec_sos``, one of the decisions port
+  registers. R19's port step then delayed the decisions group by two
+  buffers, so the ECO's view launched every input about 30 ps later than
+  sign-off, which picks the register again on the final layout
+  (``u_detector.u_branch.residual1[116]``). The ECO's view read hold at
+  +10.05 ps, and sign-off read -11.3 ps.
+* The scan chain heads are port registers. Sign-off counts every register
+  that a timed path joins to a port, and in mode ``func`` the scan data
+  inputs are budgeted, so the 13 clk registers at the heads of the core's
+  chains count too. They are clocked wherever their chains start, from
+  38.6 ps before to 51.0 ps after the mean at SS in R19.
+
+Commits f6f308c to aaff163 change the ECO only (``flow/eco_port_clocks.tcl``,
+``flow/eco_buffers.tcl``, ``flow/eco_hold.tcl``):
+
+* Each port group is set towards the clock's mean register arrival, taken
+  midway between early and late as the budgets take it, by buffers ahead of
+  an early group's group buffer (the count that brings it nearest the mean
+  at both corners). A late group keeps its clock, and so does a group that
+  holds the reference register.
+* A port register outside the groups (a chain head) more than 30 ps from
+  the mean gets buffers at its clock pin when early. When late, its clock
+  pin moves to the input net of the leaf buffer that drives it, where its
+  data pins keep the setup target, and its data pins keep 10 ps more hold
+  margin.
+* The useful-skew step leaves the reference registers alone, and a shift of
+  a reference register would raise the hold margin by as much.
+* The buffer step mends slew to 300 ps in its view.
+* ``flow/eco_hold.tcl`` reads the SDC as sign-off does in mode ``func``.
+
+R20a is this ECO at commit 155061f (without the extra hold margin of moved
+registers) on R18's routed database, in a clone with R18's build copied in
+and the final stage's results removed, by ``make signoff NUM_CORES=4
+SIGNOFF_JOBS=4 SIGNOFF_FLAGS=--record`` (18:39 to 20:58 UTC). The port step
+read and moved the groups as below. Of the 15 port registers outside the
+groups it moved 12: eight late chain heads to their leaf's input net (from
++37.8 to +52.2 ps to within 11.2 ps of the mean at SS) and four early ones
+later by one or two buffers.
+
+==============================  =========  ====================  =======  ====================
+Port group (sign-off RC)        Registers  Offset, SS and FF     Buffers  After, SS and FF
+==============================  =========  ====================  =======  ====================
+``port_clock_samples_0``        92         -53.3 ps, -45.3 ps    3        +14.5 ps, -3.7 ps
+``port_clock_history_1``        3          -45.9 ps, -40.4 ps    2        +6.6 ps, -6.6 ps
+``port_clock_decisions_4``      12         -2.7 ps, -5.4 ps      0        (reference)
+``port_clock_history_2``        3          +23.5 ps, +20.0 ps    0
+``port_clock_history_3``        68         +28.9 ps, +24.7 ps    0
+``port_clock_register_5``       89         -7.8 ps, -3.4 ps      0
+==============================  =========  ====================  =======  ====================
+
+The buffer step added 1,464 buffers (25 for slew), resized 79 cells and
+rerouted 3,135 nets with 0 router violations, and ended at +5.03 ps setup
+and +10.03 ps hold in its view. The last round on sign-off's extraction
+ended at +2.5 ps setup (44 swaps) and +2.3 ps hold (6 swaps), with one
+endpoint left at 1.2 ps, the scan input of the moved chain head
+``u_detector.u_branch.error1[23]``. Sign-off passed every item of the three
+checks that R19 missed and reported its three pending rows as "nothing fails
+under the pending row", so it ended in SIGNOFF FAIL on those rows alone, with
+25 checks passed. Every own check passed.
+
+.. code-block:: text
+
+   setup/func/SS pass 0.002529 ns, u_detector.u_branch.prediction1[57]$_DFF_P_/QN to
+     u_detector.u_branch.residual1[110]$_DFF_P_/D
+   hold/func/FF pass 0.002289 ns, u_regs.cfg_profile[190]$_SDFFE_PN0P_/QN to u_phase.profile[62]$_SDFFE_PN0P_/D
+   port_skew/func/SS/clk pass 0.030359 ns (at most 0.04445), u_history.word_data[2]$_SDFF_PN0_/CLK
+     at 0.5396, mean 0.5092; 0 of 191 port registers over
+   slew/func/SS pass 0 pins over; worst u_fir0.coefficient[1][65]$_DFF_P_/D 0.301 ns (at most 0.32)
+   slew/func/TT pass 50.46 ps (at most 60), u_align0.line[1][13]$_SDFFCE_PN0P_/CLK
+
+R20 is release 1.2's layout. A clean clone of f6f308c under ``/var/cache``
+with ``build`` linked to an empty folder ran ``make signoff NUM_CORES=11
+SIGNOFF_JOBS=11 SIGNOFF_FLAGS=--record`` (18:37 to 22:07 UTC). The clone was
+fast-forwarded during the run as the commits above landed, the last time to
+9a5b72b (which empties ``signoff/pending``) during detailed routing, so the
+ECO and sign-off ran at 9a5b72b and every earlier stage ran on inputs equal
+at both commits. Its placement, clock-tree and routed databases are
+byte-identical to R18's (MD5 of ``3_place.odb``, ``4_cts.odb`` and
+``5_route.odb``). Global routing shared the machine with R20a and took 69
+minutes.
+
+======================  ==============  ========================================
+Stage                   UTC             Result
+======================  ==============  ========================================
+synthesis, placement    18:37 to 19:01  as R18
+clock tree              19:01 to 19:10  as R18
+global routing          19:10 to 20:19  overflow 0, 910,251 um, as R18
+detailed routing        20:19 to 20:49  0 violations, as R18
+final report            20:49 to 20:58  setup -52.9 ps, hold -21.3 ps
+ECO                     20:58 to 21:38  see below
+sign-off, own checks    21:38 to 22:07  SIGNOFF PASS, every own check passed
+views                   21:46 to 21:59  ``make views VIEW_RUN=R20``
+======================  ==============  ========================================
+
+The ECO's port step read and moved the same groups and registers as in
+R20a, and the moved registers' data pins took five delay cells for their
+extra hold margin. The buffer step added 1,469 buffers (25 for slew), resized
+79 cells and rerouted 3,140 nets with 0 router violations, and ended at
++5.03 ps setup and +10.03 ps hold in its view. The last round on sign-off's
+extraction read -31.5 ps setup and -2.5 ps hold and ended at +2.8 ps and
++2.3 ps with 44 and 4 swaps. Sign-off ended in SIGNOFF PASS with 28 checks
+passed:
+
+.. code-block:: text
+
+   PASS  slack        42 of 42 items passed
+   setup/func/SS: 0.00284 ns, u_detector.u_branch.prediction1[57]$_DFF_P_/QN to u_detector.u_branch.residual1[110]$_DFF_P_/D
+   hold/func/FF: 0.002264 ns, u_regs.cfg_profile[190]$_SDFFE_PN0P_/QN to u_phase.profile[62]$_SDFFE_PN0P_/D
+   PASS  clocks       16 of 16 items passed
+   port_skew/func/SS/clk: 0.030342 ns (at most 0.04445), u_history.word_data[2]$_SDFF_PN0_/CLK
+     at 0.5396, mean 0.5092; 0 of 191 port registers over
+   slew/func/TT: 50.469 ps (at most 60), u_align0.line[1][13]$_SDFFCE_PN0P_/CLK
+   PASS  electrical   13 of 13 items passed
+   slew/func/SS: 0 pins over; worst u_fir0.coefficient[1][65]$_DFF_P_/D 0.3014 ns (at most 0.32)
+   SIGNOFF PASS allerion_rdc: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Every own check passed (scan shift, four-state on RTL and netlist, clock
+check on sign-off's last extraction, floorplan and scan check at 59.1% and
+10.0% SLVT, reset check), and ``make abstract-check`` passed on R20's views.
+The history port group stays where the tree put it, 28.9 ps after the mean
+at SS, and is now the latest port register (30.3 ps). The worst clock-pin
+slew is that of a chain head moved to its leaf's input net (50.5 ps against
+R19's 33.0 ps).
+
+===============================  ==============  ==============  ==============
+Figure                           R19             R20a            R20
+===============================  ==============  ==============  ==============
+setup, func, SS                  +5.1 ps         +2.5 ps         +2.8 ps
+hold, worst mode and corner      -11.3 ps (FF)   +2.3 ps (FF)    +2.3 ps (FF)
+port skew, clk, SS               51.0 ps         30.4 ps         30.3 ps
+port registers over, SS          2 of 191        0 of 191        0 of 191
+slew, worst pin                  321.8 ps        301.0 ps        301.4 ps
+clock-pin slew, TT               33.0 ps         50.5 ps         50.5 ps
+IR drop, VDD                     1.21%           1.21%           1.21%
+power, TT                        150.99 mW       150.96 mW       150.96 mW
+wire length                      741,780 um      740,762 um      740,760 um
+utilization, routed              59.1%           59.1%           59.1%
+===============================  ==============  ==============  ==============
+
+``signoff run signoff/allerion_rdc.toml -D flow=build/flow -j 11 --release
+--out build/signoff/release`` then ran in the same clone (22:07 to 22:36 UTC)
+and ended in SIGNOFF PASS with 29 checks passed. Its ``record`` check found
+all 19 figures equal to the ``runs/signoff.csv`` that R20's sign-off had
+written:
+
+.. code-block:: text
+
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS allerion_rdc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The hand-off shift SDC of R20's first views named a reference register
+18.5 ps before sign-off's mean at SS, because OpenSTA with the kit's Liberty
+leaves the gated registers untimed in mode shift and the views session took
+the mean of the ungated ones (466.0 ps against 509.2 ps). With those views
+the path report read -0.9 ps hold at FF in mode shift (``smp_data[6]`` to
+``u_sample_in.pair_data[6]/D``). Commit 659f19e takes the shift reference
+against the means of mode func, and the SDC files, the read check and the
+notes of R20's views were written again at that commit by the commands of
+the views rule (the ECO stamps were left as they were, since the commits
+after 9a5b72b change the ECO scripts' comments only). The func SDC came out
+byte-identical, and the shift SDC names
+``u_coef.u_copy0_reader2.read_data[2]``, 6.6 ps before the mean at SS and
+6.8 ps at TT. ``make path-report`` on these views (``runs/r20-paths.txt``)
+reads +2.8 ps setup at SS and +2.3 ps hold at FF in mode func, and +10.3 ps
+hold at FF in mode shift.
+
+9. Not done
 ===========
 
-Release 1.2 is not signed off, no release run was made, and no view of R17
-to R19 is a hand-off (the views of R17 were written, those of R18 and R19
-were not). The next layout keeps R18's tree and R19's ECO and changes the
-port group step to set each group to the clock's mean register latency on
-the extraction, bringing late groups forward by a higher tap, and to take
-the align registers that sign-off counts as port registers into a group of
-their own. ``flow/eco_hold.tcl`` should read the SDC in the functional mode
-so that its setup guard does not see the scan shift paths. The DRC deck ran
-on sign-off's own draw of windows only. The trial of clock routing layers of
-section 5 stopped at global routing.
+The margins of R20 are thin (setup +2.8 ps, hold +2.3 ps, slew 18.6 ps
+under the limit). The ECO's view of hold was 7.8 ps better than the last
+extraction, and its hold-swap step prints a worst setup slack of
+-1,117.7 ps that sign-off's setup check does not show; that path was not
+found. The DRC deck ran on sign-off's own draw of windows only. The trial of
+clock routing layers of section 5 stopped at global routing.
