@@ -216,7 +216,8 @@ sector                                    with ``hist_first`` starts the next
 ``smp_sos`` fewer than 602 pairs into     ignored, SOS_ERROR
 a read, or inside a sector
 ``smp_sos`` on the edge at which a read   ignored, no status bit
-ends, or during the drain
+ends (after its first 602 pairs and
+outside a sector), or during the drain
 simultaneous AXI write and read           write first, then read
 ========================================  ====================================
 
@@ -278,8 +279,8 @@ Offset step ``mu`` for      2 ** ``ADAPT_STEP``     as release 1.0          2 **
                             that disagrees                                  disagree (specification,
                                                                             section 2.6)
 ``CTRL.ENABLE`` low during  not seen, so no read    as release 1.0          seen, so the next read starts
-the 40-cycle drain after a  starts until ENABLE is                          once the core is idle
-read ends                   low again when idle
+a read or the 40-cycle      starts until ENABLE is                          once the core is idle
+drain after it              low again when idle
 ``hist_ready`` during the   high while a fill or    as release 1.0          low from the cycle after the
 drain                       free slot allows, and                           edge that ends the read
                             the words are dropped

@@ -481,9 +481,10 @@ programmed delay and the full FIR window for every detected bit. An
 pairs have been captured in that read. An earlier one is ignored and sets
 ``STATUS.SOS_ERROR``. A later sector starts at the first ``smp_sos`` after the
 last pair of the previous sector. An ``smp_sos`` inside a sector is ignored and
-sets ``STATUS.SOS_ERROR``. An ``smp_sos`` captured on the edge at which a read
-ends, or during the drain, starts no sector and sets no status bit. ``CTRL.ADAPT_EN`` is captured at each accepted
-``smp_sos``.
+sets ``STATUS.SOS_ERROR``. An ``smp_sos`` captured during the drain, or on the
+edge at which a read ends after its first 602 pairs and outside a sector,
+starts no sector and sets no status bit. ``CTRL.ADAPT_EN`` is captured at each
+accepted ``smp_sos``.
 
 A read ends when ``CTRL.ENABLE`` is cleared or the register domain is reset.
 A sector in progress is completed first, and the read ends on the edge that
